@@ -160,9 +160,10 @@ $(DESIGN_DIR)/6_global_route.odb: $(STAMPS)/global_route
 # Clock tree, routing and hand-off
 # ============================================================================
 
-.PHONY: cts route final views
+.PHONY: cts route eco final views
 cts:   $(DESIGN_DIR)/7_cts.odb
 route: $(DESIGN_DIR)/8_route.odb
+eco:   $(DESIGN_DIR)/9_eco.odb
 final: $(DESIGN_DIR)/final.gds
 views: $(DESIGN_DIR)/views/rosella.lef
 
@@ -172,14 +173,28 @@ $(STAMPS)/cts: $(DESIGN_DIR)/5_detail_place.odb flow/cts.tcl $(STAGE_INPUTS) FOR
 $(DESIGN_DIR)/7_cts.odb: $(STAMPS)/cts
 	$(call openroad,cts)
 
-$(STAMPS)/route: $(DESIGN_DIR)/7_cts.odb flow/route.tcl $(STAGE_INPUTS) FORCE
+$(STAMPS)/route: $(DESIGN_DIR)/7_cts.odb flow/route.tcl flow/routing.tcl $(STAGE_INPUTS) FORCE
 	$(call stamp,$(STAGE_TOOLS))
 
 $(DESIGN_DIR)/8_route.odb: $(STAMPS)/route
 	$(call openroad,route)
 
+# The ECO repairs what the routed block's extracted parasitics show, and
+# its database is the one that sign-off judges.
+$(STAMPS)/extract: $(DESIGN_DIR)/8_route.odb flow/extract.tcl $(STAGE_INPUTS) FORCE
+	$(call stamp,$(STAGE_TOOLS))
+
+$(DESIGN_DIR)/8_route.spef: $(STAMPS)/extract
+	$(call openroad,extract)
+
+$(STAMPS)/eco: $(DESIGN_DIR)/8_route.spef flow/eco.tcl flow/routing.tcl $(STAGE_INPUTS) FORCE
+	$(call stamp,$(STAGE_TOOLS))
+
+$(DESIGN_DIR)/9_eco.odb: $(STAMPS)/eco
+	$(call openroad,eco)
+
 # The stage also writes final.odb, final.def and final.v beside the GDS
-$(STAMPS)/final: $(DESIGN_DIR)/8_route.odb flow/final.tcl flow/stream.py $(STAGE_INPUTS) FORCE
+$(STAMPS)/final: $(DESIGN_DIR)/9_eco.odb flow/final.tcl flow/stream.py $(STAGE_INPUTS) FORCE
 	$(call stamp,$(STAGE_TOOLS); klayout -v)
 
 $(DESIGN_DIR)/final.gds: $(STAMPS)/final

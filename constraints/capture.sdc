@@ -14,6 +14,14 @@ create_clock -name tck  -period 40.0 [get_ports tck]
 set_clock_uncertainty -setup 1.2  [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+# clk and aclk may reach the block pins up to 0.1 ns apart (integration
+# notes, section 4.2 clk and aclk), so that skew is added to the
+# uncertainty of the paths between them, in setup and in hold.
+set_clock_uncertainty -setup 1.3    -from [get_clocks clk]  -to [get_clocks aclk]
+set_clock_uncertainty -setup 1.3    -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold  0.15   -from [get_clocks clk]  -to [get_clocks aclk]
+set_clock_uncertainty -hold  0.15   -from [get_clocks aclk] -to [get_clocks clk]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -14,7 +14,7 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and had only the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets and reported only faults they could show
 with a failing case (R1 to R13). A second review worked five further cases
-through the corrected plan (case 1 to case 5). Every fault was fixed in the
+through the corrected plan (case 1 to case 6). Every fault was fixed in the
 specification, and each is covered by the testbench run and check or the flow
 run named below. Checks are the labels that a testbench run prints as it
 reaches them. The findings are listed below with what covers each, and the
@@ -146,6 +146,13 @@ results are kept with the runs.
 |        | was overwritten by the line's next |          | (specification, Sections 4.4 and   | storage self-test covers random  |
 |        | bytes.                             |          | 4.5).                              | read delays.                     |
 +--------+------------------------------------+----------+------------------------------------+----------------------------------+
+| Case 6 | ``clk`` and ``aclk`` may reach the | Medium   | 0.1 ns is added to the setup and   | Sign-off timing in ``func`` and  |
+|        | block pins 100 ps apart, and the   |          | hold uncertainty of every path     | ``capture`` at every corner. The |
+|        | constraints gave the paths between |          | between the two clocks in ``func`` | paths between the clocks and     |
+|        | them none of that skew, so a path  |          | and ``capture`` (specification,    | their slack are in the run       |
+|        | that met timing in the block could |          | Section 12.1).                     | record.                          |
+|        | fail beside the divider.           |          |                                    |                                  |
++--------+------------------------------------+----------+------------------------------------+----------------------------------+
 
 ================
 2 Open findings
@@ -156,3 +163,4 @@ following have no covering run or test yet.
 
 * R8, until the IR run is configured with the added bank power and run.
 * R10 and R13, until sign-off timing runs on the placed and routed design.
+* Case 6, until sign-off timing passes with the reserve in place.

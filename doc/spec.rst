@@ -909,6 +909,39 @@ Clock     Mode             Period (ns)  Setup uncert. (ns)  Hold uncert. (ns)
 all       shift, capture   40.0         1.2                 0.050
 ========  ===============  ===========  ==================  =================
 
+``clk`` and ``aclk`` may reach the block pins up to 0.1 ns apart (integration
+notes, Section 4.2). That skew is added to the uncertainty of every path
+between the two clocks, in setup and in hold, in the func and capture modes,
+which gives 0.6825 ns of setup uncertainty from ``clk`` to ``aclk``, 0.3913 ns
+from ``aclk`` to ``clk`` (1.3 ns both ways in capture) and 0.15 ns of hold.
+
+The clock trees are held to the targets below at the slow corner, with the
+SDC's derates and extracted parasitics. The project's clock check gives a
+verdict on each.
+
+=============================  ===============  =================================================
+Figure                         Target           Derivation
+=============================  ===============  =================================================
+``clk`` register insertion     at most 4.0 ns   The 5% late and early derates act on the part of
+delay, mean                                     the tree that launch and capture do not share, so
+                                                a path can lose a tenth of the latency. 4.0 ns
+                                                keeps that loss within 0.4 ns.
+Register skew, each clock      at most 0.97 ns  A path from the latest to the earliest register
+(latest less earliest pin)                      loses the skew from its setup. The limit is 10%
+                                                of the ``clk`` period, which repair after the
+                                                tree can recover by sizing.
+``aclk`` less ``clk``          within 0.1 ns    The two are timed as synchronous clocks. The
+register means                                  ``aclk`` root delay comes in steps of about
+                                                0.08 ns.
+Macro clock advance (``clk``   0.45 to 0.75 ns  0.6 ns comes from the 0.91 ns input hold (Section
+register mean less the macro                    7.4) less a 0.35 ns register launch. At 0.45 ns
+clock pin)                                      each input still needs only 0.11 ns of delay. At
+                                                0.75 ns the write and address paths lose less
+                                                than 8% of the period.
+Clock pin slew                 at most 150 ps   The specification's limit at the typical corner.
+                                                The tree is built to it at the slow corner.
+=============================  ===============  =================================================
+
 12.2 Port budgets
 =================
 

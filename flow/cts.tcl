@@ -5,30 +5,8 @@
 source flow/settings.tcl
 set reports [stage_reports 7_cts]
 
-# ============================================================================
-# Libraries at both corners
-# ============================================================================
-
-set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-foreach cell $macro_cells {
-  lappend fast_libs $sram_dir/lib/${cell}_fast_1p32V_m55C.lib
-}
-
-define_corners slow fast
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_db $design_dir/5_detail_place.odb
-read_sdc $sdc_func
-source $rc_script
+set ::clock_tree_built 0
+read_stage_corners $design_dir/5_detail_place.odb
 routing_layers
 set_dont_use $place(dont_use)
 set block [ord::get_db_block]
@@ -65,10 +43,15 @@ foreach inst [$block getInsts] {
 # Liberty's fanout limit of 8 binds the tree too, so leaves take at most
 # eight sinks. Long root wires are buffered every 200 um: at 100 um the
 # trunk across the 3.4 mm die took 28 levels and 4.3 ns (run trial-6).
+# Leaves of sg13g2_buf_2 gave 158.75 ps at a clock pin at the typical
+# corner against the specification's 150 ps (run signoff-1), so the tree is
+# built of the two stronger buffers and its nets repaired to 150 ps at the
+# slow corner.
+set_max_transition -clock_path 0.15 [all_clocks]
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf sg13g2_buf_8 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
@@ -136,8 +119,10 @@ estimate_parasitics -placement
 # Macro clocks are therefore advanced by 0.6 ns at the slow corner, which
 # leaves the address path (about 5 ns spare) and the write data path to
 # pay for it in setup.
+# Within 400 um the south banks found no tap early enough and got 0.1 ns
+# or less (run trial-9), so taps are searched across 1,200 um.
 set advance 0.6
-set reach   [expr {round(400.0 * $dbu)}]
+set reach   [expr {round(1200.0 * $dbu)}]
 set leaf    sg13g2_buf_8
 
 # Mean, earliest and latest arrival at the clk registers, slow corner

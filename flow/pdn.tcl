@@ -172,7 +172,22 @@ foreach net_name {VDD VSS} {
       set x1 [$best xMin]
       set x2 [$best xMax]
       odb::dbSBox_create $swire $top2 $x1 $y1 $x2 $y2 STRIPE
-      odb::dbSBox_create $swire $via [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] STRIPE
+
+      # Where the grid already has its own via in the tap, a second array
+      # would merge cuts with it and break TV2.a and TV2.b (run signoff-1).
+      set joined 0
+      foreach grid_wire [$net getSWires] {
+        foreach shape [$grid_wire getWires] {
+          if {[$shape isVia] && [$shape getBlockVia] ne "NULL"
+              && [[[$shape getBlockVia] getBottomLayer] getName] eq "TopMetal1"
+              && [$shape xMin] < $x2 && [$shape xMax] > $x1 && [$shape yMin] < $y2 && [$shape yMax] > $y1} {
+            set joined 1
+          }
+        }
+      }
+      if {!$joined} {
+        odb::dbSBox_create $swire $via [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] STRIPE
+      }
       set bpin [odb::dbBPin_create $bterm]
       odb::dbBox_create $bpin $top2 $x1 $y1 $x2 $y2
       $bpin setPlacementStatus FIRM

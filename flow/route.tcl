@@ -3,11 +3,13 @@
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/routing.tcl
 set reports [stage_reports 8_route]
 set ::clock_tree_built 1
-read_stage $design_dir/7_cts.odb
+read_stage_corners $design_dir/7_cts.odb
 routing_layers
 routing_adjustments
+set_dont_use $place(dont_use)
 set block [ord::get_db_block]
 
 # ============================================================================
@@ -26,14 +28,77 @@ if {$congested} {
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 > $reports/global_route_setup.rpt
 set global_wns [worst_slack -max]
+set global_tns [total_negative_slack -max]
 set global_hold [worst_slack -min]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_drv.rpt
+
+# ============================================================================
+# Repair on global-route parasitics
+# ============================================================================
+
+# Without it, storage nets that placement parasitics showed short reached
+# -9.172 ns of setup and 9.2 ns of slew after routing (run signoff-1). Each
+# round of changes is legalized and its nets rerouted incrementally.
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+
+# Setup repair strings rebuffer cells in series on side paths, 23 of
+# sg13g2_buf_1 (2.6 ns) on a bank address path in run trial-9. Every
+# rebuffer cell next to another one is taken out, and repair below builds
+# those paths again.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set neighbours 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst && [string match rebuffer* [[$other getInst] getName]]} {
+        incr neighbours
+      }
+    }
+  }
+  if {$neighbours > 0} {
+    lappend chained [$inst getName]
+  }
+}
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+}
+
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
+set cells_design [llength [$block getInsts]]
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_passes 50 -skip_last_gasp
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+repair_timing -setup -repair_tns 100 -max_passes 50 -skip_last_gasp
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_timing.rpt
+set cells_timing [llength [$block getInsts]]
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -corner slow -format full_clock_expanded > $reports/repaired_setup.rpt
+report_checks -path_delay min -group_path_count 20 -corner fast -format full_clock_expanded > $reports/repaired_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/repaired_drv.rpt
+set repaired_wns [worst_slack -max]
+set repaired_tns [total_negative_slack -max]
+set repaired_hold [worst_slack -min]
+write_db $design_dir/8_1_repaired.odb
 
 # ============================================================================
 # Antennas and fill
 # ============================================================================
 
-set diode      sg13g2_antennanp
-set fillers    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set drc_report $reports/drc.rpt
 
 repair_antennas $diode -iterations 5 -ratio_margin 10
@@ -51,35 +116,14 @@ global_connect
 # Interim marker reports show early where a short will not clear.
 detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 4
 
-# A diode added after detailed routing needs room, so the fill is taken out
-# for each further round and put back before the router runs again.
-set antenna_nets [check_antennas -report_file $reports/antenna.rpt]
-set antenna_first $antenna_nets
-set round 0
-while {$antenna_nets > 0 && $round < 3} {
-  incr round
-  remove_fillers
-  repair_antennas $diode -iterations 5 -ratio_margin 10
-  filler_placement $fillers
-  global_connect
-  detailed_route -output_drc $drc_report -verbose 1
-  set antenna_nets [check_antennas -report_file $reports/antenna.rpt]
-}
+set antenna_first [check_antennas -report_file $reports/antenna.rpt]
+lassign [antenna_rounds $reports $drc_report] round antenna_nets
 
 # ============================================================================
 # Stage checks
 # ============================================================================
 
-set markers 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr markers
-    }
-  }
-  close $handle
-}
+set markers [count_markers $drc_report]
 set routed [design_is_routed]
 
 set diodes 0
@@ -95,7 +139,14 @@ foreach inst [$block getInsts] {
 
 set summary [open $reports/summary.rpt w]
 puts $summary [format "%-28s%14.3f" "global route wns ns" $global_wns]
+puts $summary [format "%-28s%14.3f" "global route tns ns" $global_tns]
 puts $summary [format "%-28s%14.3f" "global route hold ns" $global_hold]
+puts $summary [format "%-28s%14d" "chained rebuffers removed" [llength $chained]]
+puts $summary [format "%-28s%14d" "design repair cells" [expr {$cells_design - $cells_before}]]
+puts $summary [format "%-28s%14d" "timing repair cells" [expr {$cells_timing - $cells_design}]]
+puts $summary [format "%-28s%14.3f" "repaired wns ns" $repaired_wns]
+puts $summary [format "%-28s%14.3f" "repaired tns ns" $repaired_tns]
+puts $summary [format "%-28s%14.3f" "repaired hold ns" $repaired_hold]
 puts $summary [format "%-28s%14d" "antenna nets first route" $antenna_first]
 puts $summary [format "%-28s%14d" "antenna rounds" $round]
 puts $summary [format "%-28s%14d" "antenna nets" $antenna_nets]

@@ -65,8 +65,10 @@ set top_tracks {
 # Floorplan
 # ============================================================================
 
-set floorplan(utilization)     0.52
-set floorplan(aspect)          1.6
+# The die was fixed at RTL freeze for 52% utilization at 1.6:1 on the
+# frozen netlist, and no longer follows the synthesized area.
+set floorplan(die_width)       3385.44
+set floorplan(die_height)      2116.80
 # The margin is rounded up to whole sites in x and whole rows in y
 set floorplan(core_margin)     10.08
 set floorplan(keepout_width)   0.18
@@ -204,6 +206,30 @@ proc read_libraries {} {
 proc read_stage {odb} {
   global sdc_func rc_script
   read_libraries
+  read_db $odb
+  read_sdc $sdc_func
+  source $rc_script
+}
+
+# Hold repair needs the fast corner beside the slow one
+proc read_stage_corners {odb} {
+  global tech_lef cell_lef macro_lefs slow_libs platform_dir sram_dir macro_cells sdc_func rc_script
+  set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+  foreach cell $macro_cells {
+    lappend fast_libs $sram_dir/lib/${cell}_fast_1p32V_m55C.lib
+  }
+  define_corners slow fast
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
   read_db $odb
   read_sdc $sdc_func
   source $rc_script

@@ -22,6 +22,12 @@ CLOCKS = ["clk", "aclk", "tck"]
 MACRO_CLOCK = "clk"
 SYNCHRONOUS = ("aclk", "clk")
 
+# Targets of the specification, section 12.1, slow corner
+INSERTION_MAX_NS = {"clk": 4.0}
+SKEW_MAX_NS = 0.97
+SYNCHRONOUS_GAP_NS = 0.1
+ADVANCE_NS = (0.45, 0.75)
+
 # ============================================================================
 # Database, slow corner and constraints
 # ============================================================================
@@ -162,8 +168,6 @@ check("clock pins reached", not unclocked,
 # Insertion delay and skew
 # ============================================================================
 
-# The specification sets no insertion delay, skew or aclk to clk figure
-# for the trees, so these are reported without a verdict.
 means = {}
 for clock in CLOCKS:
     values = [found[clock] for found in registers.values()
@@ -172,21 +176,29 @@ for clock in CLOCKS:
     if not values:
         continue
     means[clock] = sum(values) / len(values)
-    report(f"insertion {clock}", f"mean {means[clock]:.3f} ns, min {min(values):.3f}, max {max(values):.3f}")
-    report(f"skew {clock}", f"{max(values) - min(values):.3f} ns")
+    insertion = f"mean {means[clock]:.3f} ns, min {min(values):.3f}, max {max(values):.3f}"
+    if clock in INSERTION_MAX_NS:
+        check(f"insertion {clock}", means[clock] <= INSERTION_MAX_NS[clock],
+              f"{insertion}, at most {INSERTION_MAX_NS[clock]:.2f}")
+    else:
+        report(f"insertion {clock}", insertion)
+    skew = max(values) - min(values)
+    check(f"skew {clock}", skew <= SKEW_MAX_NS, f"{skew:.3f} ns, at most {SKEW_MAX_NS:.2f}")
 
 late, early = SYNCHRONOUS
 if late in means and early in means:
-    report(f"latency {late} - {early}", f"{means[late] - means[early]:+.3f} ns between register means")
+    gap = means[late] - means[early]
+    check(f"latency {late} - {early}", abs(gap) <= SYNCHRONOUS_GAP_NS,
+          f"{gap:+.3f} ns between register means, within {SYNCHRONOUS_GAP_NS:.2f}")
+else:
+    check(f"latency {late} - {early}", False, "a clock reaches no register")
 
 # ============================================================================
 # Macro clock advance
 # ============================================================================
 
 # The advance is the clk register mean less the pin latency, so a macro
-# clocked ahead of its registers has a positive one. The flow aims at
-# 0.6 ns, and the specification only asks that the advance be derived from
-# the 0.91 ns input hold, so no range is judged.
+# clocked ahead of its registers has a positive one.
 patterns = [("bank", r"g_bank\\?\[(\d+)\\?\]"), ("flag", r"g_copy\\?\[(\d+)\\?\]"),
             ("lane", r"g_lane\\?\[(\d+)\\?\]")]
 
@@ -209,7 +221,8 @@ for pin in sorted(macro_pins, key=lambda name: (role(name), name)):
         check(f"advance {name}", False, f"not reached by {MACRO_CLOCK}")
         continue
     advances.append(means[MACRO_CLOCK] - found[MACRO_CLOCK])
-    report(f"advance {name}", f"{advances[-1]:+.3f} ns, pin at {found[MACRO_CLOCK]:.3f} ns")
+    check(f"advance {name}", ADVANCE_NS[0] <= advances[-1] <= ADVANCE_NS[1],
+          f"{advances[-1]:+.3f} ns, pin at {found[MACRO_CLOCK]:.3f} ns, target {ADVANCE_NS[0]:.2f} to {ADVANCE_NS[1]:.2f}")
 if advances:
     report("advance range", f"{min(advances):+.3f} to {max(advances):+.3f} ns over {len(advances)} pins")
 

@@ -15,10 +15,10 @@ database = sys.argv[1]
 # Targets
 # ============================================================================
 
+DIE_UM = (3385.44, 2116.80)
+DIE_AREA_UM2 = (7159000, 7173500)
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.005
-ASPECT = 1.6
-ASPECT_TOLERANCE = 0.005
 KEEPOUT_WIDTH = 0.18
 KEEPOUT_HEIGHT = 0.22
 CHANNEL_UM = 40.0
@@ -81,10 +81,9 @@ def base_name(name):
 # Flow settings
 # ============================================================================
 
-check("setting utilization", abs(float(setting("floorplan(utilization)")) - UTILIZATION) < 1e-9,
-      setting("floorplan(utilization)"))
-check("setting aspect", abs(float(setting("floorplan(aspect)")) - ASPECT) < 1e-9,
-      setting("floorplan(aspect)"))
+check("setting die", abs(float(setting("floorplan(die_width)")) - DIE_UM[0]) < 1e-6
+      and abs(float(setting("floorplan(die_height)")) - DIE_UM[1]) < 1e-6,
+      f"{setting('floorplan(die_width)')} x {setting('floorplan(die_height)')} um")
 check("setting keep-out",
       float(setting("floorplan(keepout_width)")) >= KEEPOUT_WIDTH
       and float(setting("floorplan(keepout_height)")) >= KEEPOUT_HEIGHT,
@@ -110,8 +109,8 @@ die = box_tuple(block.getDieArea())
 core = box_tuple(block.getCoreArea())
 die_w = (die[2] - die[0]) / dbu
 die_h = (die[3] - die[1]) / dbu
-check("aspect", abs(die_w / die_h - ASPECT) / ASPECT <= ASPECT_TOLERANCE,
-      f"{die_w:.2f} x {die_h:.2f} um, {die_w / die_h:.4f}")
+check("die", DIE_AREA_UM2[0] <= die_w * die_h <= DIE_AREA_UM2[1],
+      f"{die_w:.2f} x {die_h:.2f} um, {die_w * die_h:.0f} um2, {die_w / die_h:.4f}:1")
 
 blockages = [box_tuple(b.getBBox()) for b in block.getBlockages() if not b.isSoft()]
 corner = [b for b in blockages if b[0] <= die[0] and b[1] <= die[1]]
@@ -386,6 +385,13 @@ for net_name in ("VDD", "VSS"):
               f"{len(edge_pins)} pins at x " + " ".join(f"{p[0] / dbu:.2f}" for p in sorted(edge_pins))
               + (f", off a strap at {' '.join(loose)}" if loose else "")
               + (", two on one strap" if shared else ""))
+
+        # Two TopVia2 arrays that overlap merge their cuts, which breaks
+        # TV2.a and TV2.b (run signoff-1).
+        stacked = [f"{p[0] / dbu:.2f}" for p in edge_pins
+                   if sum(1 for v in vias if overlaps(v, p)) != 1]
+        check(f"tap vias {net_name} {edge}", edge_pins and not stacked,
+              f"{len(edge_pins)} taps" + (f", not one TopVia2 array at x {' '.join(stacked)}" if stacked else ", one TopVia2 array each"))
 
         low, high = spans[edge]
         for index, fraction in enumerate(fractions):

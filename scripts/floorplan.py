@@ -74,8 +74,6 @@ sized_area = cell_area
 # Outline
 # ============================================================================
 
-utilization = number("floorplan(utilization)")
-aspect = number("floorplan(aspect)")
 keep_w = number("floorplan(keepout_width)")
 keep_h = number("floorplan(keepout_height)")
 site_width = 0.48
@@ -91,29 +89,12 @@ margin = number("floorplan(core_margin)")
 margin_x = math.ceil(margin / site_width - 1e-9) * site_width
 margin_y = math.ceil(margin / row_height - 1e-9) * row_height
 
-needed = (sized_area + macro_area) / utilization
-
-
-def free_area(height):
-    width = aspect * height
-    core = (width - 2 * margin_x) * (height - 2 * margin_y)
-    keepout = (keep_w * width - margin_x) * (keep_h * height - margin_y)
-    return core - keepout
-
-
-low, high = 100.0, 20000.0
-for _ in range(200):
-    mid = 0.5 * (low + high)
-    if free_area(mid) < needed:
-        low = mid
-    else:
-        high = mid
-height = high
-
-core_w = math.ceil((aspect * height - 2 * margin_x) / site_width) * site_width
-core_h = math.ceil((height - 2 * margin_y) / row_height) * row_height
-die_w = core_w + 2 * margin_x
-die_h = core_h + 2 * margin_y
+die_w = number("floorplan(die_width)")
+die_h = number("floorplan(die_height)")
+core_w = die_w - 2 * margin_x
+core_h = die_h - 2 * margin_y
+if abs(core_w / site_width - round(core_w / site_width)) > 1e-6 or abs(core_h / row_height - round(core_h / row_height)) > 1e-6:
+    fail(f"die {die_w} x {die_h} um leaves a core of {core_w:.3f} x {core_h:.3f} um, not whole sites and rows")
 
 design.evalTclString(
     "initialize_floorplan -site $site_name "

@@ -5,8 +5,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Twice the planned 31,000 cells, as a ceiling on the synthesized size.
-cells = 62000
+# Twice the planned size, as a ceiling on the synthesized netlist. The size
+# is planned at 100,000 cells, as measured at the frozen RTL with two lanes
+# (100,697 logic cells), in place of the first estimate of 31,000.
+cells = 200000
 
 # Static drop at the virus power. The specification allows 2% at 1.25 times
 # that power, and drop is linear in current, so 2% / 1.25 = 1.6%.
@@ -117,3 +119,11 @@ min = 205
 [[goal]]
 figure = "bench_line_mbps"
 min = 60
+
+# Outline at RTL freeze
+# 52% utilization at 1.6:1 on the frozen netlist gives 3385.44 x 2116.80 um.
+# The bounds hold the die to that outline within 0.1%.
+[[goal]]
+figure = "die_area_um2"
+min = 7159000
+max = 7173500

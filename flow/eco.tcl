@@ -1,0 +1,121 @@
+# ----------------------------------------------------------------------------
+# eco.tcl    Repair on extracted parasitics and incremental route
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/routing.tcl
+set reports [stage_reports 9_eco]
+set ::clock_tree_built 1
+read_stage_corners $design_dir/8_route.odb
+routing_layers
+set_dont_use $place(dont_use)
+set block [ord::get_db_block]
+
+read_spef -corner slow $design_dir/8_route.spef
+read_spef -corner fast $design_dir/8_route.spef
+
+# ============================================================================
+# Before
+# ============================================================================
+
+report_checks -path_delay max -group_path_count 20 -corner slow -format full_clock_expanded > $reports/setup_before.rpt
+report_checks -path_delay min -group_path_count 20 -corner fast -format full_clock_expanded > $reports/hold_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/drv_before.rpt
+set wns_before [worst_slack -max]
+set tns_before [total_negative_slack -max]
+set hold_before [worst_slack -min]
+
+remove_fillers
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# New nets have no extracted parasitics, so the resizer estimates them
+# from placement. Setup is repaired with a margin for that.
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50 -skip_last_gasp
+repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+set wns_repaired [worst_slack -max]
+set hold_repaired [worst_slack -min]
+
+# Only new and resized cells may move in legalization
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The wires of every net on a new or resized cell are taken up, so that the
+# router reconnects them to the cells' new pins.
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+filler_placement $fillers
+global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+set drc_report $reports/drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+lassign [antenna_rounds $reports $drc_report] round antenna_nets
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set markers [count_markers $drc_report]
+set routed [design_is_routed]
+
+set summary [open $reports/summary.rpt w]
+puts $summary [format "%-28s%14.3f" "extracted wns ns" $wns_before]
+puts $summary [format "%-28s%14.3f" "extracted tns ns" $tns_before]
+puts $summary [format "%-28s%14.3f" "extracted hold ns" $hold_before]
+puts $summary [format "%-28s%14.3f" "repaired wns ns" $wns_repaired]
+puts $summary [format "%-28s%14.3f" "repaired hold ns" $hold_repaired]
+puts $summary [format "%-28s%14d" "changed cells" [llength $changed]]
+puts $summary [format "%-28s%14d" "rerouted nets" [dict size $nets]]
+puts $summary [format "%-28s%14d" "antenna rounds" $round]
+puts $summary [format "%-28s%14d" "antenna nets" $antenna_nets]
+puts $summary [format "%-28s%14d" "drc markers" $markers]
+puts $summary [format "%-28s%14s" "all nets routed" [expr {$routed ? "yes" : "no"}]]
+close $summary
+puts [exec cat $reports/summary.rpt]
+
+write_db $design_dir/9_eco.odb
+if {!$routed} {
+  error "eco: nets left unrouted"
+}
