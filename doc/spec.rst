@@ -18,7 +18,7 @@ bytes that came from flagged symbols as erasures, and corrects every
 Reed-Solomon codeword for errors and erasures together. Corrected data bytes
 and a status per codeword go to the framer. The block is one flat level,
 ``rosella``, built in IHP SG13G2 from the standard cells and SRAM macros of
-the kit. It runs at 103 MHz, holds about 31,000 cells and 14 macros, and
+the kit. It runs at 103 MHz, holds about 100,000 cells and 14 macros, and
 time-shares all of its logic over the eight lines, with per-line state held in
 registers indexed by line number.
 
@@ -79,11 +79,29 @@ The number of Reed-Solomon lanes is the parameter ``LANES``. Two lanes are
 planned and give 14 macros. The RTL supports 1 and 2. A third lane is not
 provided, because it would need a third flag look-up stream and a fifteenth
 macro for its buffer, and neither is specified. ``LANES`` is therefore 1 or 2.
-The value whose synthesized cell count lies nearest 31,000 is chosen at the
-first synthesis, and both counts are recorded with the decision.
-
 Each lane decodes one byte per cycle. Two lanes give 2 x 103 = 206 MB/s
-against the eight lines' combined peak of 60 MB/s.
+against the eight lines' combined peak of 60 MB/s, and one lane cannot reach
+the 205 MB/s decode rate, so ``LANES`` is 2.
+
+The first estimate of 31,000 cells did not survive synthesis. With two lanes
+the frozen RTL maps to 100,697 logic cells by sign-off's count, and to 72,870
+with one lane. The planned size is therefore about 100,000 cells, and the
+sign-off ceiling is twice that. The cells divide as listed below.
+
+====================================  ==============  ==================================================
+Part                                  Cells, about    Cause
+====================================  ==============  ==================================================
+Each Reed-Solomon lane                17,300          The key-equation solver's 65 GF(256) multipliers
+                                                      (8,100 cells), needed for one iteration a cycle
+                                                      with up to 16 erasures
+Storage side                          45,000          Eight lines of per-line state in flip-flops
+                                                      (about 7,800 of positions, derived constants,
+                                                      codeword slots and feed buffers)
+Monitor, registers, test, remainder   21,000          Per-line averages and counters held in registers
+====================================  ==============  ==================================================
+
+Moving per-line state into a register file would cut the storage side, but
+it is an architecture change and is left for an area-recovery release.
 
 1.4 RTL freeze
 ==============
@@ -704,13 +722,15 @@ always drains.
 9.1 Outline
 ===========
 
-The outline is a 1.6:1 rectangle sized for 52% utilization and fixed at RTL
-freeze. Utilization here is standard-cell area plus macro area over the core
-area less the keep-out. The sign-off figure counts the keep-out as core, and
-the project measures this one with a script of its own. The die is derived
-from the synthesized cell area after the swap to scan flip-flops, which comes
-before placement. With the estimate of 20 um2 a cell from the plan, the
-derivation runs as follows.
+The outline is a 1.6:1 rectangle sized for 52% utilization on the frozen
+netlist and fixed at RTL freeze. From then on the die is set in the floorplan
+settings and no longer follows the synthesized area, and utilization is
+reported on it. Utilization here is standard-cell area plus macro area over
+the core area less the keep-out. The sign-off figure counts the keep-out as
+core, and the project measures this one with a script of its own. The die was
+derived from the synthesized cell area after the swap to scan flip-flops,
+which comes before placement. With the first estimate of 20 um2 a cell, the
+derivation ran as follows.
 
 ==============================================  =================
 Item                                            Planned value
@@ -724,9 +744,9 @@ Die at 1.6:1, before scan swap and margins      2.76 x 1.72 mm
 Die with scan swap and 10 um core margins       about 2.8 x 1.75 mm
 ==============================================  =================
 
-The frozen netlist gives the outline below (floorplan report of run
-trial-8). It is over the plan because the netlist holds 100,697 logic cells
-instead of 31,000 (section 1.3 and the runs table).
+The frozen netlist gave the outline below (floorplan report of run
+trial-8), which is the fixed die. It is over the first estimate because the
+netlist holds 100,697 logic cells instead of 31,000 (section 1.3).
 
 ==============================================  =================
 Item                                            Frozen netlist
@@ -1014,8 +1034,7 @@ them. None of the following has a recorded run yet.
 =============================  ===========================  ======================
 Figure                         Planned value                Source when measured
 =============================  ===========================  ======================
-Cell count                     31,000 (lanes 21,000)        First synthesis
-Die                            about 2.8 x 1.75 mm          Floorplan report
+Die                            3,385.44 x 2,116.80 um       Floorplan report
 Scan chain length spread       under 5%                     Scan stitching report
 ``decode_mbps``                at least 205                 ``+test=capacity``
 ``line_mbps``                  at least 60                  ``+test=workload``

@@ -378,6 +378,38 @@ repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set after_second [llength [$block getInsts]]
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+
+# Repair and legalization move the tree's arrivals, which left macros
+# advanced by 0.33 to 0.96 ns (run trial-10). A macro outside the window is
+# moved to another tap with the delay through its buffer as measured now,
+# and hold and setup are repaired again.
+set window {0.45 0.75}
+estimate_parasitics -placement
+lassign [register_arrivals] settled_mean
+set retuned 0
+foreach tap $taps buffer $buffers {
+  lassign $tap inst clock_pins net_in pin_x pin_y nets
+  set pin [get_pins [$inst getName]/[[[lindex $clock_pins 0] getMTerm] getName]]
+  set arrival [get_property $pin arrival_max_rise]
+  set advance_now [expr {$settled_mean - $arrival}]
+  if {$advance_now >= [lindex $window 0] && $advance_now <= [lindex $window 1]} {
+    continue
+  }
+  set current [[$buffer findITerm A] getNet]
+  set delay [expr {$arrival - [lindex [driver_arrival $current] 0]}]
+  set retap [nearest_tap $nets $pin_x $pin_y [expr {$settled_mean - $advance - $delay}] $reach]
+  if {$retap ne "" && $retap ne $current} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $retap
+    incr retuned
+  }
+}
+if {$retuned > 0} {
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  repair_timing -setup -repair_tns 100 -max_passes 50 -skip_last_gasp
+  detailed_placement
+}
 check_placement -verbose
 global_connect
 
@@ -423,6 +455,7 @@ puts $summary [format "%-28s%14d" "design repair cells" [expr {$after_design - $
 puts $summary [format "%-28s%14d" "setup repair cells" [expr {$after_setup - $after_design}]]
 puts $summary [format "%-28s%14d" "hold repair cells" [expr {$after_hold - $after_setup}]]
 puts $summary [format "%-28s%14d" "second repair cells" [expr {$after_second - $after_hold}]]
+puts $summary [format "%-28s%14d" "macros retuned" $retuned]
 puts $summary [format "%-28s%14.3f" "setup wns ns" [worst_slack -max]]
 puts $summary [format "%-28s%14.3f" "setup tns ns" [total_negative_slack -max]]
 puts $summary [format "%-28s%14.3f" "hold wns ns" [worst_slack -min]]

@@ -27,9 +27,25 @@ set hold_before [worst_slack -min]
 
 remove_fillers
 
+# Connections before repair, so that every net whose pins change can be
+# rerouted: buffering, resizing and pin swaps all move a net's pins.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [net_pins $net]
+  }
 }
 
 # ============================================================================
@@ -64,8 +80,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The wires of every net on a new or resized cell are taken up, so that the
-# router reconnects them to the cells' new pins.
+# The wires of every net on a new or resized cell, and of every net whose
+# pins changed, are taken up, so that the router reconnects them.
 set nets [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -73,6 +89,15 @@ foreach inst $changed {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set nets [$net getName] $net
     }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set nets $name $net
   }
 }
 dict for {name net} $nets {

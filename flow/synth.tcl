@@ -47,6 +47,13 @@ hierarchy -check -top rosella
 # Generic synthesis by unit
 # ============================================================================
 
+# Register arrays are mapped to flops word by word before synth. Its
+# memory pass would merge the writes of an array into wide words and name
+# the flops after them (evaluator_term[1][0] would hold bit 0 of
+# evaluator_term[8]), which pairs the wrong registers in equivalence.
+yosys proc
+memory -nowiden
+
 synth -top rosella
 
 # The hierarchy table counts each instance without its submodules, so the
