@@ -15,39 +15,73 @@ a 1.6:1 rectangle with its southwest corner left free for the chip's
 laser-fuse trim bank. The demodulator abuts its west edge, the framer sits
 across the die to the east, and the AXI4-Lite master and the chip TAP reach it
 from the north. The block owns its clock trees, its power grid up to TopMetal2
-and its scan chains. The planned die is about 2.8 mm by 1.75 mm, derived in
-the Rosella-INP specification, Section 9.1. The outline is fixed at RTL freeze
-and the LEF gives the final figure.
+and its scan chains. The die is 3385.44 um by 2116.80 um (7,166,299 um2). It
+was fixed at RTL freeze and is derived in the Rosella-INP specification,
+Section 9.1.
 
 ===========
 2 Views
 ===========
 
-The views below are handed to the chip team. The Makefile of the block is to
-build them from a clean checkout. Its hand-off target is not written yet, and
-no view has been produced.
+The views below are handed to the chip team. ``make views`` writes them into
+``build/rosella`` from the database of the final stage, which streams the
+block after its ECO, and ``make signoff`` builds them before it runs
+sign-off. No view is committed. The hand-off set is taken from the run that
+signs off, and that run is to be named here once it is recorded.
 
-================  ===========================================  ==========================
-View              Content                                      Corners or modes
-================  ===========================================  ==========================
-GDS               Full layout, macros included                 
-LEF               Abstract with pins, obstructions and the     
-                  keep-out left open
-Liberty           Timing model of the block's ports            slow 1.08 V 125 C,
-                                                               typical 1.20 V 25 C,
-                                                               fast 1.32 V -40 C
-Netlist           Gate-level Verilog after scan and ECO        
-SPEF              Extracted parasitics                         slow with max RC,
-                                                               fast with min RC, typical
-SDC               Constraints by mode                          ``func``, ``shift``,
-                                                               ``capture``
-IR maps           Static drop per rail with the virus          one map per rail
-                  activity
-================  ===========================================  ==========================
+================  ==============================  ===========================================  ==========================
+View              File in ``build/rosella``       Content                                      Corners or modes
+================  ==============================  ===========================================  ==========================
+GDS               ``final.gds``                   Full layout, macros included
+LEF               ``views/rosella.lef``           Abstract with pins and obstructions
+Liberty           ``views/rosella_slow.lib``,     Timing model of the block's ports            slow 1.08 V 125 C,
+                  ``views/rosella_typ.lib``,                                                   typical 1.20 V 25 C,
+                  ``views/rosella_fast.lib``                                                   fast 1.32 V -40 C
+Netlist           ``views/rosella.v``             Gate-level Verilog after scan and ECO, with
+                                                  supply pins and without fill cells
+SPEF              ``views/rosella_slow.spef``,    Extracted parasitics                         slow, typical, fast
+                  ``views/rosella_typ.spef``,
+                  ``views/rosella_fast.spef``
+SDC               ``views/rosella_func.sdc``,     Constraints by mode                          ``func``, ``shift``,
+                  ``views/rosella_shift.sdc``,                                                 ``capture``
+                  ``views/rosella_capture.sdc``
+IR maps           ``power/``                      Static drop per rail with the virus          one map per rail
+                                                  activity (Section 6.3)
+================  ==============================  ===========================================  ==========================
 
 The SRAM timing in the slow and fast views rests on the kit's macro Liberty
 files. Figures that rest only on a typical or abstract SRAM model are marked
 as estimates where they are reported.
+
+2.1 Timing model
+================
+
+Each Liberty view is written in an OpenROAD session of its own, with only the
+cell and macro libraries of its corner loaded, on the SPEF of that corner.
+With several corners loaded in one session, the fast model took the slow
+corner's clock-to-output delays and hid hold misses at the top. The fast
+view uses the macros' fast models, which the kit gives at -55 C. Each view is
+to be read for its own chip corner only.
+
+The model is written from the ``func`` constraints with their driving cells
+removed and with a clock source latency of 0. The chip therefore applies its
+own drivers, loads and clock source latency. The port arcs include the clock
+insertion delay to the block's port registers, which is the reference of the
+port budgets (Section 3.3). The model covers the ``func`` mode only. The scan
+modes run at 25 MHz and are timed with the netlist, the SPEF of the corner
+and the SDC of the mode.
+
+The SDC views are the block's constraints as the timer wrote them after
+reading the slow corner's SPEF. Their port delays are resolved against the
+mean clock arrival at the port registers at the slow corner.
+
+The SPEF views are extracted with the kit's nominal rules. The slow view
+takes 12% more wire capacitance and the fast view 12% less, which is the
+spread that sign-off applies to the same rules.
+
+The abstract covers the whole outline with obstructions on Metal1 to
+TopMetal2, the keep-out included, and leaves only the pins open. The chip grid
+connects to the block at its supply pins alone (Section 6.1).
 
 ===============
 3 Placement
@@ -58,39 +92,50 @@ as estimates where they are reported.
 
 The southwest corner, 18% of the die width by 22% of its height, rounded
 outward to the row and site grid, holds no cell and no metal on any layer, the
-power grid of the block included. It is kept free for the laser-fuse trim bank
-of the chip, which is placed there inside the block outline. Chip routing and
-the chip grid must stay out of the corner too, since the fuses need a clear
-path for the laser.
+power grid of the block included. In the floorplan of run trial-9 it spans
+609.60 um by 468.72 um from the die origin (18.0% by 22.1%). It is kept free
+for the laser-fuse trim bank of the chip, which is placed there inside the
+block outline. Chip routing and the chip grid must stay out of the corner too,
+since the fuses need a clear path for the laser.
 
 3.2 Pins
 ========
 
-Signal pins are placed by edge as follows. Exact positions are in the LEF.
+Signal pins are placed by edge as listed below. Each pin is 1 um deep from
+the die edge, and the pins of an edge are spread at an even pitch and centred
+in the free span given, which keeps 20 um clear of the macros and the
+keep-out. The spans and pitches are those of run trial-9, and the LEF gives
+the exact positions.
 
-==========  ===================================================================  ===============
-Edge        Ports                                                                Layer
-==========  ===================================================================  ===============
-West        ``tone_*``, ``din_*``, ``clk``, ``rst_n``, ``scan_en``,              Metal3
-            ``test_mode``, ``scan_in``, all above the keep-out and bank 9
-East        ``dout_*``, ``scan_out``                                             Metal3
-North       ``s_axi_*``, ``aclk``, ``aresetn``, ``tck``, ``trst_n``, ``tms``,    Metal2, Metal4
-            ``tdi``, ``tdo``, ``tdo_en``, in the channel between banks 1 and 2
-==========  ===================================================================  ===============
+==========  ===========================================  ========  ====  =====================  ==========
+Edge        Ports                                        Layer     Pins  Span (um)              Pitch (um)
+==========  ===========================================  ========  ====  =====================  ==========
+West        ``tone_*``, ``din_*``, ``clk``, ``rst_n``,   Metal3    105   y 866.76 to 1745.26    7.98
+            ``scan_en``, ``test_mode``, ``scan_in``
+East        ``dout_*``, ``scan_out``                     Metal3    61    y 367.80 to 1745.26    22.26
+North       ``s_axi_*``, ``aclk``, ``aresetn``,          Metal2,   120   x 903.68 to 1063.84    0.96
+            ``tck``, ``trst_n``, ``tms``, ``tdi``,       Metal4
+            ``tdo``, ``tdo_en``
+==========  ===========================================  ========  ====  =====================  ==========
 
-The block routes its signals on Metal1 to Metal5 and its grid up to TopMetal2.
-Chip wiring therefore goes around the block and stays out of the keep-out on
-all layers.
+The west pins sit above bank 9 and the keep-out. The north pins alternate
+between Metal2 and Metal4 in the 200 um channel between banks 1 and 2. Signals
+of the block use Metal1 to Metal5 and its grid reaches TopMetal2, so chip
+wiring goes around the block and stays out of the keep-out on all layers.
 
 3.3 Port budgets
 ================
 
-The port budgets of the block assume the neighbours of Section 1. The external
-delays are 3.4 ns on the tone and byte inputs, 4.9 ns on the ready outputs, on
-the ``dout`` outputs and on ``dout_ready``, 8.7 ns on the AXI4-Lite ports and
-half a ``tck`` period on the TAP. The full table is in the specification,
-Section 12.2. The budgets count from the mean clock arrival at the block's
-port registers, and the Liberty model includes that arrival in its port arcs.
+The port budgets of the block assume the neighbours of Section 1. In the
+``func`` mode the external delays are 3.4 ns on the tone and byte inputs, on
+``rst_n`` and on ``aresetn``, 4.9 ns on the ready outputs, on the ``dout``
+outputs and on ``dout_ready``, 8.7 ns on the AXI4-Lite ports and half a
+``tck`` period on the TAP. The scan ports take 16.0 ns in the ``shift`` and
+``capture`` modes. The budgets assume an ``sg13g2_buf_4`` driver on every
+input and loads of 20 fF, or 40 fF on the ``dout`` outputs. The full table is
+in the specification, Section 12.2. The budgets count from the mean clock
+arrival at the block's port registers, and the Liberty model includes that
+arrival in its port arcs.
 
 ==============
 4 Clocking
@@ -99,7 +144,7 @@ port registers, and the Liberty model includes that arrival in its port arcs.
 4.1 Clocks
 ==========
 
-The block takes three clocks on separate pins.
+The block takes three clocks on separate pins, listed below.
 
 ========  ========  ===========  ========================================================
 Clock     Edge      Period (ns)  Source
@@ -111,6 +156,10 @@ Clock     Edge      Period (ns)  Source
 ========  ========  ===========  ========================================================
 
 In both scan modes the tester drives ``clk`` and ``aclk`` in phase at 25 MHz.
+The block's clock trees are held at the slow corner to a mean ``clk``
+register insertion delay of at most 4.0 ns, and the mean ``aclk`` register
+arrival to within 0.1 ns of the ``clk`` one (specification, Section 12.1).
+The insertion delays of the hand-off come from the run that signs off.
 
 4.2 clk and aclk
 ================
@@ -119,11 +168,17 @@ In both scan modes the tester drives ``clk`` and ``aclk`` in phase at 25 MHz.
 a rising edge of ``clk``. The block times the paths between the two clocks as
 synchronous paths, with the rising edges aligned at its pins and no
 synchronizer. Any skew between ``clk`` and ``aclk`` at the block pins
-therefore adds directly to those paths. The planned budget is 100 ps. The
-rising edges of ``clk`` and ``aclk`` must arrive at the block pins within 100
-ps of each other at every corner, and the crossing paths must show at least
-that much setup and hold slack at sign-off. The block's constraints do not
-reserve this margin yet.
+therefore adds directly to those paths. The budget is 100 ps. The rising
+edges of ``clk`` and ``aclk`` must arrive at the block pins within 100 ps of
+each other at every corner.
+
+The block reserves this budget in its constraints. In the ``func`` and
+``capture`` modes, 0.1 ns is added to the setup and the hold uncertainty of
+every path between the two clocks, in both directions (specification, Section
+12.1). A crossing path that meets timing at sign-off therefore leaves the
+chip its 100 ps. These paths lie wholly inside the block and are not visible
+in the Liberty model, so the chip must check the skew at the two pins on its
+own clock tree.
 
 =============
 5 Resets
@@ -131,7 +186,7 @@ reserve this margin yet.
 
 The three resets are independent and may be asserted alone or together, in any
 order and from any state. Their effect is given in the specification, Section
-2. The figures the chip must meet are listed below.
+2. The figures that the chip must meet are listed below.
 
 ============  ========  =================  =======================================
 Reset         Clock     Minimum length     Condition
@@ -156,12 +211,26 @@ must be asserted. ``rst_n`` must also be asserted after every BIST run
 ========
 
 The block has one supply net pair, ``VDD`` and ``VSS``, at 1.2 V. Each rail
-has six block pins on TopMetal2. Three sit on the north edge at about 1/6, 1/2
-and 5/6 of the die width. Three sit on the south edge at the same fractions of
-the span from the east edge of the keep-out to the east die edge, and none
-lies below the keep-out. Each pin sits on the block TopMetal1 strap nearest
-that point, and the LEF gives its exact position. The chip grid must connect
-to all twelve pins on TopMetal2.
+has six block pins on TopMetal2. Three sit on the north edge, on the rail's
+TopMetal1 strap nearest 1/6, 1/2 and 5/6 of the die width. Three sit on the
+south edge at the same fractions of the span from the east edge of the
+keep-out to the east die edge, and none lies below the keep-out. Each pin is
+10 um wide and reaches 20 um in from the die edge, so the north pins span y
+2096.80 um to 2116.80 um and the south pins y 0 to 20.00 um. The chip grid
+must connect to all twelve pins on TopMetal2.
+
+The west edges of the pins are listed below. They come from the grid stage
+of run trial-9 and hold for the present grid settings, and the LEF of the
+hand-off gives the final positions.
+
+======  ======  ====================  ====================  ====================
+Rail    Edge    West pin, x (um)      Middle pin, x (um)    East pin, x (um)
+======  ======  ====================  ====================  ====================
+VDD     North   575.08                1675.08               2775.08
+VSS     North   525.08                1725.08               2825.08
+VDD     South   1075.08               1975.08               2875.08
+VSS     South   1025.08               2025.08               2925.08
+======  ======  ====================  ====================  ====================
 
 6.2 IR budget share
 ===================
@@ -173,11 +242,40 @@ the drop of the chip grid from the pads to the block pins comes on top of the
 block figure. The chip budget must leave the block its 2% and hold the chip
 grid drop up to the taps within what remains.
 
-The planned virus power is about 100 mW at the typical corner, or about 83 mA
-a rail. The current divides unevenly over the six pins of a rail, because the
-hot spots sit in the east of the block and the keep-out turns the south pins'
-current around the corner. The per-rail IR maps show the split once the
-sign-off IR run has been made.
+The current is expected to divide unevenly over the six pins of a rail,
+because the hot spots sit in the east of the block and the keep-out turns the
+south pins' current around the corner. The per-rail IR maps show the split.
+
+6.3 Power and IR maps
+=====================
+
+``make power`` runs the workload, capacity and virus tests on the routed
+netlist to record their activity, reports their power at the typical corner
+with the typical SPEF, and analyses the static drop of each rail on the virus
+activity. The virus cannot keep all
+ten banks busy, so the unfilled bank accesses are added as power on the ten
+1024x32 banks (specification, Section 11). The results are written to
+``build/rosella/power``. The figures below are to be measured on the hand-off
+database.
+
+==================================  ===============  ==========================================
+Figure                              Value            Written by ``make power`` to
+==================================  ===============  ==========================================
+Workload power, typical             to be measured   ``power_workload.rpt``
+Virus power, typical                to be measured   ``power_virus.rpt``
+Virus to workload power             to be measured   summary printed by ``make power``
+Bank power added to the virus       to be measured   ``analysis.rpt``
+Worst static drop, VDD              to be measured   ``ir_VDD.rpt``
+Worst static drop, VSS              to be measured   ``ir_VSS.rpt``
+Drop map, VDD                       to be measured   ``ir_VDD.png``, ``ir_VDD_map.csv``
+Drop map, VSS                       to be measured   ``ir_VSS.png``, ``ir_VSS_map.csv``
+==================================  ===============  ==========================================
+
+The only figures so far come from run signoff-1 on the trial-6 database,
+whose grid has since been replaced. It read 168.2 mW of virus power at the
+typical corner and a worst drop of 17.7 mV. They are not hand-off figures,
+but the virus power is well above the 100 mW planned in the specification,
+Section 10.3.
 
 ==================
 7 Test access
@@ -188,7 +286,7 @@ sign-off IR run has been made.
 
 The block has eight scan chains with lengths within 5% of each other, on
 ``scan_in[7:0]`` (west) and ``scan_out[7:0]`` (east). The chip's test
-controller drives the mode pins as below.
+controller drives the mode pins as listed below.
 
 ==========  ===========  =============  ================================================
 Mode        ``scan_en``  ``test_mode``  Notes
@@ -240,16 +338,38 @@ run, and the core stays held after it until ``rst_n``.
 9 Open items
 =================
 
-Figures in the documents of the block come from recorded runs, and any other
-figure is marked as planned or derived. The following items are open.
+The block is not signed off, and no hand-off view has been released. Figures
+in the documents of the block come from recorded runs, and any other figure
+is marked as planned or derived. The following items are open.
 
-* Synthesis and a trial placement are recorded in the runs table. No clock
-  tree, routing or sign-off run is recorded yet, so timing, drop and power
-  are planned figures.
-* The block is about three times the planned cell count, and the die grows
-  with it (runs table, run trial-1).
-* The ``clk`` to ``aclk`` skew budget of Section 4.2 is not reserved in the
-  constraints.
-* The IR run is to add the access power of the bank cycles that the virus
-  cannot fill, about 38 mW at the typical corner (specification, Section 11).
-  This is not configured yet.
+* The only routed database judged by sign-off (run signoff-1) is trial-6's,
+  which predates the present grid, taps and clock trees. The views, the tap
+  and pin positions of the LEF, the timing and the power and drop figures are
+  all to come from a routed run of the present flow that signs off.
+* Timing after routing. Run signoff-1 missed setup by 9.172 ns at the slow
+  corner and hold by 0.055 ns, with 1,001 slew and 231 capacitance misses,
+  because no repair ran after routing. Repair after global routing and an
+  ECO stage on extracted parasitics have since been added, but have not yet
+  run on a routed block.
+* DRC and LVS. Run signoff-1 found ``VDD`` shorted to ``VSS`` on Metal5 and
+  TopVia2 errors at the north ``VDD`` taps. The grid has since been
+  corrected for both, and the layout check passes on the grid of run
+  trial-9, but neither fix has been through routing and the DRC and LVS
+  decks.
+* Equivalence. 502 register next states of the lanes were not proved against
+  the RTL in run signoff-1. A change to synthesis that keeps register arrays
+  word by word addresses this and has not yet been through a sign-off run.
+* Clock trees. The clock check misses the targets of the specification,
+  Section 12.1, on the tree of run trial-9, where four banks are clocked
+  ahead of their registers by 0.22 ns or less against at least 0.45 ns. Run
+  signoff-1 also found one clock pin at 158.75 ps of slew at the typical
+  corner against 150 ps.
+* ``make power`` has not completed a run, so the power figures, the ratio and
+  the IR maps of Section 6.3 are not measured.
+* The abstract obstructs the whole outline on every layer, the keep-out
+  included, as seen in the abstract written from run trial-6r. It does not
+  leave the corner open for the trim bank, and how the bank is placed over
+  the obstruction is not settled.
+* The exact flag latency of 8 cycles is not visible at the ports, and BIST
+  failure reporting cannot be reached without a faulty macro. Both are
+  checked only by unit testbenches outside the sign-off testbench.

@@ -16,6 +16,37 @@ set block [ord::get_db_block]
 # Global route
 # ============================================================================
 
+# Setup repair strings rebuffer cells in series on side paths, 23 of
+# sg13g2_buf_1 (2.6 ns) on a bank address path in run trial-9. Every
+# rebuffer cell next to another one is taken out, and repair after global
+# route builds those paths again. Removal inside an incremental global
+# route crashes the router (run trial-10), so it comes first.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set neighbours 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst && [string match rebuffer* [[$other getInst] getName]]} {
+        incr neighbours
+      }
+    }
+  }
+  if {$neighbours > 0} {
+    lappend chained [$inst getName]
+  }
+}
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+}
+
+
 # Overflow ends the router with GRT-0116, which is held until the
 # congestion report and the database are written.
 set congested [catch {
@@ -41,35 +72,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # round of changes is legalized and its nets rerouted incrementally.
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
-
-# Setup repair strings rebuffer cells in series on side paths, 23 of
-# sg13g2_buf_1 (2.6 ns) on a bank address path in run trial-9. Every
-# rebuffer cell next to another one is taken out, and repair below builds
-# those paths again.
-set chained {}
-foreach inst [$block getInsts] {
-  if {![string match rebuffer* [$inst getName]]} {
-    continue
-  }
-  set neighbours 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst && [string match rebuffer* [[$other getInst] getName]]} {
-        incr neighbours
-      }
-    }
-  }
-  if {$neighbours > 0} {
-    lappend chained [$inst getName]
-  }
-}
-if {[llength $chained] > 0} {
-  remove_buffers {*}$chained
-}
 
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
