@@ -79,10 +79,11 @@ if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 # A stage fails on its exit code, on any error line, and on a constraint
-# whose object is missing, which OpenSTA reports only as a warning.
+# whose object is missing, which OpenSTA reports only as a warning. Its run
+# time and peak memory go to a .time file beside its log.
 define openroad
 mkdir -p $(LOGS)
-openroad -threads $(THREADS) -exit flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+/usr/bin/time -f "$(1) %e s, peak %M kB" -o $(LOGS)/$(1).time openroad -threads $(THREADS) -exit flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
 if grep -E '^\[ERROR|\[WARNING STA-[0-9]+\].*(not found|no valid objects)' $(LOGS)/$(1).log; then exit 1; fi
 test -s $@
 endef
