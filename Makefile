@@ -188,7 +188,7 @@ $(STAMPS)/extract: $(DESIGN_DIR)/8_route.odb flow/extract.tcl $(STAGE_INPUTS) FO
 $(DESIGN_DIR)/8_route.spef: $(STAMPS)/extract
 	$(call openroad,extract)
 
-$(STAMPS)/eco: $(DESIGN_DIR)/8_route.spef flow/eco.tcl flow/routing.tcl $(STAGE_INPUTS) FORCE
+$(STAMPS)/eco: $(DESIGN_DIR)/8_route.spef flow/eco.tcl flow/routing.tcl flow/rebuffers.tcl $(STAGE_INPUTS) FORCE
 	$(call stamp,$(STAGE_TOOLS))
 
 $(DESIGN_DIR)/9_eco.odb: $(STAMPS)/eco
@@ -293,6 +293,7 @@ signoff:
 	$(MAKE) xstate_check || status=1
 	openroad -python scripts/check_layout.py $(DESIGN_DIR)/final.odb || status=1
 	$(MAKE) clock_check || status=1
+	$(MAKE) probe_check || status=1
 	$(MAKE) power || status=1
 	exit $$status
 

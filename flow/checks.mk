@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk    Clock tree check of the block
+# checks.mk    Clock tree and macro probe checks of the block
 # ----------------------------------------------------------------------------
 
 # The check reads the final database with the slow corner's SPEF from the
@@ -25,3 +25,57 @@ clock_check:
 	openroad -python -exit scripts/check_clocks.py $(CLOCK_DB) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) 2>&1 \
 	    | tee $(CHECK_DIR)/clock_check.log
 	tail -n 1 $(CHECK_DIR)/clock_check.log | grep -q '^CLOCK CHECK PASS'
+
+# ============================================================================
+# Probe check
+# ============================================================================
+
+# The flag-write latency and a stuck bank bit under BIST can only be seen
+# inside the kit macros, which sign-off's bench may not reach, so the
+# bench is built again here with probes bound into the macro models. It
+# runs on the RTL and on the named netlists.
+PROBE_DIR      := $(CHECK_DIR)/probes
+PROBE_NETLISTS ?= $(DESIGN_DIR)/synth.v $(DESIGN_DIR)/final.v
+PROBE_RUNS     := +test=workload|+test=interleave|+test=mbist +fault=6
+PROBE_LIBERTY  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+PROBE_SRAMS     = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
+
+.PHONY: probe_check
+probe_check:
+	status=0
+	for design in rtl $(PROBE_NETLISTS); do
+	    name=$$(basename $$design .v)
+	    work=$(PROBE_DIR)/$$name
+	    mkdir -p $$work
+
+	    # The kit's cell models clock their flip-flops through nets that only
+	    # specify blocks drive, which Verilator ignores, so a netlist runs
+	    # on models written from the Liberty functions.
+	    if [ "$$design" = rtl ]; then
+	        sources="$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(RTL_FILES)"
+	    elif [ ! -s "$$design" ]; then
+	        echo "FAIL  $$name  (no netlist $$design)"; status=1; continue
+	    elif ! python3 tests/power/power_cells.py $$design $(PROBE_LIBERTY) $$work/cells.v --macros $(MACROS) > $$work/cells.log 2>&1; then
+	        echo "FAIL  $$name  (cell models, $$work/cells.log)"; status=1; continue
+	    else
+	        sources="$$work/cells.v $$design"
+	    fi
+	    if ! verilator $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $$work $(PROBE_SRAMS) \
+	        $$sources $(BENCH_FILES) tb/rosella_probes.sv > $$work/build.log 2>&1; then
+	        echo "FAIL  $$name  (build, $$work/build.log)"; status=1; continue
+	    fi
+	    while IFS= read -r arguments; do
+	        log=$$work/$$(echo "$$arguments" | tr -d '+' | tr ' =' ',-').log
+	        code=0
+	        timeout 1800 $$work/V$(BENCH_TOP) $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || code=$$?
+	        last=$$(grep -v '^- ' $$log | tail -n 1)
+	        if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|^%Error|not checked' $$log; then
+	            echo "PASS  $$name  $$arguments  $$(grep -hE 'flag writes|names bank' $$log | tr '\n' ' ')"
+	        else
+	            echo "FAIL  $$name  $$arguments  ($$log)"; status=1
+	        fi
+	    done < <(echo "$(PROBE_RUNS)" | tr '|' '\n')
+	done
+	exit $$status

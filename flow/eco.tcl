@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/routing.tcl
+source flow/rebuffers.tcl
 set reports [stage_reports 9_eco]
 set ::clock_tree_built 1
 read_stage_corners $design_dir/8_route.odb
@@ -52,11 +53,14 @@ foreach net [$block getNets] {
 # Repair
 # ============================================================================
 
+set chained [remove_rebuffer_chains $block]
+
 # New nets have no extracted parasitics, so the resizer estimates them
-# from placement. Setup is repaired with a margin for that.
+# from placement. Setup is repaired with a margin for that, and by sizing,
+# swaps and cloning only, because buffering is what strings the chains.
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50 -skip_last_gasp
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50 -skip_last_gasp -skip_buffering
 repair_timing -hold -hold_margin 0.03 -allow_setup_violations
 set wns_repaired [worst_slack -max]
 set hold_repaired [worst_slack -min]
@@ -129,6 +133,7 @@ set summary [open $reports/summary.rpt w]
 puts $summary [format "%-28s%14.3f" "extracted wns ns" $wns_before]
 puts $summary [format "%-28s%14.3f" "extracted tns ns" $tns_before]
 puts $summary [format "%-28s%14.3f" "extracted hold ns" $hold_before]
+puts $summary [format "%-28s%14d" "chained rebuffers removed" $chained]
 puts $summary [format "%-28s%14.3f" "repaired wns ns" $wns_repaired]
 puts $summary [format "%-28s%14.3f" "repaired hold ns" $hold_repaired]
 puts $summary [format "%-28s%14d" "changed cells" [llength $changed]]

@@ -41,7 +41,7 @@ set dbu [$block getDbUnitsPerMicron]
 foreach run $runs {
   read_saif -scope $saif_scope $power_dir/$run.saif
   tee -quiet -file $power_dir/annotation_$run.rpt {report_activity_annotation}
-  report_power > $power_dir/power_$run.rpt
+  report_power -digits 4 > $power_dir/power_$run.rpt
 }
 
 # ============================================================================
@@ -49,16 +49,25 @@ foreach run $runs {
 # ============================================================================
 
 # Bytes are conserved, so the virus keeps only part of the ten banks busy.
-# One 1024x32 bank accessed every cycle draws 6.37 mW at the typical corner,
-# which is 63.7 mW for all ten. The activity already holds the accesses that
-# the virus makes, so the IR analysis adds the rest:
-#   added = (banks - accesses per cycle) x 6.37 mW, shared evenly by the banks
+# One 1024x32 bank accessed every cycle draws 6.37 mW at the typical corner.
+# The activity already holds the accesses that the virus makes, so the IR
+# analysis adds the rest, shared evenly by the banks:
+#   added per bank = (banks - accesses per cycle) x 6.37 mW / banks
+# The sign-off configuration holds the result as its macro power, and the
+# same figure is added here. The summary checks it against the virus run.
 set busy_bank_mw 6.37
 set handle [open $power_dir/virus.log]
 set virus_log [read $handle]
 close $handle
 if {![regexp {FIGURE bank_accesses_per_cycle ([0-9.]+)} $virus_log -> accesses]} {
   error "the virus run printed no bank access figure"
+}
+
+set handle [open signoff/rosella.toml]
+set signoff_config [read $handle]
+close $handle
+if {![regexp {macro_mw\.RM_IHPSG13_1P_1024x32_c2_bm_bist\s*=\s*([0-9.]+)} $signoff_config -> added_bank_mw]} {
+  error "signoff/rosella.toml gives no macro_mw for RM_IHPSG13_1P_1024x32_c2_bm_bist"
 }
 
 set banks {}
@@ -68,14 +77,19 @@ foreach inst [$block getInsts] {
   }
 }
 set bank_count [llength $banks]
-report_power -instances [get_cells [lmap inst $banks {$inst getName}]] > $power_dir/power_virus_banks.rpt
+set bank_cells [get_cells -filter "ref_name == RM_IHPSG13_1P_1024x32_c2_bm_bist" *]
+if {[llength $bank_cells] != $bank_count} {
+  error "the timing network holds [llength $bank_cells] of the $bank_count banks"
+}
+report_power -digits 4 -instances $bank_cells > $power_dir/power_virus_banks.rpt
 if {$bank_count == 0 || $accesses > $bank_count} {
   error "$bank_count banks against $accesses accesses a cycle"
 }
-set added_mw [expr {($bank_count - $accesses) * $busy_bank_mw}]
-set added_bank_mw [expr {$added_mw / $bank_count}]
+set added_mw [expr {$added_bank_mw * $bank_count}]
 
-# PDNSim adds this to the power that the activity gives the instance
+# PDNSim adds the current of this power to that of the activity. The total
+# power line of its report counts the set figure in place of the activity's
+# for these instances, so it reads about 8 mW under the power analysed.
 foreach inst $banks {
   set_pdnsim_inst_power -inst [$inst getName] -power [expr {$added_bank_mw * 1e-3}]
 }
@@ -126,10 +140,9 @@ foreach net_name {VDD VSS} {
 
 foreach net_name {VDD VSS} {
   set_pdnsim_net_voltage -net $net_name -voltage $supply($net_name)
-  tee -file $power_dir/ir_$net_name.rpt {
+  tee -file $power_dir/ir_$net_name.rpt [list \
     analyze_power_grid -net $net_name -vsrc $power_dir/taps_$net_name.loc \
-      -voltage_file $power_dir/ir_$net_name.csv -error_file $power_dir/ir_${net_name}_errors.rpt
-  }
+      -voltage_file $power_dir/ir_$net_name.csv -error_file $power_dir/ir_${net_name}_errors.rpt]
 }
 
 # ============================================================================
@@ -164,6 +177,7 @@ puts $handle [format "%-32s%14s" "parasitics" $power_spef]
 puts $handle [format "%-32s%14.3f" "bank accesses per cycle" $accesses]
 puts $handle [format "%-32s%14d" "banks" $bank_count]
 puts $handle [format "%-32s%14.2f" "busy bank mW" $busy_bank_mw]
+puts $handle [format "%-32s%14.3f" "added power per bank mW" $added_bank_mw]
 puts $handle [format "%-32s%14.3f" "added bank power mW" $added_mw]
 close $handle
 puts [exec cat $power_dir/analysis.rpt]

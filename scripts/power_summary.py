@@ -1,100 +1,164 @@
 # ----------------------------------------------------------------------------
-# power_summary.py    Power figures, drop limits and IR maps
+# power_summary.py    Power figures, ratio and drop limits
 # ----------------------------------------------------------------------------
 
 import argparse
 import os
 import re
-import struct
 import sys
 import tomllib
-import zlib
-
-import numpy
 
 parser = argparse.ArgumentParser()
 parser.add_argument("power_dir", nargs="?", default="build/rosella/power")
 parser.add_argument("--limits", default="signoff/rosella.limits.toml")
+parser.add_argument("--config", default="signoff/rosella.toml")
 arguments = parser.parse_args()
 power_dir = arguments.power_dir
 
 RUNS = ("workload", "capacity", "virus")
 RAILS = ("VDD", "VSS")
 SUPPLY_V = 1.2
+BANK = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
 # The specification asks the virus for 1.2 times the sustained power
 RATIO_MIN = 1.2
-with open(arguments.limits, "rb") as handle:
-    DROP_PCT_MAX = tomllib.load(handle)["limits"]["ir_drop_pct"]
 
 # Pins annotated from the activity, as a share of all pins. The netlist
 # pins that no run traces are the tie cells and unused outputs.
 ANNOTATED_MIN = 0.9
 
-missing = []
-failed = []
+problems = []
 
 
-def read(name):
+def fail(message):
+    problems.append(message)
+
+
+def present(name):
     path = os.path.join(power_dir, name)
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
-        missing.append(f"{name} is missing or empty")
-        return ""
-    return open(path, errors="replace").read()
-
-
-def number(pattern, text, what):
-    match = re.search(pattern, text, re.M)
-    if not match:
-        missing.append(f"no {what}")
+        if f"{name} is missing or empty" not in problems:
+            fail(f"{name} is missing or empty")
         return None
+    return path
+
+
+def read(name, size=-1):
+    path = present(name)
+    if path is None:
+        return None
+    with open(path, errors="replace") as handle:
+        return handle.read(size)
+
+
+# A figure is looked up by the label that starts its line, so that a line
+# that is there but unreadable is told apart from one that is missing.
+FLOAT = r"([-+]?(?:[0-9]+\.?[0-9]*|\.[0-9]+)(?:[eE][-+]?[0-9]+)?)"
+
+
+def figure(text, name, label, pattern, what, group=1):
+    if text is None:
+        return None
+    lines = [line for line in text.splitlines() if re.match(label, line)]
+    if not lines:
+        fail(f"{name} gives no {what}")
+        return None
+    match = re.match(pattern, lines[0])
     try:
-        return float(match.group(1))
-    except ValueError:
-        missing.append(f"{what} is not a number")
+        return float(match.group(group))
+    except (AttributeError, ValueError):
+        fail(f"{name} has an unreadable {what}: '{lines[0].strip()}'")
         return None
 
+
+def setting(path, keys):
+    try:
+        with open(path, "rb") as handle:
+            value = tomllib.load(handle)
+        for key in keys:
+            value = value[key]
+        return float(value)
+    except (OSError, KeyError, TypeError, ValueError, tomllib.TOMLDecodeError) as error:
+        fail(f"{path} gives no {'.'.join(keys)} ({error})")
+        return None
+
+
+DROP_PCT_MAX = setting(arguments.limits, ["limits", "ir_drop_pct"])
+macro_mw = setting(arguments.config, ["power", "macro_mw", BANK])
+
+# ============================================================================
+# Runs and their activity
+# ============================================================================
+
+for run in RUNS:
+    log = read(f"{run}.log")
+    if log is not None:
+        passed = re.search(r"^BENCH PASS$", log, re.M)
+        broken = re.search(r"^(BENCH FAIL.*|%Error.*|POWER FAIL.*)$", log, re.M)
+        if broken:
+            fail(f"the {run} run failed: {broken.group(1)}")
+        elif not passed:
+            fail(f"the {run} run did not pass its bench")
+
+    saif = read(f"{run}.saif", 1 << 16)
+    if saif is not None:
+        duration = re.search(r"\(DURATION\s+([0-9]+)\)", saif)
+        if not duration or int(duration.group(1)) == 0:
+            fail(f"{run}.saif has no duration")
+        elif "(INSTANCE" not in saif:
+            fail(f"{run}.saif holds no instance")
 
 # ============================================================================
 # Power by run
 # ============================================================================
 
-FLOAT = r"([-+]?[0-9.]+(?:[eE][-+]?[0-9]+)?)"
+TOTAL = rf"^Total\s+{FLOAT}\s+{FLOAT}\s+{FLOAT}\s+{FLOAT}"
 power_mw = {}
 annotated = {}
 for run in RUNS:
-    report = read(f"power_{run}.rpt")
-    total = number(rf"^Total\s+{FLOAT}\s+{FLOAT}\s+{FLOAT}\s+{FLOAT}", report, f"total power of {run}")
-    match = re.search(rf"^Total\s+{FLOAT}\s+{FLOAT}\s+{FLOAT}\s+{FLOAT}", report, re.M)
-    power_mw[run] = float(match.group(4)) * 1e3 if match and total is not None else None
+    name = f"power_{run}.rpt"
+    watts = figure(read(name), name, r"^Total\s", TOTAL, f"total power of {run}", group=4)
+    power_mw[run] = None if watts is None else watts * 1e3
+    if power_mw[run] is not None and power_mw[run] <= 0:
+        fail(f"{name} gives no power for {run}")
 
-    log = read(f"{run}.log")
-    if log and not re.search(r"^BENCH PASS$", log, re.M):
-        failed.append(f"the {run} run did not pass its bench")
-
-    text = read(f"annotation_{run}.rpt")
-    saif = number(r"^\s*saif\s+([0-9]+)", text, f"annotated pins of {run}")
-    left = number(r"^\s*unannotated\s+([0-9]+)", text, f"unannotated pins of {run}")
-    if saif is not None and left is not None:
-        annotated[run] = saif / max(saif + left, 1)
+    name = f"annotation_{run}.rpt"
+    text = read(name)
+    pins = figure(text, name, r"^\s*saif\s", rf"^\s*saif\s+{FLOAT}", f"annotated pins of {run}")
+    left = figure(text, name, r"^\s*unannotated\s", rf"^\s*unannotated\s+{FLOAT}", f"unannotated pins of {run}")
+    if pins is not None and left is not None:
+        annotated[run] = pins / max(pins + left, 1)
         if annotated[run] < ANNOTATED_MIN:
-            failed.append(f"only {100 * annotated[run]:.1f}% of pins annotated in {run}")
-
-virus_log = read("virus.log")
-accesses = number(r"^FIGURE bank_accesses_per_cycle\s+([0-9.]+)", virus_log, "bank access figure")
-analysis = read("analysis.rpt")
-added_mw = number(r"^added bank power mW\s+([0-9.]+)", analysis, "added bank power")
-banks = number(r"^banks\s+([0-9]+)", analysis, "bank count")
-busy_bank_mw = number(r"^busy bank mW\s+([0-9.]+)", analysis, "busy bank power")
-if None not in (accesses, added_mw, banks, busy_bank_mw):
-    if abs((banks - accesses) * busy_bank_mw - added_mw) > 0.01:
-        failed.append("added bank power does not match the virus access figure")
+            fail(f"only {100 * annotated[run]:.1f}% of pins annotated in {run}")
 
 ratio = None
 if power_mw.get("workload") and power_mw.get("virus") is not None:
     ratio = power_mw["virus"] / power_mw["workload"]
     if ratio < RATIO_MIN:
-        failed.append(f"virus power is {ratio:.3f} times the workload, under {RATIO_MIN}")
+        fail(f"virus power is {ratio:.3f} times the workload, under {RATIO_MIN}")
+
+# ============================================================================
+# Added bank power
+# ============================================================================
+
+# The configuration states its macro power to two decimals
+virus_log = read("virus.log")
+accesses = figure(virus_log, "virus.log", r"^FIGURE bank_accesses_per_cycle\s",
+                  rf"^FIGURE bank_accesses_per_cycle\s+{FLOAT}", "bank access figure")
+analysis = read("analysis.rpt")
+banks = figure(analysis, "analysis.rpt", r"^banks\s", rf"^banks\s+{FLOAT}", "bank count")
+busy_bank_mw = figure(analysis, "analysis.rpt", r"^busy bank mW\s", rf"^busy bank mW\s+{FLOAT}", "busy bank power")
+added_bank_mw = figure(analysis, "analysis.rpt", r"^added power per bank mW\s",
+                       rf"^added power per bank mW\s+{FLOAT}", "added power per bank")
+added_mw = figure(analysis, "analysis.rpt", r"^added bank power mW\s",
+                  rf"^added bank power mW\s+{FLOAT}", "added bank power")
+derived_mw = None
+if None not in (accesses, banks, busy_bank_mw):
+    derived_mw = (banks - accesses) * busy_bank_mw / banks
+if None not in (derived_mw, macro_mw) and abs(derived_mw - macro_mw) > 0.005:
+    fail(f"macro_mw of {macro_mw} mW does not match (banks - accesses) x {busy_bank_mw} mW / banks = {derived_mw:.3f}")
+if None not in (added_bank_mw, macro_mw) and abs(added_bank_mw - macro_mw) > 0.0005:
+    fail(f"the IR analysis added {added_bank_mw} mW a bank, not the configured {macro_mw}")
 
 # ============================================================================
 # Drop by rail
@@ -102,164 +166,49 @@ if power_mw.get("workload") and power_mw.get("virus") is not None:
 
 drop_mv = {}
 drop_pct = {}
-supply = {}
-for rail in RAILS:
-    report = read(f"ir_{rail}.rpt")
-    net = re.search(r"^Net\s*:\s*(\S+)", report, re.M)
-    if report and (not net or net.group(1) != rail):
-        missing.append(f"ir_{rail}.rpt holds no report of {rail}")
-        continue
-    worst = number(rf"^Worstcase IR drop\s*:\s*{FLOAT}\s*V", report, f"worst drop of {rail}")
-    supply[rail] = number(rf"^Supply voltage\s*:\s*{FLOAT}\s*V", report, f"supply of {rail}")
-    if worst is None:
-        continue
-    drop_mv[rail] = worst * 1e3
-    drop_pct[rail] = 100 * worst / SUPPLY_V
-    if drop_pct[rail] > DROP_PCT_MAX:
-        failed.append(f"{rail} drops {drop_mv[rail]:.2f} mV, over {DROP_PCT_MAX}% of {SUPPLY_V} V")
-
-# ============================================================================
-# Maps
-# ============================================================================
-
-GLYPHS = {
-    "0": "01110 10001 10011 10101 11001 10001 01110", "1": "00100 01100 00100 00100 00100 00100 01110",
-    "2": "01110 10001 00001 00010 00100 01000 11111", "3": "11110 00001 00001 01110 00001 00001 11110",
-    "4": "00010 00110 01010 10010 11111 00010 00010", "5": "11111 10000 11110 00001 00001 10001 01110",
-    "6": "00110 01000 10000 11110 10001 10001 01110", "7": "11111 00001 00010 00100 01000 01000 01000",
-    "8": "01110 10001 10001 01110 10001 10001 01110", "9": "01110 10001 10001 01111 00001 00010 01100",
-    ".": "00000 00000 00000 00000 00000 01100 01100", " ": "00000 00000 00000 00000 00000 00000 00000",
-    "m": "00000 00000 11010 10101 10101 10101 10101", "V": "10001 10001 10001 10001 10001 01010 00100",
-    "D": "11110 10001 10001 10001 10001 10001 11110", "S": "01111 10000 10000 01110 00001 00001 11110",
-}
-
-
-def text(image, left, top, string, scale=2):
-    for k, char in enumerate(string):
-        rows = GLYPHS[char].split()
-        for r, row in enumerate(rows):
-            for c, bit in enumerate(row):
-                if bit == "1":
-                    y = top + r * scale
-                    x = left + (6 * k + c) * scale
-                    image[y:y + scale, x:x + scale] = 0
-
-
-def colours(fraction):
-    stops = numpy.array([[0, 0, 160], [0, 160, 255], [0, 200, 80], [255, 230, 0], [220, 0, 0]], float)
-    position = numpy.clip(fraction, 0, 1) * (len(stops) - 1)
-    low = numpy.minimum(position.astype(int), len(stops) - 2)
-    weight = (position - low)[..., None]
-    return (stops[low] * (1 - weight) + stops[low + 1] * weight).astype(numpy.uint8)
-
-
-def write_png(path, image):
-    height, width, _ = image.shape
-    raw = b"".join(b"\x00" + image[y].tobytes() for y in range(height))
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
-
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9))
-                     + chunk(b"IEND", b""))
-
-
-outline = {"macro": [], "keepout": [], "tap": []}
-for line in read("outline.txt").splitlines():
-    fields = line.split()
-    if fields[0] == "dbu":
-        outline["dbu"] = int(fields[1])
-    elif fields[0] == "die":
-        outline["die"] = [int(v) for v in fields[1:5]]
-    else:
-        outline[fields[0]].append([int(v) for v in fields[1:5]] + fields[5:])
-if "die" not in outline or "dbu" not in outline:
-    missing.append("outline.txt gives no die")
-
-PIXEL_UM = 4.0
-BAR = 90
-limit_mv = DROP_PCT_MAX / 100 * SUPPLY_V * 1e3
 map_worst_mv = {}
 for rail in RAILS:
-    table = read(f"ir_{rail}.csv")
-    if not table or "die" not in outline or supply.get(rail) is None:
+    name = f"ir_{rail}.rpt"
+    report = read(name)
+    if report is not None and not re.search(rf"^Net\s*:\s*{rail}\s*$", report, re.M):
+        fail(f"{name} holds no report of {rail}")
         continue
-    rows = [line.split(",") for line in table.splitlines()[1:] if line]
+    worst = figure(report, name, r"^Worstcase IR drop", rf"^Worstcase IR drop\s*:\s*{FLOAT}\s*V", f"worst drop of {rail}")
+    if worst is not None:
+        drop_mv[rail] = worst * 1e3
+        drop_pct[rail] = 100 * worst / SUPPLY_V
+        if DROP_PCT_MAX is not None and drop_pct[rail] > DROP_PCT_MAX:
+            fail(f"{rail} drops {drop_mv[rail]:.2f} mV, over {DROP_PCT_MAX}% of {SUPPLY_V} V")
+
+    # The report rounds to three digits
+    if present(f"ir_{rail}.png") is None:
+        continue
+    table = read(f"ir_{rail}_map.csv")
+    if table is None:
+        continue
     try:
-        x = numpy.array([float(r[3]) for r in rows])
-        y = numpy.array([float(r[4]) for r in rows])
-        volts = numpy.array([float(r[5]) for r in rows])
+        rows = [line.split(",") for line in table.splitlines()[1:] if line]
+        map_worst_mv[rail] = max(float(row[2]) for row in rows)
     except (IndexError, ValueError):
-        missing.append(f"ir_{rail}.csv is not a voltage table")
+        fail(f"ir_{rail}_map.csv is not a drop table")
         continue
-    if len(volts) == 0:
-        missing.append(f"ir_{rail}.csv holds no nodes")
-        continue
-    drop = (supply[rail] - volts if supply[rail] > 0 else volts) * 1e3
-    map_worst_mv[rail] = drop.max()
+    if rail in drop_mv and abs(map_worst_mv[rail] - drop_mv[rail]) > max(0.01, 0.006 * drop_mv[rail]):
+        fail(f"the {rail} map peaks at {map_worst_mv[rail]:.3f} mV, the report at {drop_mv[rail]:.3f} mV")
 
-    dbu = outline["dbu"]
-    x0, y0, x1, y1 = [v / dbu for v in outline["die"]]
-    width = int((x1 - x0) / PIXEL_UM) + 1
-    height = int((y1 - y0) / PIXEL_UM) + 1
+# ============================================================================
+# Steps
+# ============================================================================
 
-    def pixel(px, py):
-        return int((px - x0) / PIXEL_UM), height - 1 - int((py - y0) / PIXEL_UM)
-
-    grid = numpy.full((height, width), numpy.nan)
-    columns = ((x - x0) / PIXEL_UM).astype(int).clip(0, width - 1)
-    lines = (height - 1 - ((y - y0) / PIXEL_UM).astype(int)).clip(0, height - 1)
-    worst = numpy.full((height, width), -numpy.inf)
-    numpy.maximum.at(worst, (lines, columns), drop)
-    grid[worst > -numpy.inf] = worst[worst > -numpy.inf]
-
-    # Rows of cells leave gaps between pins, which take their neighbours' worst
-    for _ in range(2):
-        padded = numpy.pad(grid, 1, constant_values=numpy.nan)
-        stack = numpy.stack([padded[1 + dy:1 + dy + height, 1 + dx:1 + dx + width]
-                             for dy in (-1, 0, 1) for dx in (-1, 0, 1)])
-        filled = numpy.where(numpy.all(numpy.isnan(stack), axis=0), numpy.nan,
-                             numpy.nanmax(numpy.where(numpy.isnan(stack), -numpy.inf, stack), axis=0))
-        grid = numpy.where(numpy.isnan(grid), filled, grid)
-
-    image = numpy.full((height, width + BAR, 3), 255, numpy.uint8)
-    for box in outline["macro"]:
-        left, top = pixel(box[0] / dbu, box[3] / dbu)
-        right, bottom = pixel(box[2] / dbu, box[1] / dbu)
-        image[top:bottom + 1, left:right + 1] = 200
-    known = ~numpy.isnan(grid)
-    image[:, :width][known] = colours(grid[known] / limit_mv)
-    for box in outline["macro"]:
-        left, top = pixel(box[0] / dbu, box[3] / dbu)
-        right, bottom = pixel(box[2] / dbu, box[1] / dbu)
-        image[top:bottom + 1, [left, right]] = 60
-        image[[top, bottom], left:right + 1] = 60
-    for box in outline["keepout"]:
-        left, top = pixel(box[0] / dbu, box[3] / dbu)
-        right, bottom = pixel(box[2] / dbu, box[1] / dbu)
-        image[top:bottom + 1, left:right + 1] = (255, 220, 220)
-        image[top:bottom + 1, [left, right]] = (200, 0, 0)
-        image[[top, bottom], left:right + 1] = (200, 0, 0)
-    for box in outline["tap"]:
-        if box[4] != rail:
-            continue
-        left, top = pixel(box[0] / dbu, box[3] / dbu)
-        right, bottom = pixel(box[2] / dbu, box[1] / dbu)
-        image[max(top - 3, 0):bottom + 4, max(left - 3, 0):right + 4] = 0
-    image[:, [0, width - 1]] = 0
-    image[[0, height - 1], :width] = 0
-
-    # Scale from no drop to the limit
-    bar_top, bar_bottom = 40, height - 40
-    span = numpy.linspace(1, 0, bar_bottom - bar_top)
-    image[bar_top:bar_bottom, width + 20:width + 40] = colours(span)[:, None, :]
-    text(image, width + 10, 8, rail)
-    text(image, width + 44, bar_top, f"{limit_mv:.1f}")
-    text(image, width + 44, bar_top + 18, "mV")
-    text(image, width + 44, bar_bottom - 14, "0")
-    write_png(os.path.join(power_dir, f"ir_{rail}.png"), image)
+steps = []
+for step in ("bench",) + RUNS + ("analysis",):
+    path = os.path.join(power_dir, "times", f"{step}.txt")
+    text = open(path).read() if os.path.isfile(path) else ""
+    clock = re.search(r"Elapsed \(wall clock\) time \(h:mm:ss or m:ss\):\s*(\S+)", text)
+    memory = re.search(r"Maximum resident set size \(kbytes\):\s*([0-9]+)", text)
+    seconds = None
+    if clock:
+        seconds = sum(float(part) * 60 ** k for k, part in enumerate(reversed(clock.group(1).split(":"))))
+    steps.append((step, seconds, int(memory.group(1)) / 1e6 if memory else None))
 
 # ============================================================================
 # Report
@@ -271,37 +220,39 @@ def shown(value, form):
 
 
 def verdict(ok):
-    return "-" if ok is None else "pass" if ok else "FAIL"
+    return "" if ok is None else "pass" if ok else "FAIL"
 
 
-lines = []
-lines.append(f"{'Figure':<34}{'Value':>12}{'Limit':>12}  Result")
+limit_mv = None if DROP_PCT_MAX is None else DROP_PCT_MAX / 100 * SUPPLY_V * 1e3
+lines = [f"{'Figure':<34}{'Value':>12}{'Limit':>12}  Result"]
 for run in RUNS:
-    lines.append(f"{run + ' power mW':<34}{shown(power_mw.get(run), '.3f'):>12}{'':>12}  "
-                 f"{verdict(None if power_mw.get(run) is None else True)}")
+    lines.append(f"{run + ' power mW':<34}{shown(power_mw.get(run), '.3f'):>12}")
 lines.append(f"{'virus / workload':<34}{shown(ratio, '.3f'):>12}{'>= ' + str(RATIO_MIN):>12}  "
              f"{verdict(None if ratio is None else ratio >= RATIO_MIN)}")
 lines.append(f"{'bank accesses per cycle':<34}{shown(accesses, '.3f'):>12}")
+lines.append(f"{'added power per bank mW':<34}{shown(added_bank_mw, '.3f'):>12}{shown(derived_mw, '.3f'):>12}  "
+             f"{verdict(None if None in (derived_mw, macro_mw) else abs(derived_mw - macro_mw) <= 0.005)}")
 lines.append(f"{'added bank power mW':<34}{shown(added_mw, '.3f'):>12}")
-ir_power = None if power_mw.get("virus") is None or added_mw is None else power_mw["virus"] + added_mw
+ir_power = None if None in (power_mw.get("virus"), added_mw) else power_mw["virus"] + added_mw
 lines.append(f"{'IR analysis power mW':<34}{shown(ir_power, '.3f'):>12}")
 for rail in RAILS:
-    ok = None if rail not in drop_pct else drop_pct[rail] <= DROP_PCT_MAX
-    lines.append(f"{rail + ' worst drop mV':<34}{shown(drop_mv.get(rail), '.3f'):>12}"
-                 f"{limit_mv:>12.2f}")
+    ok = None if rail not in drop_pct or DROP_PCT_MAX is None else drop_pct[rail] <= DROP_PCT_MAX
+    lines.append(f"{rail + ' worst drop mV':<34}{shown(drop_mv.get(rail), '.3f'):>12}{shown(limit_mv, '.2f'):>12}")
     lines.append(f"{rail + ' worst drop %':<34}{shown(drop_pct.get(rail), '.3f'):>12}"
-                 f"{'<= ' + str(DROP_PCT_MAX):>12}  {verdict(ok)}")
-    lines.append(f"{rail + ' worst drop at a pin mV':<34}{shown(map_worst_mv.get(rail), '.3f'):>12}")
+                 f"{'<= ' + shown(DROP_PCT_MAX, ''):>12}  {verdict(ok)}")
+    lines.append(f"{rail + ' worst drop in map mV':<34}{shown(map_worst_mv.get(rail), '.3f'):>12}")
 for run in RUNS:
-    lines.append(f"{run + ' pins annotated %':<34}{shown(None if run not in annotated else 100 * annotated[run], '.1f'):>12}"
-                 f"{'>= ' + str(int(100 * ANNOTATED_MIN)):>12}")
+    share = None if run not in annotated else 100 * annotated[run]
+    lines.append(f"{run + ' pins annotated %':<34}{shown(share, '.1f'):>12}{'>= ' + str(int(100 * ANNOTATED_MIN)):>12}  "
+                 f"{verdict(None if share is None else share >= 100 * ANNOTATED_MIN)}")
 lines.append("")
-lines.append(f"Virus power is measured from its activity. The IR analysis adds "
-             f"{shown(added_mw, '.2f')} mW to the banks, (banks - accesses per cycle) x "
-             f"{shown(busy_bank_mw, '.2f')} mW, so that the drop is for every bank busy.")
-lines.append(f"Map colours run from no drop (blue) to the limit of {limit_mv:.1f} mV (red).")
+lines.append(f"{'Step':<34}{'Wall s':>12}{'Peak GB':>12}")
+for step, seconds, gigabytes in steps:
+    lines.append(f"{step:<34}{shown(seconds, '.0f'):>12}{shown(gigabytes, '.2f'):>12}")
 lines.append("")
-problems = missing + failed
+lines.append("Virus power is measured from its activity. The IR analysis adds the configured "
+             f"{shown(macro_mw, '.2f')} mW to each bank, so that the drop is for every bank busy.")
+lines.append("")
 for problem in problems:
     lines.append(f"FAIL {problem}")
 lines.append("POWER FAIL" if problems else "POWER PASS")

@@ -1136,6 +1136,79 @@ module rosella_tb;
   endtask
 
   // ==========================================================================
+  // Flag write latency
+  // ==========================================================================
+
+  // The check is bound to the flag-history macros by module name, which
+  // the kit model keeps with its pin names in the RTL and in both netlists.
+  // Sign-off's bench may not reach inside the design, so the probes are
+  // built only into the project's own probe check (tb/rosella_probes.sv).
+  localparam int FLAG_LATENCY_LIMIT = 8;
+
+  longint flag_writes;
+  int     flag_latency_worst;
+  bit     flag_probe_bound = 0;
+
+  task automatic note_flag_write(input int latency);
+    flag_writes = flag_writes + 1;
+    if (latency > flag_latency_worst) flag_latency_worst = latency;
+  endtask
+
+  // ==========================================================================
+  // Stuck bit for BIST
+  // ==========================================================================
+
+  // With +fault=BANK, the run ends with one more BIST run while a read data
+  // bit of that bank sticks at 1, and MBIST_STATUS must name that bank alone.
+  localparam logic [3:0] IR_MBIST_CONTROL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS  = 4'b1001;
+  localparam logic [3:0] IR_CAPTURE       = 4'b0101;
+  localparam int         STATUS_BITS      = 18;
+  localparam int         BIST_CYCLES      = 60000;
+
+  int    fault_bank;
+  string fault_instance;
+  bit    fault_armed      = 0;
+  int    fault_placements = 0;
+
+  task automatic note_fault_placed();
+    fault_placements = fault_placements + 1;
+  endtask
+
+  task automatic bist_fault_run();
+    logic [3:0]  captured_ir;
+    logic [31:0] captured;
+    logic [17:0] expected;
+
+    fault_instance = $sformatf("u_banks.g_bank[%0d].u_bank.u_macro", fault_bank);
+    fault_armed    = 1;
+    @(posedge clk);
+    if (fault_placements != 1)
+      fail($sformatf("%0d bank macros end in %s, expected one", fault_placements, fault_instance));
+    watchdog_cycles = int'(cycle) + BIST_CYCLES;
+
+    // Start through the TAP
+    tap_shift_ir(IR_MBIST_CONTROL, 0, captured_ir);
+    if (captured_ir != IR_CAPTURE) fail($sformatf("IR capture %04b, expected %04b", captured_ir, IR_CAPTURE));
+    tap_shift_dr(1, 1, 0, captured);
+    tap_shift_ir(IR_MBIST_STATUS, 0, captured_ir);
+
+    // Running, then done
+    do tap_shift_dr(0, STATUS_BITS, 0, captured); while (!captured[0]);
+    hold_expected = 1;
+    do tap_shift_dr(0, STATUS_BITS, 0, captured); while (!captured[1]);
+
+    // Done and fail, with the stuck bank alone
+    expected = (18'd1 << (3 + fault_bank)) | 18'b110;
+    tap_shift_dr(0, STATUS_BITS, 0, captured);
+    if (captured[17:0] != expected)
+      fail($sformatf("MBIST_STATUS %05h with bank %0d stuck, expected %05h", captured[17:0], fault_bank, expected));
+    else
+      $display("MBIST_STATUS %05h names bank %0d", captured[17:0], fault_bank);
+    fault_armed = 0;
+  endtask
+
+  // ==========================================================================
   // Final check
   // ==========================================================================
 
@@ -1150,8 +1223,14 @@ module rosella_tb;
       end
     end while (pending);
     repeat (quiet_cycles) @(posedge clk);
+    if (fault_bank >= 0) bist_fault_run();
     $display("%0d codewords, %0d words checked, %0d bytes accepted in %0d cycles",
              codewords_delivered, mandatory_received, din_bytes_accepted, cycle);
+    if (flag_probe_bound)
+      $display("%0d flag writes, at most %0d cycles after the last tone (limit %0d)",
+               flag_writes, flag_latency_worst, FLAG_LATENCY_LIMIT);
+    else
+      $display("flag write latency not checked, no probe bound");
     $display("BENCH PASS");
     $finish;
     forever @(posedge clk);
@@ -1231,6 +1310,10 @@ module rosella_tb;
     last_captured      = 0;
     tap_state          = TEST_LOGIC_RESET;
     watchdog_cycles    = 0;
+    flag_writes        = 0;
+    flag_latency_worst = 0;
+    fault_armed        = 0;
+    fault_placements   = 0;
     tone_valid_percent = 100;
     din_valid_percent  = 100;
     dout_ready_percent = 100;
@@ -1280,6 +1363,11 @@ module rosella_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 9.708;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("fault=%d", fault_bank)) fault_bank = -1;
+    if (fault_bank > 9) begin
+      $display("BENCH FAIL no bank %0d to fault", fault_bank);
+      $finish;
+    end
     void'($urandom(seed));
 
     // Case file

@@ -4,6 +4,8 @@
 
 `verilator_config
 
-// Only the netlist and its cells are recorded
-tracing_off -file "*/tb/rosella_tb.sv"
-tracing_off -file "*/tests/power/power_bench.sv"
+// Only the netlist and its cells are recorded. The rules go by scope,
+// because a rule on the bench file also drops the dut, whose instance
+// line is in that file.
+tracing_off -scope "power_bench.*"
+tracing_on  -scope "power_bench.bench.dut.*"
