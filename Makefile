@@ -275,6 +275,7 @@ xstate_check:
 	status=0
 	python3 scripts/xstate_check.py --work $(CHECK_DIR)/xstate_rtl || status=1
 	python3 scripts/xstate_check.py --netlist $(DESIGN_DIR)/synth.v --work $(CHECK_DIR)/xstate_synth || status=1
+	python3 scripts/xstate_check.py --netlist $(DESIGN_DIR)/final.v --work $(CHECK_DIR)/xstate_final || status=1
 	exit $$status
 
 # ============================================================================

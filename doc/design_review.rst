@@ -76,9 +76,9 @@ results are kept with the runs.
 +--------+------------------------------------+----------+------------------------------------+----------------------------------+
 | R8     | Bytes are conserved, so two lanes  | Medium   | One write and one read per byte    | ``+test=virus``, ``FIGURE        |
 |        | hold the input to two bytes a      | to high  | give four accesses a cycle, six in | bank_accesses_per_cycle`` (3.782 |
-|        | cycle, and every bank busy draws   |          | bursts. The shortfall is recorded  | of 10). The sign-off IR run with |
-|        | 63.7 mW against 15.9 mW at the     |          | and the IR run adds the unfilled   | the added bank power is not yet  |
-|        | planned 2.5 accesses.              |          | access power.                      | configured or run.               |
+|        | cycle, and every bank busy draws   |          | bursts. The shortfall is recorded  | of 10). Sign-off IR with the     |
+|        | 63.7 mW against 15.9 mW at the     |          | and the IR run adds the unfilled   | added bank power, run signoff-3: |
+|        | planned 2.5 accesses.              |          | access power.                      | 9.44 mV VDD, 9.27 mV VSS.        |
 +--------+------------------------------------+----------+------------------------------------+----------------------------------+
 | R9     | Storing each byte at its output    | High     | Each byte is stored only for its   | ``+test=interleave``, checks     |
 |        | position needs 65,032 bytes for    |          | own delay. Undersized or           | ``depth32`` (eight lines in      |
@@ -86,11 +86,11 @@ results are kept with the runs.
 |        | against 40,960.                    |          | enable.                            | (minimum regions accepted, one   |
 |        |                                    |          |                                    | word short refused).             |
 +--------+------------------------------------+----------+------------------------------------+----------------------------------+
-| R10    | ``tdo`` launches on the falling    | Medium   | The half period is the launch      | Sign-off timing of ``tdo`` and   |
-|        | edge, and with 25 ns read as       |          | offset. Inputs take 25 ns against  | ``tdo_en`` at both corners in    |
-|        | outside delay before the next      |          | the rising edge and outputs 25 ns  | ``func``, not yet run.           |
-|        | rising edge the block has 0 ns and |          | against the falling edge           |                                  |
-|        | misses by about 0.5 ns at the slow |          | (specification, Section 12.3).     |                                  |
+| R10    | ``tdo`` launches on the falling    | Medium   | The half period is the launch      | Timing of ``tdo`` and ``tdo_en`` |
+|        | edge, and with 25 ns read as       |          | offset. Inputs take 25 ns against  | in ``func`` on trial-11 with     |
+|        | outside delay before the next      |          | the rising edge and outputs 25 ns  | extracted parasitics: setup      |
+|        | rising edge the block has 0 ns and |          | against the falling edge           | +22.73 ns slow, hold +0.24 ns    |
+|        | misses by about 0.5 ns at the slow |          | (specification, Section 12.3).     | fast (signoff-3 record).         |
 |        | corner.                            |          |                                    |                                  |
 +--------+------------------------------------+----------+------------------------------------+----------------------------------+
 | R11    | The cell estimate summed to        | Medium   | The estimate is corrected to       | Run trial-1: 96,384 logic cells  |
@@ -107,10 +107,10 @@ results are kept with the runs.
 |        | global routing.                    |          | the die follows the synthesized    | the trial placement, not yet     |
 |        |                                    |          | area.                              | recorded.                        |
 +--------+------------------------------------+----------+------------------------------------+----------------------------------+
-| R13    | Scan flip-flop setup is 0.32 to    | Low      | The figures are corrected, read    | Placed slow-corner timing with   |
-|        | 0.35 ns and the test-mode block    |          | registers sit within 150 um of the | scan flip-flops, and hold at     |
-|        | sits in the read path, so about    |          | pins, and any macro clock advance  | both corners after the clock     |
-|        | 1.2 ns remains, not 1.6, and data  |          | is derived from 0.91 ns.           | tree, not yet run.               |
+| R13    | Scan flip-flop setup is 0.32 to    | Low      | The figures are corrected, read    | Routed timing of trial-11: macro |
+|        | 0.35 ns and the test-mode block    |          | registers sit within 150 um of the | input hold met at both corners   |
+|        | sits in the read path, so about    |          | pins, and any macro clock advance  | (+0.03 ns fast), read path -0.21 |
+|        | 1.2 ns remains, not 1.6, and data  |          | is derived from 0.91 ns.           | ns slow on flag copy 0, open.    |
 |        | and mask need 0.91 ns of hold, not |          |                                    |                                  |
 |        | 0.85.                              |          |                                    |                                  |
 +--------+------------------------------------+----------+------------------------------------+----------------------------------+
@@ -159,8 +159,10 @@ results are kept with the runs.
 ================
 
 A finding stays open until the run or test that covers it has passed. The
-following have no covering run or test yet.
+following are open.
 
-* R8, until the IR run is configured with the added bank power and run.
-* R10 and R13, until sign-off timing runs on the placed and routed design.
-* Case 6, until sign-off timing passes with the reserve in place.
+* R13, until the slow-corner read path of flag copy 0 (-0.21 ns on
+  trial-11) and setup at the slow corner pass.
+* Case 6, until sign-off timing passes in full. The paths between the
+  clocks themselves pass with the reserve (setup +2.71 ns slow, hold +0.11
+  ns fast, signoff-3 record).

@@ -29,7 +29,7 @@ keep-out).
    trial-8  2c9cf5b  clock tree    -0.039    -0.156       +0.076 n/r        n/r   1.75 mm2, 52% trial-7.rst
    trial-9  392c92c  clock tree    -0.597    -1.759       +0.080 n/r        n/r   1.75 mm2, 52% signoff-1.rst
    trial-10 78dcdd5  clock tree    -0.617    -1.668       +0.080 n/r        n/r   1.75 mm2, 52% trial-11.rst
-   trial-11 2ebb4f0  route         -1.204    -10.32       +0.050 0          0     1.75 mm2, 52% trial-11.rst
+   trial-11 39288d7  sign-off      -3.345    -524.7       met    0          0     1.75 mm2, 52% signoff-3.rst
    ======== ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -42,8 +42,10 @@ changes at eight, whose route was stopped at 53 markers. trial-6r is
 trial-6 routed and judged by sign-off (extracted parasitics, worst of all
 modes and corners; DRC is the router's marker count).
 trial-10 reused trial-9's netlist and stopped when its route crashed.
-trial-11's route figures are from global-route parasitics after repair,
-and its DRC is the router's marker count.
+trial-11 ran from a clean synthesis; its stage inputs are those of commit
+39288d7, and its row gives sign-off's figures on the ECO database (slow
+corner, func; DRC is the router's marker count). Its route stage read
+-1.204 ns on global-route parasitics (trial-11.rst).
 
 Run time and peak memory of each stage of trial-11 are listed below, at
 eight threads on this machine (15 cores, 47 GB). Synthesis to the clock
@@ -57,5 +59,10 @@ tree is one figure for the whole make run.
    Synthesis to the clock tree    19         1.7 GB
    Route                          83         15.2 GB
    Extraction                     0.8        0.7 GB
+   ECO                            30         11.0 GB
+   Final                          0.9        1.3 GB
+   Views, seven sessions          9          n/r
+   Sign-off, -j 8                 n/r        n/r
+   Power (make power)             19         3.8 GB
    ============================== ========== ============
 

@@ -9,95 +9,93 @@ bytes from flagged symbols are marked as erasures, and two Reed-Solomon lanes
 correct errors and erasures together at one byte a cycle each. The block is
 `rosella`, built in IHP SG13G2 at 103 MHz with 14 of the kit's SRAM macros.
 
-![Routed block (run trial-6r)](runs/trial-6-routed.png)
+![Routed block (run trial-11)](runs/trial-11-routed.png)
 
-The picture is the routed GDS of run trial-6r: banks along the north and
-south edges, bank 9 above the laser-fuse keep-out in the southwest corner,
-the two flag-history macros in the middle band and the two lane buffers in
-the east, under the TopMetal1 and TopMetal2 grid.
+The picture is the GDS of run trial-11 after its ECO: banks along the north
+and south edges, bank 9 above the laser-fuse keep-out in the southwest
+corner, the two flag-history macros in the middle band and the two lane
+buffers in the east, under the TopMetal1 and TopMetal2 grid.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (specification, section
-1.4). The flow runs from synthesis to a routed GDS with no router marker,
-and sign-off has run in full on it in every mode and corner (runs
-signoff-1 and signoff-2, the second recorded in `runs/signoff.csv` with 21
-checks passing); its misses are listed in `signoff/pending` and below. Figures
-come from commit 2c9cf5b and the runs named (runs/runs.rst).
+1.4). The flow runs from synthesis through repair after global route,
+detailed route and an ECO on extracted parasitics to a GDS with no router
+marker, and sign-off has run in full on it in every mode and corner (run
+signoff-3, `runs/signoff-3.rst`). Routing, LVS, equivalence to the RTL,
+hold in every mode and corner, setup at the typical and fast corners and
+static IR drop now pass. Figures come from run trial-11, whose stage inputs
+are those of commit 39288d7, and the runs named (runs/runs.rst). The recorded sign-off CSV,
+`runs/signoff.csv`, is still that of run signoff-2 on trial-6r.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock after the clock tree, slow corner | 9.708 ns | setup WNS -0.039 ns, hold +0.076 ns | trial-8 |
-| Core clock, routed, all corners | 9.708 ns | setup WNS -9.172 ns, hold -0.055 ns, no repair after routing | signoff-1 |
-| Router markers, antenna nets | none | 0, 0 | trial-6r |
-| DRC, LVS | clean | 75 TopVia2 markers at the taps; VDD-VSS short on Metal5 | signoff-1 |
-| Cells | about 31,000 | 100,697 logic cells by sign-off's count | signoff-1 |
+| Core clock, routed, slow corner | 9.708 ns | setup WNS -3.345 ns (896 endpoints) in func | signoff-3 |
+| Core clock, routed, typical and fast | 9.708 ns | setup met, hold met in every mode | signoff-3 |
+| clk to aclk paths with the 0.1 ns reserve | met | setup +2.71 ns, hold +0.11 ns worst | trial-11 |
+| Router markers, antenna nets | none | 0, 0 after the ECO | trial-11 |
+| Routing, LVS | clean | clean, supply nets each in one piece | signoff-3 |
+| DRC | clean | see the open list | signoff-3 |
+| Equivalence to the RTL | proved | 16,808 of 16,822 next states proved, 14 by random cycles | signoff-3 |
+| Cells | about 100,000, at most 200,000 | size check passes | signoff-3 |
 | Decode rate, two lanes | at least 205 MB/s | 206.00 MB/s | bench `capacity` |
 | Combined line rate | at least 60 MB/s | 67.41 MB/s | bench `workload` |
-| Bank accesses in the virus run | 10 a cycle (planned shortfall) | 3.78 a cycle, the rest added as 3.96 mW a bank | bench `virus` |
-| Virus power, typical | at least 1.2 x workload | 168.2 mW; workload power not measured | signoff-1 |
-| Static IR drop | 1.6% at virus power | 1.47% (17.7 mV), on the faulty trial-6 grid | signoff-1 |
-| Outline at RTL freeze | 1.6:1, 52% utilization | 3385.44 x 2116.80 um (7,166,299 um2), 51.98% | trial-8 |
-| Keep-out, southwest | 18% x 22% | 18.0% x 22.1%, no cells or supply metal | trial-6r |
-| Taps per rail | 3 north, 3 south | 3 and 3 at distinct straps | trial-8 grid |
-| Scan chains | 8, lengths within 5% | 8 of 2,048-2,049 flip-flops (0.05%) | trial-6 |
-| Coverage | 90% of lines and branches | passes in CI | CI |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | CI |
+| Virus power, typical | at least 1.2 x workload | 137.43 mW against 88.33 mW, 1.556 | make power, trial-11 |
+| Bank accesses in the virus run | 10 a cycle (planned shortfall) | 3.78 a cycle, the rest added as 3.96 mW a bank | make power, trial-11 |
+| Static IR drop at virus power | 1.6% each rail | sign-off 9.44 mV VDD, 9.27 mV VSS (0.79%, 0.77%); own taps-only run 14.2 mV VDD (1.18%), 9.0 mV VSS | signoff-3, make power |
+| Clock pin slew, typical | at most 150 ps | 167.01 ps, 6 of 16,481 pins over | signoff-3 |
+| Outline at RTL freeze | 3385.44 x 2116.80 um | fixed in the settings, 52.01% utilization | trial-11 |
+| Keep-out, southwest | 18% x 22% | 18.0% x 22.1%, no cells or supply metal | trial-11 |
+| Taps per rail | 3 north, 3 south | 3 and 3, each on its own strap with one TopVia2 array | trial-11 |
+| Scan chains | 8, lengths within 5% | 8 of 2,048-2,049 flip-flops, shift passes on the final netlist | trial-11 |
+| Flag write latency | at most 8 cycles | at most 5 on RTL and both netlists (probe check) | trial-11 |
+| BIST failure report | failing macro named | bank 6 named alone with a stuck bit, RTL and both netlists | trial-11 |
+| Coverage | 90% of lines and branches | passes | signoff-3 |
+| Mutants | 85% of 30, 70% of 20 in control | passes | signoff-3 |
 
 Closed:
 
 - Full-size RTL of every unit, frozen at a07e151.
-- The self-checking testbench: all twelve runs pass on the RTL, on the
-  synthesized netlist and on the routed netlist from random and all-ones
-  starts, MBIST included (signoff-1). Coverage and mutants run in CI.
+- The self-checking testbench: all twelve runs pass on the RTL, the
+  synthesized netlist and the routed netlist (gatesim, MBIST included).
+  Coverage and mutants pass.
 - Reference model with self-tests (`python3 -m unittest discover -s tests/model`).
-- Constraints for the `func`, `shift` and `capture` modes; the sdc,
-  exceptions and constrained checks pass on the routed block.
-- Floorplan, pins, grid, scan, placement, clock trees with aclk balanced to
-  clk, global and detailed routing with antenna repair, fill, GDS, the
-  abstract, netlist, slow-corner SPEF and Liberty (views stage run on
-  trial-6r for the abstract and slow corner only).
-- Sign-off's equivalence, gate-level, placement, macros, grid, antenna,
-  power, IR, corners and parasitics checks pass on trial-6r.
-- Own checks in `make signoff`: scan shift, four-state reset, layout
-  (floorplan, keep-out, pins, taps per rail, chains) and clock check
-  (insertion, skew, aclk against clk, macro clock advance).
+- Constraints for the `func`, `shift` and `capture` modes, with 0.1 ns of
+  `clk` to `aclk` skew reserved in func and capture (case 6 of the second
+  review); the sdc, exceptions and constrained checks pass.
+- Equivalence to the RTL (`rtl`): synthesis keeps register arrays word by
+  word, so every register has its partner (runs/trial-11.rst).
+- Supply grid: the Metal5 short and the stacked tap vias are gone; routing,
+  LVS, grid and IR pass (signoff-3).
+- Flow: floorplan with the fixed die, pins, grid, scan, placement, clock
+  trees, repair after global route, detailed route with antenna repair,
+  ECO on extracted parasitics, GDS, and the abstract, netlist, Liberty and
+  SPEF at each corner and the SDC of each mode (views of trial-11).
+- Own checks in `make signoff`: scan shift (passes on the final netlist),
+  four-state reset (passes on the RTL, the synthesized and the final netlist), layout
+  (63 of 63 on the final database), macro probes (flag latency and BIST
+  failure, passing on the RTL, synth.v and final.v), `make power` (passes:
+  ratio, per-rail drop maps in build/rosella/power, pictures in runs/).
 
-Open (each is listed in `signoff/pending` where sign-off judges it):
+Open (each is listed in `signoff/pending`):
 
-- Size: 100,697 logic cells against sign-off's ceiling of 93,000 and the
-  plan's 31,000. The storage side keeps its per-line state in flip-flops;
-  a register file for it is the remedy (runs/trial-1.rst).
-- Timing after routing: no repair runs after routing, and routing
-  lengthened storage nets (setup -9.172 ns, 1,001 slew misses). A
-  post-route repair and ECO stage is not written yet.
-- DRC and LVS on trial-6r: the tap's TopVia2 array overlaps a grid via
-  (75 markers), and VDD is shorted to VSS on Metal5 wherever a Metal5
-  strap, set a third of a rail off mid-row, crosses the other rail's via
-  stacks (3,592 places). Commit 392c92c moves the straps to mid-row and
-  trial-8 moved the TopMetal2 straps clear of the taps; the grid stage then
-  shows no overlap, but neither fix has been through routing and the decks.
-- rtl: 502 register next states not proved against the RTL.
-- The routed database judged is trial-6's, before the tap fix and the
-  clock-tree round. trial-8 carries both, but its detailed route was
-  stopped by the machine's memory limit at 53 markers.
-- `make power` (workload, virus and capacity activity from gate-level runs,
-  the ratio, per-rail IR maps) is written but has not completed a run, so
-  the workload power and the 1.2 ratio are not measured. On trial-6r its
-  gate-level workload run failed in its own bench harness (a dout_status
-  error at cycle 22 from a random start, and a stall from an all-zero
-  start), while sign-off's gate-level runs pass on the same netlist; the
-  fault in the harness is not traced.
-- Run trial-9 (commit 392c92c, fixed grid) reached the clock tree at setup
-  WNS -0.597 ns, TNS -1.76 ns, hold +0.080 ns; it is not routed yet.
-- Views: the typical and fast Liberty and SPEF and the SDC by mode have not
-  been written from a routed block.
-- Clock check: the specification gives no figure for insertion delay,
-  skew or macro clock advance, so the check reports them without a
-  verdict. Bank 6 is clocked 0.33 ns after its registers instead of ahead.
-- The exact flag latency of 8 cycles is not visible at the ports, and
-  BIST failure reporting cannot be reached without a faulty macro; both are
-  checked only by unit testbenches outside the sign-off bench.
+- Setup at the slow corner in func: -3.345 ns on 896 endpoints, worst on
+  the storage bank-address registers. The ECO removed chained rebuffer cells
+  and sized cells on nets whose parasitics it could only estimate, and its
+  own figure (-0.257 ns) missed sign-off's by 3 ns. A second ECO round on
+  the extracted parasitics of the ECO database is the next step.
+- Electrical: 144 slew and 81 capacitance misses at the slow corner, the
+  worst on buffers that the ECO added.
+- Clock pin slew: 6 pins at up to 167 ps at the typical corner, in lane 0's
+  syndrome array.
+- Clock check: with extracted parasitics six macros are advanced outside
+  0.45 to 0.75 ns (0.19 to 1.08 ns), and the clk register skew is 0.985 ns
+  against 0.97 ns.
+- DRC: see runs/signoff-3.rst.
+- IR hot spots: the drop maps show no hot spot near the limit, and no
+  added straps or spread clock buffers were tried.
+- `runs/signoff.csv` has not been recorded from a run of the current
+  database, and release 1.0 has not been made.
 
 ## Layout
 
@@ -127,6 +125,6 @@ global placement, early sign-off on the placed database and the layout
 check. `make bench` runs the testbench alone, `make place` the flow through
 the trial global route. `make signoff` builds every stage and the views,
 runs sign-off in full and then the project's own checks (scan shift,
-four-state, layout, clock and `make power`). `build/` is best made a link to a folder outside
+four-state, layout, clock, macro probes and `make power`). `build/` is best made a link to a folder outside
 the checkout; every stage reruns only when the content of its inputs
 changes.
