@@ -338,38 +338,27 @@ run, and the core stays held after it until ``rst_n``.
 9 Open items
 =================
 
-The block is not signed off, and no hand-off view has been released. Figures
-in the documents of the block come from recorded runs, and any other figure
-is marked as planned or derived. The following items are open.
+The block is not signed off, and no hand-off view has been released.
+Figures in the documents of the block come from recorded runs, and any other
+figure is marked as planned or derived. The present routed database is that
+of run trial-11 after its ECO, judged by sign-off in run signoff-3, and the
+views in build/rosella/views come from it. Routing, LVS, equivalence to the
+RTL, hold in every mode and corner, setup at the typical and fast corners
+and static IR drop pass there. The following items are open.
 
-* The only routed database judged by sign-off (run signoff-1) is trial-6's,
-  which predates the present grid, taps and clock trees. The views, the tap
-  and pin positions of the LEF, the timing and the power and drop figures are
-  all to come from a routed run of the present flow that signs off.
-* Timing after routing. Run signoff-1 missed setup by 9.172 ns at the slow
-  corner and hold by 0.055 ns, with 1,001 slew and 231 capacitance misses,
-  because no repair ran after routing. Repair after global routing and an
-  ECO stage on extracted parasitics have since been added, but have not yet
-  run on a routed block.
-* DRC and LVS. Run signoff-1 found ``VDD`` shorted to ``VSS`` on Metal5 and
-  TopVia2 errors at the north ``VDD`` taps. The grid has since been
-  corrected for both, and the layout check passes on the grid of run
-  trial-9, but neither fix has been through routing and the DRC and LVS
-  decks.
-* Equivalence. 502 register next states of the lanes were not proved against
-  the RTL in run signoff-1. A change to synthesis that keeps register arrays
-  word by word addresses this and has not yet been through a sign-off run.
-* Clock trees. The clock check misses the targets of the specification,
-  Section 12.1, on the tree of run trial-9, where four banks are clocked
-  ahead of their registers by 0.22 ns or less against at least 0.45 ns. Run
-  signoff-1 also found one clock pin at 158.75 ps of slew at the typical
-  corner against 150 ps.
-* ``make power`` has not completed a run, so the power figures, the ratio and
-  the IR maps of Section 6.3 are not measured.
+* Setup at the slow corner in func misses by 3.345 ns on 896 endpoints, the
+  worst on the storage bank-address registers, so the slow Liberty view
+  shows negative slack inside the block. The macro read path of flag copy 0
+  misses by 0.21 ns.
+* 144 slew and 81 capacitance misses at the slow corner, and six clock pins
+  at up to 167 ps of slew at the typical corner against 150 ps.
+* With extracted parasitics six macros are clocked outside the advance
+  window of 0.45 to 0.75 ns (0.19 to 1.08 ns), and the clk register skew is
+  0.985 ns against 0.97 ns.
+* DRC of trial-11 is given in the runs (run signoff-3).
 * The abstract obstructs the whole outline on every layer, the keep-out
-  included, as seen in the abstract written from run trial-6r. It does not
-  leave the corner open for the trim bank, and how the bank is placed over
-  the obstruction is not settled.
-* The exact flag latency of 8 cycles is not visible at the ports, and BIST
-  failure reporting cannot be reached without a faulty macro. Both are
-  checked only by unit testbenches outside the sign-off testbench.
+  included. It does not leave the corner open for the trim bank, and how the
+  bank is placed over the obstruction is not settled.
+* The flag latency and BIST failure reporting are visible only inside the
+  macros, which the sign-off testbench may not reach. The project's probe
+  check covers both on the RTL and the two netlists.

@@ -874,6 +874,13 @@ Taps to worst cell, 19.2 mV / 83 mA    under about 0.23 ohm
 The drop of the chip grid up to the block pins adds to this, and the 2% is the
 share of the chip budget that belongs to the block.
 
+The drop is judged at the activity of the virus run on the final netlist at
+the typical corner. The virus keeps only 3.78 of the ten banks busy a cycle
+(Section 11), so each bank's current is raised by the access power of the
+cycles it cannot fill, (10 - 3.782) / 10 x 6.37 mW = 3.96 mW a bank, so that
+the drop is that of every bank busy. With this, trial-11 drew 177 mW in the
+IR analysis.
+
 10.4 Hot spots
 ==============
 
@@ -1029,16 +1036,16 @@ Path                                      Exception and reason
 =====================
 
 Figures in this document are planned or derived unless a run has recorded
-them. None of the following has a recorded run yet.
+them. The figures below have been measured in the runs named.
 
-=============================  ===========================  ======================
-Figure                         Planned value                Source when measured
-=============================  ===========================  ======================
-Die                            3,385.44 x 2,116.80 um       Floorplan report
-Scan chain length spread       under 5%                     Scan stitching report
-``decode_mbps``                at least 205                 ``+test=capacity``
-``line_mbps``                  at least 60                  ``+test=workload``
-Virus to workload power        at least 1.2                 Power analysis
-Worst static drop, each rail   under 19.2 mV                Sign-off IR run
-Read register distance         under 150 um                 Placed design
-=============================  ===========================  ======================
+=============================  ===========================  ===================================
+Figure                         Target                       Measured (run)
+=============================  ===========================  ===================================
+Die                            3,385.44 x 2,116.80 um       fixed, 52.01% utilization (trial-11)
+Scan chain length spread       under 5%                     2,048 to 2,049 (trial-11)
+``decode_mbps``                at least 205                 206.00 (``+test=capacity``)
+``line_mbps``                  at least 60                  67.41 (``+test=workload``)
+Virus to workload power        at least 1.2                 1.556 (trial-11)
+Worst static drop, each rail   under 19.2 mV                9.44 mV VDD, 9.27 mV VSS (signoff-3)
+Read register distance         under 150 um                 not measured
+=============================  ===========================  ===================================
