@@ -80,11 +80,12 @@ endef
 
 # A stage fails on its exit code, on any error line, and on a constraint
 # whose object is missing, which OpenSTA reports only as a warning. Its run
-# time and peak memory go to a .time file beside its log.
+# time and peak memory go to a .time file beside its log, which takes the
+# second argument's name where a script runs more than once.
 define openroad
 mkdir -p $(LOGS)
-/usr/bin/time -f "$(1) %e s, peak %M kB" -o $(LOGS)/$(1).time openroad -threads $(THREADS) -exit flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
-if grep -E '^\[ERROR|\[WARNING STA-[0-9]+\].*(not found|no valid objects)' $(LOGS)/$(1).log; then exit 1; fi
+/usr/bin/time -f "$(or $(2),$(1)) %e s, peak %M kB" -o $(LOGS)/$(or $(2),$(1)).time openroad -threads $(THREADS) -exit flow/$(1).tcl 2>&1 | tee $(LOGS)/$(or $(2),$(1)).log
+if grep -E '^\[ERROR|\[WARNING STA-[0-9]+\].*(not found|no valid objects)' $(LOGS)/$(or $(2),$(1)).log; then exit 1; fi
 test -s $@
 endef
 
@@ -164,7 +165,7 @@ $(DESIGN_DIR)/6_global_route.odb: $(STAMPS)/global_route
 .PHONY: cts route eco final views
 cts:   $(DESIGN_DIR)/7_cts.odb
 route: $(DESIGN_DIR)/8_route.odb
-eco:   $(DESIGN_DIR)/9_eco.odb
+eco:   $(DESIGN_DIR)/9_eco2.odb
 final: $(DESIGN_DIR)/final.gds
 views: $(DESIGN_DIR)/views/rosella.lef
 
@@ -180,22 +181,39 @@ $(STAMPS)/route: $(DESIGN_DIR)/7_cts.odb flow/route.tcl flow/routing.tcl $(STAGE
 $(DESIGN_DIR)/8_route.odb: $(STAMPS)/route
 	$(call openroad,route)
 
-# The ECO repairs what the routed block's extracted parasitics show, and
-# its database is the one that sign-off judges.
+# The ECO repairs what the routed block's extracted parasitics show, in two
+# rounds, the second on the extraction of the first. Its last database is
+# the one that sign-off judges.
 $(STAMPS)/extract: $(DESIGN_DIR)/8_route.odb flow/extract.tcl $(STAGE_INPUTS) FORCE
 	$(call stamp,$(STAGE_TOOLS))
 
-$(DESIGN_DIR)/8_route.spef: $(STAMPS)/extract
+$(DESIGN_DIR)/8_route_slow.spef: $(STAMPS)/extract
+	export ECO_SOURCE=8_route
 	$(call openroad,extract)
 
-$(STAMPS)/eco: $(DESIGN_DIR)/8_route.spef flow/eco.tcl flow/routing.tcl flow/rebuffers.tcl $(STAGE_INPUTS) FORCE
+$(STAMPS)/eco: $(DESIGN_DIR)/8_route_slow.spef flow/eco.tcl flow/routing.tcl $(STAGE_INPUTS) FORCE
 	$(call stamp,$(STAGE_TOOLS))
 
 $(DESIGN_DIR)/9_eco.odb: $(STAMPS)/eco
+	export ECO_SOURCE=8_route ECO_TARGET=9_eco
 	$(call openroad,eco)
 
+$(STAMPS)/extract2: $(DESIGN_DIR)/9_eco.odb flow/extract.tcl $(STAGE_INPUTS) FORCE
+	$(call stamp,$(STAGE_TOOLS))
+
+$(DESIGN_DIR)/9_eco_slow.spef: $(STAMPS)/extract2
+	export ECO_SOURCE=9_eco
+	$(call openroad,extract,extract2)
+
+$(STAMPS)/eco2: $(DESIGN_DIR)/9_eco_slow.spef flow/eco.tcl flow/routing.tcl $(STAGE_INPUTS) FORCE
+	$(call stamp,$(STAGE_TOOLS))
+
+$(DESIGN_DIR)/9_eco2.odb: $(STAMPS)/eco2
+	export ECO_SOURCE=9_eco ECO_TARGET=9_eco2
+	$(call openroad,eco,eco2)
+
 # The stage also writes final.odb, final.def and final.v beside the GDS
-$(STAMPS)/final: $(DESIGN_DIR)/9_eco.odb flow/final.tcl flow/stream.py $(STAGE_INPUTS) FORCE
+$(STAMPS)/final: $(DESIGN_DIR)/9_eco2.odb flow/final.tcl flow/stream.py $(STAGE_INPUTS) FORCE
 	$(call stamp,$(STAGE_TOOLS); klayout -v)
 
 $(DESIGN_DIR)/final.gds: $(STAMPS)/final

@@ -4,16 +4,17 @@
 
 source flow/settings.tcl
 source flow/routing.tcl
-source flow/rebuffers.tcl
-set reports [stage_reports 9_eco]
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "8_route"}]
+set target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "9_eco"}]
+set reports [stage_reports $target]
 set ::clock_tree_built 1
-read_stage_corners $design_dir/8_route.odb
+read_stage_corners $design_dir/$source.odb
 routing_layers
 set_dont_use $place(dont_use)
 set block [ord::get_db_block]
 
-read_spef -corner slow $design_dir/8_route.spef
-read_spef -corner fast $design_dir/8_route.spef
+read_spef -corner slow $design_dir/${source}_slow.spef
+read_spef -corner fast $design_dir/${source}_fast.spef
 
 # ============================================================================
 # Before
@@ -53,11 +54,13 @@ foreach net [$block getNets] {
 # Repair
 # ============================================================================
 
-set chained [remove_rebuffer_chains $block]
-
-# New nets have no extracted parasitics, so the resizer estimates them
-# from placement. Setup is repaired with a margin for that, and by sizing,
-# swaps and cloning only, because buffering is what strings the chains.
+# New nets have no extracted parasitics, and the resizer falls back to
+# wire-load estimates for them (EST-0027), so setup is repaired with a
+# margin and by sizing, swaps and cloning only. A second round reads the
+# extraction of the first. Removing rebuffer chains here joined their
+# pieces into long nets judged on one piece's parasitics, and missed
+# sign-off by 3 ns (run signoff-3), so chains are removed only ahead of
+# global route.
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50 -skip_last_gasp -skip_buffering
@@ -133,7 +136,6 @@ set summary [open $reports/summary.rpt w]
 puts $summary [format "%-28s%14.3f" "extracted wns ns" $wns_before]
 puts $summary [format "%-28s%14.3f" "extracted tns ns" $tns_before]
 puts $summary [format "%-28s%14.3f" "extracted hold ns" $hold_before]
-puts $summary [format "%-28s%14d" "chained rebuffers removed" $chained]
 puts $summary [format "%-28s%14.3f" "repaired wns ns" $wns_repaired]
 puts $summary [format "%-28s%14.3f" "repaired hold ns" $hold_repaired]
 puts $summary [format "%-28s%14d" "changed cells" [llength $changed]]
@@ -145,7 +147,7 @@ puts $summary [format "%-28s%14s" "all nets routed" [expr {$routed ? "yes" : "no
 close $summary
 puts [exec cat $reports/summary.rpt]
 
-write_db $design_dir/9_eco.odb
+write_db $design_dir/$target.odb
 if {!$routed} {
   error "eco: nets left unrouted"
 }
