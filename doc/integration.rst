@@ -342,7 +342,7 @@ The block is not signed off, and no hand-off view has been released.
 Figures in the documents of the block come from recorded runs, and any other
 figure is marked as planned or derived. The present routed database is that
 of run trial-11 after its ECO, judged by sign-off in run signoff-3, and the
-views in build/rosella/views come from it. Routing, LVS, equivalence to the
+views in build/rosella/views come from it. Routing, DRC, LVS, equivalence to the
 RTL, hold in every mode and corner, setup at the typical and fast corners
 and static IR drop pass there. The following items are open.
 
@@ -355,7 +355,6 @@ and static IR drop pass there. The following items are open.
 * With extracted parasitics six macros are clocked outside the advance
   window of 0.45 to 0.75 ns (0.19 to 1.08 ns), and the clk register skew is
   0.985 ns against 0.97 ns.
-* DRC of trial-11 is given in the runs (run signoff-3).
 * The abstract obstructs the whole outline on every layer, the keep-out
   included. It does not leave the corner open for the trim bank, and how the
   bank is placed over the obstruction is not settled.

@@ -62,7 +62,7 @@ tree is one figure for the whole make run.
    ECO                            30         11.0 GB
    Final                          0.9        1.3 GB
    Views, seven sessions          9          n/r
-   Sign-off, -j 8                 n/r        n/r
+   Sign-off, -j 8                 98         13.6 GB
    Power (make power)             19         3.8 GB
    ============================== ========== ============
 

@@ -12,8 +12,8 @@ signoff-3: trial-11 after its ECO
 Sign-off ran in full (``signoff run signoff/rosella.toml -j 8``, not
 recorded) on the ECO database of run trial-11, in every mode and at the
 slow, typical and fast corners with its own extraction. Its pending list
-was still that of signoff-1, so routing, LVS and the equivalence check,
-which now pass, failed on their stale rows only. Those rows are removed,
+was still that of signoff-1, so routing, LVS, DRC and the equivalence
+check, which now pass, failed on their stale rows only. Those rows are removed,
 and the rows of the remaining misses carry this run's figures.
 
 2. ECO
@@ -66,6 +66,8 @@ The checks are listed below with this run's figures.
                           row only)
    antenna       pass
    lvs           pass     stale row only
+   drc           pass     no marker in any deck, TV2 at the taps gone;
+                          density not checked (stale row only)
    power, ir     pass     worst drop 9.44 mV on VDD and 9.27 mV on VSS
    corners       pass
    parasitics    pass
@@ -80,7 +82,19 @@ The checks are listed below with this run's figures.
    sdc           pass
    constrained   pass
    exceptions    pass
+   goals         pass     die_area_um2 7.1663e+06
+   record        fail     runs/signoff.csv still holds signoff-2's figures
    ============= ======== ==================================================
+
+The run took 98 minutes at ``-j 8`` (DRC 98 of them), with 13.6 GB at its
+peak. Its verdict line was:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rosella (not signed off): 22 passed; failed: rtl, routing,
+   drc, lvs, record; open: slack, clocks, electrical
+
+Sign-off's power figure is 165.73 mW, and its worst hold slack 0.015 ns.
 
 Against signoff-1 (trial-6r), setup at the slow corner went from -9.172 to
 -3.345 ns, at the typical corner from -1.344 ns to met, hold from -0.055 ns

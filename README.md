@@ -22,7 +22,7 @@ The design is **not signed off**. The RTL is frozen (specification, section
 1.4). The flow runs from synthesis through repair after global route,
 detailed route and an ECO on extracted parasitics to a GDS with no router
 marker, and sign-off has run in full on it in every mode and corner (run
-signoff-3, `runs/signoff-3.rst`). Routing, LVS, equivalence to the RTL,
+signoff-3, `runs/signoff-3.rst`). Routing, DRC, LVS, equivalence to the RTL,
 hold in every mode and corner, setup at the typical and fast corners and
 static IR drop now pass. Figures come from run trial-11, whose stage inputs
 are those of commit 39288d7, and the runs named (runs/runs.rst). The recorded sign-off CSV,
@@ -35,7 +35,7 @@ are those of commit 39288d7, and the runs named (runs/runs.rst). The recorded si
 | clk to aclk paths with the 0.1 ns reserve | met | setup +2.71 ns, hold +0.11 ns worst | trial-11 |
 | Router markers, antenna nets | none | 0, 0 after the ECO | trial-11 |
 | Routing, LVS | clean | clean, supply nets each in one piece | signoff-3 |
-| DRC | clean | see the open list | signoff-3 |
+| DRC | clean | clean in every deck (density not checked) | signoff-3 |
 | Equivalence to the RTL | proved | 16,808 of 16,822 next states proved, 14 by random cycles | signoff-3 |
 | Cells | about 100,000, at most 200,000 | size check passes | signoff-3 |
 | Decode rate, two lanes | at least 205 MB/s | 206.00 MB/s | bench `capacity` |
@@ -66,7 +66,7 @@ Closed:
 - Equivalence to the RTL (`rtl`): synthesis keeps register arrays word by
   word, so every register has its partner (runs/trial-11.rst).
 - Supply grid: the Metal5 short and the stacked tap vias are gone; routing,
-  LVS, grid and IR pass (signoff-3).
+  DRC, LVS, grid and IR pass (signoff-3).
 - Flow: floorplan with the fixed die, pins, grid, scan, placement, clock
   trees, repair after global route, detailed route with antenna repair,
   ECO on extracted parasitics, GDS, and the abstract, netlist, Liberty and
@@ -82,8 +82,15 @@ Open (each is listed in `signoff/pending`):
 - Setup at the slow corner in func: -3.345 ns on 896 endpoints, worst on
   the storage bank-address registers. The ECO removed chained rebuffer cells
   and sized cells on nets whose parasitics it could only estimate, and its
-  own figure (-0.257 ns) missed sign-off's by 3 ns. A second ECO round on
-  the extracted parasitics of the ECO database is the next step.
+  own figure (-0.257 ns) missed sign-off's by 3 ns. Commit 2b62836 drops
+  the chain removal from the ECO, scales the extraction per corner as the
+  views do (which reproduces sign-off's -3.34 ns) and adds a second ECO
+  round; run by hand on trial-11's ECO database, that round repaired to
+  -0.589 ns on its own estimate. The make flow at HEAD therefore differs
+  from trial-11 from the extraction on, and has not been run end to end.
+- Route stage: setup repair at global route still strings rebuffer chains
+  (55 cells on a monitor path in trial-11), which the incremental reroute
+  then exposes.
 - Electrical: 144 slew and 81 capacitance misses at the slow corner, the
   worst on buffers that the ECO added.
 - Clock pin slew: 6 pins at up to 167 ps at the typical corner, in lane 0's
@@ -91,7 +98,8 @@ Open (each is listed in `signoff/pending`):
 - Clock check: with extracted parasitics six macros are advanced outside
   0.45 to 0.75 ns (0.19 to 1.08 ns), and the clk register skew is 0.985 ns
   against 0.97 ns.
-- DRC: see runs/signoff-3.rst.
+- Sign-off's record check fails until `runs/signoff.csv` is recorded
+  again (it holds signoff-2's figures).
 - IR hot spots: the drop maps show no hot spot near the limit, and no
   added straps or spread clock buffers were tried.
 - `runs/signoff.csv` has not been recorded from a run of the current
