@@ -30,6 +30,7 @@ keep-out).
    trial-9  392c92c  clock tree    -0.597    -1.759       +0.080 n/r        n/r   1.75 mm2, 52% signoff-1.rst
    trial-10 78dcdd5  clock tree    -0.617    -1.668       +0.080 n/r        n/r   1.75 mm2, 52% trial-11.rst
    trial-11 39288d7  sign-off      -3.345    -524.7       met    0          0     1.75 mm2, 52% signoff-3.rst
+   eco-r2   2b62836  sign-off      -1.139    -58.81       met    0          0     1.75 mm2, 52% eco-round2.rst
    ======== ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -45,7 +46,9 @@ trial-10 reused trial-9's netlist and stopped when its route crashed.
 trial-11 ran from a clean synthesis; its stage inputs are those of commit
 39288d7, and its row gives sign-off's figures on the ECO database (slow
 corner, func; DRC is the router's marker count). Its route stage read
--1.204 ns on global-route parasitics (trial-11.rst).
+-1.204 ns on global-route parasitics (trial-11.rst). eco-r2 is a second ECO
+round run by hand on trial-11's ECO database and judged by sign-off's
+slack and electrical checks only.
 
 Run time and peak memory of each stage of trial-11 are listed below, at
 eight threads on this machine (15 cores, 47 GB). Synthesis to the clock

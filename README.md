@@ -85,8 +85,9 @@ Open (each is listed in `signoff/pending`):
   own figure (-0.257 ns) missed sign-off's by 3 ns. Commit 2b62836 drops
   the chain removal from the ECO, scales the extraction per corner as the
   views do (which reproduces sign-off's -3.34 ns) and adds a second ECO
-  round; run by hand on trial-11's ECO database, that round repaired to
-  -0.589 ns on its own estimate. The make flow at HEAD therefore differs
+  round; run by hand on trial-11's ECO database, that round took sign-off's
+  setup to -1.139 ns on 232 endpoints, slew misses to 13 and capacitance
+  misses to 50 (runs/eco-round2.rst). The make flow at HEAD therefore differs
   from trial-11 from the extraction on, and has not been run end to end.
 - Route stage: setup repair at global route still strings rebuffer chains
   (55 cells on a monitor path in trial-11), which the incremental reroute
