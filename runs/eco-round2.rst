@@ -53,10 +53,11 @@ Sign-off's figures before and after the round are listed below.
    Other modes and corners, hold      met            met
    Slew misses, slow                  144            13
    Capacitance misses, slow           81             50
+   Clock pins over 150 ps, typical    6, 167.01 ps   6, 167.03 ps
    ================================== ============== ==============
 
 The worst path is now ``u_storage.g_feed[0].u_feed.stage_address[2]`` to
 ``request_target[10]`` of the same feed. The round sized cells only, so
 the remaining misses need buffering on routed estimates or a repair at
-global route that strings no rebuffer chains. The clocks check of this
-trial had not finished when the record was written.
+global route that strings no rebuffer chains.
+The clock pins are untouched by the round.
