@@ -154,3 +154,33 @@ has no delays, so shift timing is left to sign-off's ``shift`` mode, and
 Verilator's two states cannot show an unknown value in a chain. The
 four-state check covers the functional mode with idle inputs and one
 read only, not the test modes or traffic.
+
+5. Netlists with the kit's delays
+=================================
+
+Trial-14's final netlist failed the zero-delay run (ID read as 0) and
+passed with the kit's specify delays. At zero delay the registers behind
+the clock trees capture one delta cycle after another, so one register can
+take its neighbour's next state on the same edge. Since then the netlist
+runs compile with ``-gspecify``; the RTL, which has no tree, still runs at
+zero delay. The delayed run was shown to fail on a netlist copy whose
+``s_axi_arready`` register holds its own output and has its reset tied
+off (the netlist form of the RTL copy above)::
+
+   python3 tests/xstate/hold_register.py build/rosella/synth.v build/checks/bad/hold.v s_axi_arready
+   python3 scripts/xstate_check.py --netlist build/checks/bad/hold.v --work build/checks/xstate_hold
+
+.. table:: Delayed netlist runs (trial-13's ``synth.v``)
+
+   ============================== ======= ======= =================== ====
+   Input                          Samples Unknown ID read             Exit
+   ============================== ======= ======= =================== ====
+   ``synth.v``                    13,392  0       5253_0102, OKAY     0
+   ``s_axi_arready`` held, no     23,427  4,012   no response in 200  1
+   reset                                          ``aclk`` cycles
+   ============================== ======= ======= =================== ====
+
+The zero-delay run fails on the same copy with the same figures (17 s).
+A first copy that only tied the reset off passed both runs: during reset
+that register loads a known value from its data input, so it was no fault
+the check is meant to find.

@@ -86,7 +86,14 @@ models = [os.path.join(cell_dir, "verilog", "sg13g2_udp.v"),
           os.path.join(sram_dir, "verilog", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")]
 models += [os.path.join(sram_dir, "verilog", m + ".v") for m in macros]
 image = os.path.join(work, "xstate.vvp")
-compile_command = ["iverilog", "-g2012", "-o", image, "-s", "xstate_tb"] + models + design_files + [bench]
+# A netlist runs with the kit's specify delays. At zero delay, the registers
+# behind the clock trees capture in delta cycles one after another, so a
+# register can take its neighbour's next state in the same edge: trial-14's
+# final netlist read the ID register as 0 that way and passed with delays.
+# The RTL has no tree and runs at zero delay.
+delays = ["-gspecify"] if arguments.netlist else []
+compile_command = (["iverilog", "-g2012"] + delays + ["-o", image, "-s", "xstate_tb"]
+                   + models + design_files + [bench])
 if run(compile_command, "iverilog.log", 300) != 0:
     verdict(False, f"Icarus compile failed, see {work}/iverilog.log")
 
