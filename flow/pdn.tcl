@@ -197,6 +197,282 @@ foreach net_name {VDD VSS} {
 }
 
 # ============================================================================
+# Rail end straps
+# ============================================================================
+
+# The rails take current only from the TopMetal1 via stacks, one every
+# 100 um on each rail. A row cut at a macro halo or the core edge can end up
+# to 95 um past its last stack, and a rail end fed from one side drops four
+# times as much as a span of the same length fed from both. Every run of
+# rail ends more than pdn(end_reach) from a stack gets a TopMetal1 strap over
+# the ends, with the grid's own via stacks down to the rails and its own vias
+# up to the TopMetal2 straps that cross it. A TopMetal2 strap that stops
+# short of it by less than a pitch is extended to it. Where a full-width
+# strap finds no room within reach, a half-width one is tried.
+set metal1 [$tech findLayer Metal1]
+set reach [expr {round($pdn(end_reach) * $dbu)}]
+set pitch1 [expr {round($pdn(top1_pitch) * $dbu)}]
+set pitch2 [expr {round($pdn(top2_pitch) * $dbu)}]
+set rail_pitch [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+# The grid's own stack under a strap of this width, as vias and fill
+proc rail_stack {net width} {
+  set widest ""
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL"
+          && [[[$box getBlockVia] getBottomLayer] getName] eq "Metal1" && [$box getDX] < $width
+          && ($widest eq "" || [$box getDX] > [$widest getDX])} {
+        set widest $box
+      }
+    }
+  }
+  if {$widest eq "" || [$widest getDX] <= $width / 2} {
+    return {}
+  }
+  set x [expr {([$widest xMin] + [$widest xMax]) / 2}]
+  set y [expr {([$widest yMin] + [$widest yMax]) / 2}]
+  set parts {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {abs(([$box xMin] + [$box xMax]) / 2 - $x) > 1 || abs(([$box yMin] + [$box yMax]) / 2 - $y) > 1} {
+        continue
+      }
+      if {[$box isVia] && [$box getBlockVia] ne "NULL"} {
+        if {[[[$box getBlockVia] getBottomLayer] getName] ne "TopMetal1"} {
+          lappend parts [list via [$box getBlockVia]]
+        }
+      } elseif {![$box isVia] && [$box getWireShapeType] eq "DRCFILL"} {
+        lappend parts [list fill [$box getTechLayer] [expr {[$box xMin] - $x}] [expr {[$box yMin] - $y}] \
+          [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]]
+      }
+    }
+  }
+  return $parts
+}
+
+# The grid's own TopMetal1 to TopMetal2 via on a strap of this width
+proc up_via {net width} {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL"
+          && [[[$box getBlockVia] getBottomLayer] getName] eq "TopMetal1" && [$box getDX] == $width} {
+        return [$box getBlockVia]
+      }
+    }
+  }
+  return ""
+}
+
+proc overlaps {box x1 y1 x2 y2 margin} {
+  expr {[$box xMin] < $x2 + $margin && [$box xMax] > $x1 - $margin
+        && [$box yMin] < $y2 + $margin && [$box yMax] > $y1 - $margin}
+}
+
+proc blocked {boxes x1 y1 x2 y2 margin} {
+  foreach box $boxes {
+    if {[overlaps $box $x1 $y1 $x2 $y2 $margin]} {
+      return $box
+    }
+  }
+  return ""
+}
+
+set end_rows {}
+set added_stacks 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set other [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
+  set swire [lindex [$net getSWires] 0]
+  set widths {}
+  foreach width [list $overlap [expr {$overlap / 2}]] {
+    set end_stack($width) [rail_stack $net $width]
+    set end_via($width) [up_via $net $width]
+    if {$end_stack($width) ne "" && $end_via($width) ne ""} {
+      lappend widths $width
+    }
+  }
+
+  # Rails and their stacks
+  set rails {}
+  array unset feeds
+  foreach grid_wire [$net getSWires] {
+    foreach box [$grid_wire getWires] {
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box isVia]} {
+        if {[$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "Metal1"} {
+          lappend feeds($y) [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      } elseif {[$box getTechLayer] eq $metal1} {
+        lappend rails [list [$box xMin] [$box xMax] $y]
+      }
+    }
+  }
+
+  # Rail ends out of reach
+  array unset ends
+  foreach rail $rails {
+    lassign $rail x1 x2 y
+    if {![info exists feeds($y)]} {
+      continue
+    }
+    set xs [lsort -integer [lmap x $feeds($y) {expr {$x >= $x1 && $x <= $x2 ? $x : [continue]}}]]
+    if {$xs eq ""} {
+      continue
+    }
+    if {[lindex $xs 0] - $x1 > $reach} {
+      lappend ends(west,$x1) $y
+    }
+    if {$x2 - [lindex $xs end] > $reach} {
+      lappend ends(east,$x2) $y
+    }
+  }
+
+  # Runs of ends along one edge
+  set runs {}
+  foreach key [lsort [array names ends]] {
+    lassign [split $key ,] side edge
+    set run {}
+    foreach y [lsort -integer $ends($key)] {
+      if {$run ne "" && $y - [lindex $run end] > 1.5 * $rail_pitch} {
+        lappend runs [list $side $edge $run]
+        set run {}
+      }
+      lappend run $y
+    }
+    lappend runs [list $side $edge $run]
+  }
+
+  foreach run $runs {
+    lassign $run side edge ys
+    set y1 [expr {[lindex $ys 0] - $dbu}]
+    set y2 [expr {[lindex $ys end] + $dbu}]
+    set where "[expr {$edge / double($dbu)}] um, y [expr {$y1 / double($dbu)}] to [expr {$y2 / double($dbu)}] um"
+
+    # Clear of the keep-out above and below, and of the other rail
+    set blockers [supply_boxes $other $top1]
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] ne $top1} {
+        continue
+      }
+      if {[$box yMax] <= [lindex $ys 0]} {
+        set y1 [expr {max($y1, [$box yMax] + $gap)}]
+      } elseif {[$box yMin] >= [lindex $ys end]} {
+        set y2 [expr {min($y2, [$box yMin] - $gap)}]
+      } else {
+        lappend blockers $box
+      }
+    }
+    set found 0
+    foreach width $widths {
+      set x1 [expr {$side eq "west" ? $edge : $edge - $width}]
+      while {[set box [blocked $blockers $x1 $y1 [expr {$x1 + $width}] $y2 $gap]] ne ""} {
+        set x1 [expr {$side eq "west" ? [$box xMax] + $gap : [$box xMin] - $gap - $width}]
+      }
+      if {abs($x1 + $width / 2 - $edge) <= $reach} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      puts "no room for a $net_name rail end strap at $where"
+      continue
+    }
+    set x2 [expr {$x1 + $width}]
+    set center [expr {$x1 + $width / 2}]
+
+    # TopMetal2 straps across the run, or else the nearest one
+    set straps2 {}
+    foreach box [supply_boxes $net $top2] {
+      if {[$box getDX] > [$box getDY]} {
+        lappend straps2 $box
+      }
+    }
+    set crossings [lmap box $straps2 {expr {[$box yMin] >= $y1 && [$box yMax] <= $y2 ? $box : [continue]}}]
+    if {$crossings eq ""} {
+      set nearest ""
+      foreach box $straps2 {
+        set distance [expr {max([$box yMin] - $y2, $y1 - [$box yMax])}]
+        set across [expr {max([$box xMin] - $x2, $x1 - [$box xMax], 0)}]
+        if {$distance < $pitch2 && ($nearest eq "" || $distance < $nearest_distance
+            || ($distance == $nearest_distance && $across < $nearest_across))} {
+          set nearest $box
+          set nearest_distance $distance
+          set nearest_across $across
+        }
+      }
+      if {$nearest ne ""} {
+        set y1 [expr {min($y1, [$nearest yMin])}]
+        set y2 [expr {max($y2, [$nearest yMax])}]
+        if {[blocked $blockers $x1 $y1 $x2 $y2 $gap] eq ""} {
+          set crossings [list $nearest]
+        }
+      }
+    }
+    set crossings [lmap box $crossings {expr {[$box xMax] >= $x1 - $pitch1 && [$box xMin] <= $x2 + $pitch1 ? $box : [continue]}}]
+    array unset closest
+    foreach box $crossings {
+      set across [expr {max([$box xMin] - $x2, $x1 - [$box xMax], 0)}]
+      if {![info exists closest([$box yMin])] || $across < [lindex $closest([$box yMin]) 1]} {
+        set closest([$box yMin]) [list $box $across]
+      }
+    }
+    set crossings [lmap key [lsort -integer [array names closest]] {lindex $closest($key) 0}]
+    if {$crossings eq ""} {
+      puts "no $net_name TopMetal2 strap reaches the rail end strap at $where"
+      continue
+    }
+
+    odb::dbSBox_create $swire $top1 $x1 $y1 $x2 $y2 STRIPE
+    set extended 0
+    foreach box $crossings {
+      if {[$box xMax] < $x2} {
+        odb::dbSBox_create $swire $top2 [$box xMax] [$box yMin] $x2 [$box yMax] STRIPE
+        incr extended [expr {$x2 - [$box xMax]}]
+      } elseif {[$box xMin] > $x1} {
+        odb::dbSBox_create $swire $top2 $x1 [$box yMin] [$box xMin] [$box yMax] STRIPE
+        incr extended [expr {[$box xMin] - $x1}]
+      }
+      odb::dbSBox_create $swire $end_via($width) $center [expr {([$box yMin] + [$box yMax]) / 2}] STRIPE
+    }
+
+    # Via stacks onto every rail under the strap
+    set stacks 0
+    foreach rail $rails {
+      lassign $rail rail_x1 rail_x2 y
+      if {$y < $y1 || $y > $y2 || $rail_x1 > $x1 || $rail_x2 < $x2} {
+        continue
+      }
+      foreach part $end_stack($width) {
+        if {[lindex $part 0] eq "via"} {
+          odb::dbSBox_create $swire [lindex $part 1] $center $y STRIPE
+        } else {
+          lassign $part kind layer left bottom right top
+          odb::dbSBox_create $swire $layer [expr {$center + $left}] [expr {$y + $bottom}] \
+            [expr {$center + $right}] [expr {$y + $top}] DRCFILL
+        }
+      }
+      incr stacks
+    }
+    incr added_stacks $stacks
+    lappend end_rows [list $net_name $side [expr {$edge / double($dbu)}] [expr {$x1 / double($dbu)}] \
+      [expr {$width / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$y2 / double($dbu)}] \
+      [llength $ys] $stacks [llength $crossings] [expr {$extended / double($dbu)}]]
+  }
+}
+
+set report [open $reports/end_straps.rpt w]
+puts $report [format "%-6s%-6s%10s%10s%8s%10s%10s%6s%8s%6s%10s" \
+  net end "edge um" "x um" "width" "y from" "y to" ends stacks top2 "top2 ext"]
+foreach row $end_rows {
+  puts $report [format "%-6s%-6s%10.2f%10.2f%8.2f%10.2f%10.2f%6d%8d%6d%10.2f" {*}$row]
+}
+puts $report "stacks $added_stacks"
+close $report
+puts [exec cat $reports/end_straps.rpt]
+
+# ============================================================================
 # Checks
 # ============================================================================
 

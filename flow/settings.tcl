@@ -163,6 +163,8 @@ set pdn(top2_offset)       20.0
 set pdn(sram_width)        2.0
 set pdn(sram_pitch)        30.0
 set pdn(sram_offset)       8.0
+# Longest rail end past a via stack before it gets a strap of its own
+set pdn(end_reach)         25.0
 set pdn(taps_north)        3
 set pdn(taps_south)        3
 
