@@ -3,30 +3,21 @@
 # ----------------------------------------------------------------------------
 
 import collections
+import os
 import sys
 
 import odb
-from openroad import Design, Tech
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from added_shapes import open_block, read_added  # noqa: E402
 
 database, added_path, report_path = sys.argv[1:4]
 SIGNAL_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
 BUCKET = 20000
 
-tech = Tech()
-design = Design(tech)
-design.readDb(database)
-block = design.getBlock()
+tech, design, block = open_block(database)
+wanted = read_added(added_path)
 
 # Added shapes by layer
-wanted = set()
-with open(added_path) as handle:
-    for line in handle:
-        fields = line.split()
-        if fields[0] == "via":
-            wanted.add(("via", fields[1], fields[2], tuple(int(v) for v in fields[4:8])))
-        elif fields[0] == "wire":
-            wanted.add(("wire", fields[1], fields[2], tuple(int(v) for v in fields[3:7])))
-
 added = collections.defaultdict(list)
 for net_name in ("VDD", "VSS"):
     net = block.findNet(net_name)

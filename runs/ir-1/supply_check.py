@@ -3,26 +3,17 @@
 # ----------------------------------------------------------------------------
 
 import collections
+import os
 import sys
 
-from openroad import Design, Tech
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from added_shapes import open_block, read_added  # noqa: E402
 
 database, added_path = sys.argv[1:3]
 BUCKET = 20000
 
-tech = Tech()
-design = Design(tech)
-design.readDb(database)
-block = design.getBlock()
-
-wanted = set()
-with open(added_path) as handle:
-    for line in handle:
-        fields = line.split()
-        if fields[0] == "via":
-            wanted.add(("via", fields[1], fields[2], tuple(int(v) for v in fields[4:8])))
-        elif fields[0] == "wire":
-            wanted.add(("wire", fields[1], fields[2], tuple(int(v) for v in fields[3:7])))
+tech, design, block = open_block(database)
+wanted = read_added(added_path)
 
 # Supply shapes by layer, marked when added
 shapes = collections.defaultdict(list)
