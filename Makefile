@@ -61,7 +61,7 @@ endif
 
 # Only the scripts that the layout stages run are stage inputs, so that an
 # edit to a check script rebuilds no layout.
-STAGE_SCRIPTS := scripts/floorplan.py scripts/pins.py scripts/scan_replace.py scripts/scan_stitch.py
+STAGE_SCRIPTS := scripts/floorplan.py scripts/pins.py scripts/scan_replace.py scripts/read_registers.py scripts/scan_stitch.py
 STAGE_INPUTS = flow/settings.tcl $(SDC_FUNC) $(STAGE_SCRIPTS)
 STAGE_TOOLS  = openroad -version; echo THREADS=$(THREADS)
 

@@ -49,6 +49,19 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# The read register regions serve this stage only. Kept in the database,
+# they crash legalization in the clock tree stage once its clock buffers
+# get padding (signal 11 in dpl::PlacementDRC::checkPadding, run read-1).
+foreach region [$block getRegions] {
+  if {![string match read_* [$region getName]]} {
+    continue
+  }
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # ============================================================================
 # Stage checks
 # ============================================================================

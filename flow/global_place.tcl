@@ -16,7 +16,17 @@ global_placement -routability_driven -timing_driven -density $place(density) \
   -pad_left $place(pad_left) -pad_right $place(pad_right)
 write_db $design_dir/4_1_placed.odb
 
+# Wire length alone leaves a macro read register anywhere between its pin
+# and its loads, and the shared load enable drew the lane buffer and flag
+# copy registers to their loads, up to 556 um from the pins (run read-1). The
+# registers and their read paths are moved to the pins here, and regions
+# hold them there through detailed placement. Placement itself gets no
+# regions, because with them it diverges at the first iteration (GPL-0304).
+exec openroad -python -exit scripts/read_registers.py \
+  $design_dir/4_1_placed.odb $design_dir/4_2_read.odb $reports/read_registers.rpt \
+  >@ stdout 2>@ stderr
+
 # Chains are stitched by location, so only after the cells have one
 exec openroad -python -exit scripts/scan_stitch.py \
-  $design_dir/4_1_placed.odb $design_dir/4_global_place.odb $reports/chains.rpt \
+  $design_dir/4_2_read.odb $design_dir/4_global_place.odb $reports/chains.rpt \
   >@ stdout 2>@ stderr

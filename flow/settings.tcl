@@ -178,6 +178,13 @@ set place(pad_right)       0
 set place(max_fanout)      8
 set place(dont_use)        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
+# Each macro read register and the gates before it are held in a region of
+# rows past the halo in front of their own pin, so that the register stays
+# within the specification's 150 um of it.
+set place(read_depth)      20.0
+set place(read_span)       60.0
+set place(read_limit)      150.0
+
 # ============================================================================
 # Trial route
 # ============================================================================
