@@ -35,6 +35,7 @@ keep-out).
    trial-13 52fc9c1  sign-off      +0.059    0            +0.031 0          0     1.75 mm2, 52% trial-13.rst
    trial-14 8b339b0  sign-off      +0.086    0            +0.032 0          0     1.75 mm2, 52% trial-14.rst
    trial-16 d95ed26  global route  -1.021    -40.9        +0.050 0          n/r   1.75 mm2, 52% ir-1.rst
+   read-1   1b0b260  global route  -0.704    -26.9        +0.050 0          n/r   1.75 mm2, 52% read-1.rst
    ======== ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -63,6 +64,8 @@ sign-off without recording. trial-16 took
 the rail end straps of commit d95ed26 through the route stage's global
 route and repair at four threads and was stopped before detailed routing;
 its row gives the global route before repair (+0.003 ns after repair).
+read-1 took the read register regions of commit 1b0b260 the same way
+(+0.007 ns after repair).
 
 The stage times of trial-13, whose whole ``make signoff`` took 3 hours 40
 minutes at twelve threads (route 52 minutes at 16.5 GB, each ECO round
