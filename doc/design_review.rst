@@ -107,10 +107,10 @@ results are kept with the runs.
 |        | global routing.                    |          | the die is fixed at the outline of | route stage: no overflow on any  |
 |        |                                    |          | RTL freeze.                        | layer (trial-11 record).         |
 +--------+------------------------------------+----------+------------------------------------+----------------------------------+
-| R13    | Scan flip-flop setup is 0.32 to    | Low      | The figures are corrected, read    | Sign-off timing of trial-13:     |
+| R13    | Scan flip-flop setup is 0.32 to    | Low      | The figures are corrected, read    | Sign-off timing of trial-15:     |
 |        | 0.35 ns and the test-mode block    |          | registers sit within 150 um of the | macro input hold and every read  |
 |        | sits in the read path, so about    |          | pins, and any macro clock advance  | path met at every corner (setup  |
-|        | 1.2 ns remains, not 1.6, and data  |          | is derived from 0.91 ns.           | +0.059, hold +0.031 ns worst).   |
+|        | 1.2 ns remains, not 1.6, and data  |          | is derived from 0.91 ns.           | +0.065, hold +0.031 ns worst).   |
 |        | and mask need 0.91 ns of hold, not |          |                                    |                                  |
 |        | 0.85.                              |          |                                    |                                  |
 +--------+------------------------------------+----------+------------------------------------+----------------------------------+
@@ -161,11 +161,14 @@ results are kept with the runs.
 A finding stays open until the run or test that covers it has passed. The
 following are open.
 
-* R13: its timing passes (trial-13), but the read registers are not all
-  within 150 um of the pins. Measured on trial-13, the banks read 111 to
+* R13: its timing passes (trial-15), but the read registers are not all
+  within 150 um of the pins. Measured on trial-15, the banks read 111 to
   156 um, the flag copies 230 and 428 um and the lane buffers 484 and
-  540 um.
+  540 um. Commit 1b0b260 places every read register 35 to 42 um from its
+  pin (run read-1, through global route); no routed run has it yet.
 
-Case 6 closed with trial-13: sign-off timing passes in every mode and
-corner, and the paths between the clocks pass with the reserve (setup
-+3.29 ns slow, hold +0.28 ns fast, trial-13 record).
+Case 6 closed with trial-13 and holds in trial-15: sign-off timing passes
+in every mode and corner, and the paths between the clocks pass with the
+reserve, read with propagated clocks on trial-15's final database (setup
++2.874 ns slow, hold +0.153 ns fast, trial-15 record). trial-13's figures
+for these paths had been read with ideal clocks.

@@ -26,10 +26,9 @@ Section 9.1.
 The views below are handed to the chip team. ``make views`` writes them into
 ``build/rosella`` from the database of the final stage, which streams the
 block after its ECO, and ``make signoff`` builds them before it runs
-sign-off. No view is committed. The present set comes from run trial-13
-(commit 52fc9c1, the database of its third ECO round), which did not sign
-off (Section 9); the hand-off set is to be taken from the run that signs
-off.
+sign-off. No view is committed. The present set comes from run trial-15
+(commit 0feb81c, the database of its third ECO round), release 1.0, which
+passed sign-off but is not signed off (Section 9).
 
 ================  ==============================  ===========================================  ==========================
 View              File in ``build/rosella``       Content                                      Corners or modes
@@ -258,26 +257,28 @@ activity. The virus cannot keep all
 ten banks busy, so the unfilled bank accesses are added as power on the ten
 1024x32 banks (specification, Section 11). The results are written to
 ``build/rosella/power``. The figures below were measured on the database
-of run trial-13, which is not yet the hand-off database.
+of run trial-15, release 1.0.
 
 ==================================  =====================  ==========================================
-Figure                              Value (trial-13)       Written by ``make power`` to
+Figure                              Value (trial-15)       Written by ``make power`` to
 ==================================  =====================  ==========================================
-Workload power, typical             86.88 mW               ``power_workload.rpt``
-Virus power, typical                134.30 mW              ``power_virus.rpt``
-Virus to workload power             1.546                  ``summary.rpt``
+Workload power, typical             87.01 mW               ``power_workload.rpt``
+Virus power, typical                134.44 mW              ``power_virus.rpt``
+Virus to workload power             1.545                  ``summary.rpt``
 Bank power added to the virus       3.96 mW a bank         ``analysis.rpt``
-Worst static drop, VDD              11.10 mV (0.93%)       ``ir_VDD.rpt``
-Worst static drop, VSS              9.98 mV (0.83%)        ``ir_VSS.rpt``
-Drop map, VDD                       runs/trial-13-ir-VDD   ``ir_VDD.png``, ``ir_VDD_map.csv``
-Drop map, VSS                       runs/trial-13-ir-VSS   ``ir_VSS.png``, ``ir_VSS_map.csv``
+Worst static drop, VDD              12.60 mV (1.05%)       ``ir_VDD.rpt``
+Worst static drop, VSS              10.00 mV (0.83%)       ``ir_VSS.rpt``
+Drop map, VDD                       runs/trial-15-ir-VDD   ``ir_VDD.png``, ``ir_VDD_map.csv``
+Drop map, VSS                       runs/trial-15-ir-VSS   ``ir_VSS.png``, ``ir_VSS_map.csv``
 ==================================  =====================  ==========================================
 
 The drop above is the project's own analysis, fed at the six taps of each
-rail, at 173.9 mW (the virus power with every bank busy). Sign-off's IR
-check, with ideal supplies at the six TopMetal2 pin shapes, read 9.34 mV on
-VDD and 9.09 mV on VSS (0.78% and 0.76%) in the same run. The highest drop
-lies along the middle band west of the lane buffers.
+rail, at 174.0 mW (the virus power with every bank busy). Sign-off's IR
+check, with ideal supplies at the six TopMetal2 pin shapes, read 9.35 mV on
+VDD and 9.10 mV on VSS (0.78% and 0.76%) in the same run. The drop is
+highest in small clusters at rail ends beside the macros and at the core's
+east and west edges, where a rail runs up to 95 um past its last via stack
+(run ir-1).
 
 ==================
 7 Test access
@@ -340,26 +341,26 @@ run, and the core stays held after it until ``rst_n``.
 9 Open items
 =================
 
-The block is not signed off, and no hand-off view has been released.
-Figures in the documents of the block come from recorded runs, and any other
-figure is marked as planned or derived. The present routed database is that
-of run trial-13 (commit 52fc9c1) after its third ECO round, and the views in
-build/rosella/views come from it. Setup and hold in every mode and corner,
-routing, DRC, LVS, equivalence to the RTL and static IR drop pass there. The
-following items are open.
+The block is not signed off. Release 1.0 is run trial-15 (commit 0feb81c)
+after its third ECO round, and the views in build/rosella/views come from
+it. Figures in the documents of the block come from recorded runs, and any
+other figure is marked as planned or derived. Sign-off passed in every mode
+and corner on that database (setup, hold, slew and capacitance, routing,
+DRC, LVS, equivalence to the RTL and static IR drop). The following items
+are open.
 
-* One clock pin, a register of lane 1's Chien search, reads 153.61 ps of
-  slew at the typical corner against 150 ps.
-* Eight macro input pins exceed their slew limit at the slow corner (worst
-  0.756 ns against 0.595 ns on flag copy 1), and three lane buffer read
-  data outputs their capacitance limit (worst 83.3 fF against 64 fF).
-* 93 ports meet logic with no buffer between, so the port timing of the
-  Liberty views depends on the cells that happen to sit at the ports.
-* The aclk registers are clocked 0.214 ns after the clk registers on
-  average, against 0.1 ns. The paths between the two clocks meet timing
-  with the 0.1 ns reserve (setup +3.29 ns, hold +0.28 ns), so the gap
-  costs no timing inside the block; it stands against the specification's
-  target (specification, Section 12.1).
+* The project's four-state check fails on the final netlist (the ID
+  register reads 0 after reset). The kit's cell models have zero specify
+  delays, so that run is a race between the registers behind the clock
+  trees and does not decide the check; it needs SDF from the signed-off
+  database. Sign-off's gate-level runs pass on the same netlist.
+* The flag copies' and lane buffers' read registers lie 230 to 540 um from
+  the macro pins, against 150 um (specification, Section 7.3); their paths
+  meet timing. The flow change that places them at the pins has not been
+  routed (run read-1).
+* The paths between ``clk`` and ``aclk`` meet timing with the 0.1 ns
+  reserve (setup +2.874 ns, hold +0.153 ns worst, propagated clocks), and
+  the aclk register mean lies 0.008 ns before the clk register mean.
 * The abstract obstructs the whole outline on every layer, the keep-out
   included. It does not leave the corner open for the trim bank, and how the
   bank is placed over the obstruction is not settled.

@@ -797,6 +797,13 @@ reaches about 385 + 40 + 336 = 761 um up, which leaves the west edge above it
 for the input pins. The five banks east of the keep-out in the first plan
 needed 2,223 um and overran the die (design review finding R12).
 
+Each macro's read registers, with the gates between pin and register, sit
+in the rows just past the macro's halo in front of their own pins, within
+the 150 um of Section 7.3. Wire length alone leaves them anywhere between
+pin and load, so the flow moves them there after global placement (commit
+1b0b260, not yet routed; trial-15 has the flag copies' and lane buffers'
+registers 230 to 540 um away).
+
 9.3 Pins
 ========
 
@@ -843,7 +850,11 @@ TopMetal2       horizontal  10.0        100.0       Straps and block pins
 
 The Metal5 logic straps sit at mid-row to avoid covering a Metal1 rail and
 blocking its via stacks. The grid stops at the keep-out edge and no ring
-closes around it.
+closes around it. Each rail is fed from TopMetal1 by via stacks, one every
+100 um. Where rows stop at a macro halo or the core edge, a rail can end
+up to 95 um past its last stack, so every run of rail ends more than 25 um
+from a stack gets a TopMetal1 strap of its own with stacks onto each rail
+below (commit d95ed26, not yet routed).
 
 10.2 Taps
 =========
@@ -884,11 +895,15 @@ IR analysis.
 10.4 Hot spots
 ==============
 
-The expected hot spots are the lanes' syndrome and Chien arrays in the east of
-the middle band. They are farthest from both tap rows, and clock buffers
-cluster there. The keep-out also pushes the south taps' current around the
-corner into the SRAM field. Hot spots are cleared with added straps, vias and
-spread clock buffers, with no loss of setup or hold.
+The planned hot spots were the lanes' syndrome and Chien arrays in the east
+of the middle band, which are farthest from both tap rows, and the SRAM field
+beside the keep-out. The routed block shows neither. Its drop clusters at
+rail ends beside the macros and at the core's east and west edges, up to
+12.6 mV against a median near 6 mV (trial-15, own analysis), and the rail
+end straps of Section 10.1 take them to the median on trial-13's database
+(run ir-1). Clusters of clock and delay buffers on the lane logic are
+the next highest (about 8.8 mV on VSS). Hot spots are cleared with added
+straps, vias and spread clock buffers, with no loss of setup or hold.
 
 =====================================
 11 Power virus and workload
@@ -981,9 +996,10 @@ about 0.14 ns in front of each leaf buffer whose ``clk`` registers arrive
 more than 0.92 ns before the latest one, which holds the register skew
 under 0.97 ns with 0.05 ns to spare. Sizing the tree drivers moves the
 ``clk`` registers earlier (0.21 ns in run trial-13), so from commit 8b339b0
-each round also swaps one ``aclk`` root delay cell for the menu cell that
-brings the two register means nearest together once they differ by more
-than 0.05 ns, and gives a register clock pin over the limit whose driver is
+each round also swaps one ``aclk`` root delay cell for the menu cell, or
+the pair of menu cells, that brings the two register means nearest
+together once they differ by more than 0.05 ns (-0.008 ns after trial-15's
+rounds), and gives a register clock pin over the limit whose driver is
 already the largest buffer a sg13g2_buf_8 of its own.
 
 12.2 Port budgets
@@ -1058,17 +1074,19 @@ them. The figures below have been measured in the runs named.
 =============================  ===========================  ===================================
 Figure                         Target                       Measured (run)
 =============================  ===========================  ===================================
-Die                            3,385.44 x 2,116.80 um       fixed, 52.01% utilization (trial-13)
-Scan chain length spread       under 5%                     2,048 to 2,049 (trial-13)
+Die                            3,385.44 x 2,116.80 um       fixed, 52.01% utilization (trial-15)
+Scan chain length spread       under 5%                     2,048 to 2,049 (trial-15)
 ``decode_mbps``                at least 205                 206.00 (``+test=capacity``)
 ``line_mbps``                  at least 60                  67.41 (``+test=workload``)
-Virus to workload power        at least 1.2                 1.546 (trial-13)
-Worst static drop, each rail   under 19.2 mV                9.34 mV VDD, 9.09 mV VSS (trial-13)
+Virus to workload power        at least 1.2                 1.545 (trial-15)
+Worst static drop, each rail   under 19.2 mV                9.35 mV VDD, 9.10 mV VSS (trial-15)
 Read register distance         under 150 um                 banks 111 to 156 um, flag copies and
-                                                            lane buffers 230 to 540 um (trial-13)
-Setup and hold, every mode     at least 0                   +0.059 ns, +0.031 ns (trial-13)
-Macro clock advance            0.45 to 0.75 ns              0.51 to 0.68 ns (trial-13)
-Register skew, ``clk``         at most 0.97 ns              0.851 ns (trial-13)
-``aclk`` less ``clk`` means    within 0.1 ns                +0.214 ns, open (trial-13)
-Clock pin slew, typical        at most 150 ps               153.61 ps, 1 pin, open (trial-13)
+                                                            lane buffers 230 to 540 um, open
+                                                            (trial-15); 35 to 42 um (read-1,
+                                                            not routed)
+Setup and hold, every mode     at least 0                   +0.065 ns, +0.031 ns (trial-15)
+Macro clock advance            0.45 to 0.75 ns              0.50 to 0.66 ns (trial-15)
+Register skew, ``clk``         at most 0.97 ns              0.879 ns (trial-15)
+``aclk`` less ``clk`` means    within 0.1 ns                -0.008 ns (trial-15)
+Clock pin slew, typical        at most 150 ps               met on every pin (trial-15)
 =============================  ===========================  ===================================

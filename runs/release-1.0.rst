@@ -1,39 +1,46 @@
 .. ----------------------------------------------------------------------------
-.. release-1.0.rst    Release 1.0 of the block, from run trial-13
+.. release-1.0.rst    Release 1.0 of the block, from run trial-15
 .. ----------------------------------------------------------------------------
 
 ==============================
 Release 1.0, not signed off
 ==============================
 
-Release 1.0 is run trial-13: ``make signoff SIGNOFF_ARGS=--record
-THREADS=12`` from an empty build folder at commit 52fc9c1, which took 3
-hours 40 minutes. Its views (GDS, abstract, Liberty at three corners,
-netlist, SPEF at three corners, SDC of three modes) lie in
-``build/rosella/views`` of that run and are not committed. Sign-off gave
-SIGNOFF FAIL, so the release is not signed off and ``signoff run
---release`` was not run.
+Release 1.0 is run trial-15: ``make signoff SIGNOFF_ARGS=--record
+THREADS=12`` from an empty build folder at commit 0feb81c, which took 3
+hours 51 minutes (stage times in ``runs/trial-15.rst``). Its views (GDS,
+abstract, Liberty at three corners, netlist, SPEF at three corners, SDC of
+three modes) lie in ``build/rosella/views`` of that run and are not
+committed. Sign-off gave SIGNOFF PASS with 28 checks passed, and the
+README's figures are those of this run.
 
-The exit criteria of the requirements stand as follows on that run.
+The release is not signed off, because the project's four-state check
+failed on the final netlist in the same run (the ID register read as 0
+after reset). The kit's cell models have zero specify delays, so that run
+is a delta-cycle race that does not decide the check, and it stays open
+in ``signoff/pending``. ``signoff run --release`` was therefore not run.
+
+An earlier release run, trial-13 of commit 52fc9c1, gave SIGNOFF FAIL
+(clocks and electrical open); its record stays in ``runs/trial-13.rst``.
+
+The exit criteria of the requirements stand as follows on trial-15.
 
 .. table:: Exit criteria
 
    ========================================== ======= ==============================================
-   Criterion                                  Met     Figures (trial-13)
+   Criterion                                  Met     Figures (trial-15)
    ========================================== ======= ==============================================
-   Clean rebuild passes sign-off, every mode  no      25 checks pass; clocks (1 pin at 153.61 ps)
-                                                      and electrical (8 macro pins over slew, 3 over
-                                                      capacitance, 93 ports without a buffer) open;
-                                                      setup and hold met
-   IR limit on both rails                     yes     9.34 mV VDD, 9.09 mV VSS against 19.2 mV
-   Hot spots cleared with straps and vias     no      none near the limit; no strap round was run
+   Clean rebuild passes sign-off, every mode  yes     SIGNOFF PASS, 28 checks; setup +0.065 ns, hold
+                                                      +0.031 ns worst of all modes and corners
+   Own checks pass in the same run            no      four-state fails on the final netlist; scan,
+                                                      layout, clock, probes and power pass
+   IR limit on both rails                     yes     9.35 mV VDD, 9.10 mV VSS against 19.2 mV
+   Hot spots cleared with straps and vias     no      clusters up to 12.60 mV at rail ends (own
+                                                      run); the straps of commit d95ed26 are not
+                                                      in this run
    Scan shift through every chain, final      yes     8 of 8 chains, 16,387 flip-flops
-   Memory BIST on the final netlist           yes     gatesim BIST run and the probe check pass
-   Virus and sustained power recorded         yes     134.30 mW and 86.88 mW, ratio 1.546
-   Worst drop on each rail recorded           yes     maps in trial-13-ir-VDD.png and -VSS.png
+   Memory BIST on the final netlist           yes     gatesim BIST run and the probe check pass,
+                                                      bank 6 named on a stuck bit
+   Virus and sustained power recorded         yes     134.44 mW and 87.01 mW, ratio 1.545
+   Worst drop on each rail recorded           yes     maps in trial-15-ir-VDD.png and -VSS.png
    ========================================== ======= ==============================================
-
-The project's clock check also fails one item: the aclk register mean lies
-0.214 ns after the clk register mean, against 0.1 ns. Commit 8b339b0
-changes the ECO for that and the two sign-off misses; a run of it is
-needed before a release can be signed off.

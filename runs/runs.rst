@@ -34,6 +34,7 @@ keep-out).
    trial-12 42a4e3d  route         -2.084    -336.4       +0.051 0          n/r   1.75 mm2, 52% trial-12.rst
    trial-13 52fc9c1  sign-off      +0.059    0            +0.031 0          0     1.75 mm2, 52% trial-13.rst
    trial-14 8b339b0  sign-off      +0.086    0            +0.032 0          0     1.75 mm2, 52% trial-14.rst
+   trial-15 0feb81c  sign-off      +0.065    0            +0.031 0          0     1.75 mm2, 52% trial-15.rst
    trial-16 d95ed26  global route  -1.021    -40.9        +0.050 0          n/r   1.75 mm2, 52% ir-1.rst
    read-1   1b0b260  global route  -0.704    -26.9        +0.050 0          n/r   1.75 mm2, 52% read-1.rst
    ======== ======== ============= ========= ============ ====== ========== ===== ============= ==============
@@ -60,14 +61,19 @@ timing-driven placement; its row gives sign-off's worst setup and hold of
 all modes and corners on the database of the third ECO round, as its
 sign-off (signoff-4) recorded them in ``runs/signoff.csv``. trial-14
 ran commit 8b339b0's ECO on trial-13's routed database and was judged by
-sign-off without recording. trial-16 took
+sign-off without recording. trial-15 is the second release run, ``make
+signoff`` from an empty build folder at commit 0feb81c (SIGNOFF PASS,
+recorded in ``runs/signoff.csv``); its row gives sign-off's worst setup
+and hold of all modes and corners. trial-16 took
 the rail end straps of commit d95ed26 through the route stage's global
 route and repair at four threads and was stopped before detailed routing;
 its row gives the global route before repair (+0.003 ns after repair).
 read-1 took the read register regions of commit 1b0b260 the same way
 (+0.007 ns after repair).
 
-The stage times of trial-13, whose whole ``make signoff`` took 3 hours 40
+The stage times of trial-15 (3 hours 51 minutes, route 52 minutes at
+17.1 GB, each ECO round about 20 minutes at 11.6 GB, sign-off 93) are in
+its record. Those of trial-13, whose whole ``make signoff`` took 3 hours 40
 minutes at twelve threads (route 52 minutes at 16.5 GB, each ECO round
 about 19 at 11.8 GB, sign-off 88), are in its record. Run time and peak
 memory of each stage of trial-11 are listed below, at

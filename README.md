@@ -9,83 +9,73 @@ bytes from flagged symbols are marked as erasures, and two Reed-Solomon lanes
 correct errors and erasures together at one byte a cycle each. The block is
 `rosella`, built in IHP SG13G2 at 103 MHz with 14 of the kit's SRAM macros.
 
-![Routed block (run trial-13)](runs/trial-13-routed.png)
+![Routed block (run trial-15)](runs/trial-15-routed.png)
 
-The picture is the GDS of run trial-13 after its third ECO round: banks
+The picture is the GDS of run trial-15 after its third ECO round: banks
 along the north and south edges, bank 9 above the laser-fuse keep-out in
 the southwest corner, the two flag-history macros in the middle band and
 the two lane buffers in the east, under the TopMetal1 and TopMetal2 grid.
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is the run trial-13 of
-commit 52fc9c1: `make signoff SIGNOFF_ARGS=--record THREADS=12` from an
-empty build folder, which built every stage, the views and sign-off in
-3 hours 40 minutes (`runs/trial-13.rst`, `runs/release-1.0.rst`, recorded in
-`runs/signoff.csv`).
-Its verdict is SIGNOFF FAIL, with 25 checks passed and these misses:
+Release 1.0 is run trial-15 of commit 0feb81c: `make signoff
+SIGNOFF_ARGS=--record THREADS=12` from an empty build folder, which built
+every stage, the views and sign-off in 3 hours 51 minutes
+(`runs/trial-15.rst`, `runs/release-1.0.rst`, recorded in
+`runs/signoff.csv`). Its sign-off verdict is **SIGNOFF PASS** (28 checks
+passed, DRC and LVS clean, setup and hold met in every mode and corner).
 
-- `clocks`: one of 16,481 clock pins at 153.61 ps against 150 ps at the
-  typical corner.
-- `electrical`: 8 macro input pins over their slew limit at the slow
-  corner (worst 0.756 ns against 0.595 ns), 3 macro read-data outputs
-  over their capacitance limit (worst 83.3 fF against 64 fF), and 93 ports
-  that meet logic with no buffer between, because no stage of the flow
-  buffers the ports.
-- `slack` fails only because its row in `signoff/pending` covered a miss
-  that is gone: setup and hold are met in every mode and corner (worst
-  setup +0.059 ns, slow corner, func; worst hold +0.031 ns, fast corner).
-  The row is removed.
-- The project's clock check: the aclk register mean lies 0.214 ns after
-  the clk register mean against 0.1 ns.
+The design is nevertheless **not signed off**, because one of the
+project's own checks failed in the same run: the four-state check reads
+the ID register as 0 after reset on the final netlist. The kit's cell
+models carry specify delays of 0.0, so a netlist with clock trees runs in
+Icarus as a delta-cycle race, and neither the plain nor the `-gspecify`
+run decides it (trial-15's final netlist passes the one and fails the
+other, trial-14's the reverse); the check needs the delays of the
+signed-off database (SDF). It is listed in `signoff/pending`, and
+`signoff run --release` has not been run.
 
-Each open item is listed with its cause in `signoff/pending`. Commit
-8b339b0 changes the ECO for the clock pin, the macro pins and the aclk gap
-(a register clock pin over the
-limit on a driver that can't be sized gets a buffer of its own, macro pins
-over their limits are buffered at the pin, and one aclk root delay cell is
-swapped to hold aclk on clk). Run trial-14 (`runs/trial-14.rst`) ran that
-ECO on trial-13's routed database and was judged by sign-off without
-recording: slack, clocks, DRC, LVS and 23 other checks pass, and
-electrical fails only on the ports without buffers (SIGNOFF FAIL, with the
-record check failing on the old figures that its checkout held). Its aclk step made a no-op swap and left the gap at
-+0.131 ns, which commit 8115ce2 stops (commit b4af4f4 then lets it replace
-a root cell by two, for -0.072 ns estimated), and its final netlist fails the
-four-state check (the ID register read as 0 after reset); with the kit's
-specify delays the same netlist passes, so the miss is a zero-delay race
-between the clock trees. Commit ed8237e buffers every switching port at
-detailed placement. No change after 8b339b0 has run end to end, so the
-figures below are those of trial-13.
+Commits after 0feb81c change the flow and have not run end to end:
+d95ed26 adds TopMetal1 straps with via stacks over rail ends that lie far
+from the grid's stacks (`runs/ir-1.rst`: on trial-13's database the worst
+drop fell from 11.13 to 8.35 mV on VDD and from 9.98 to 8.73 mV on VSS),
+and 1b0b260 places the macro read registers at their pins
+(`runs/read-1.rst`: 35 to 42 um from the pins, against 230 to 540 um for
+the flag copies and lane buffers before). Both were run through global
+route with no overflow and setup met after repair; the figures below are
+those of trial-15.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed, slow corner | 9.708 ns | setup WNS +0.059 ns in func, met in every mode | trial-13 |
-| Core clock, typical and fast; hold | 9.708 ns; met | setup met; hold met in every mode and corner, worst +0.031 ns | trial-13 |
-| clk to aclk paths with the 0.1 ns reserve | met | setup +3.29 ns, hold +0.28 ns worst | trial-13 |
-| Router markers, antenna nets | none | 0, 0 after each ECO round | trial-13 |
-| Routing, LVS | clean | clean, supply nets each in one piece | trial-13 |
-| DRC | clean | clean in every deck (density not checked) | trial-13 |
-| Equivalence to the RTL | proved | 52,829 of 52,843 compare points proved, 14 by random cycles | trial-13 |
-| Cells | about 100,000, at most 200,000 | 112,902 synthesized; size check passes | trial-13 |
+| Core clock, routed, slow corner | 9.708 ns | setup WNS +0.065 ns in func, met in every mode | trial-15 |
+| Core clock, typical and fast; hold | 9.708 ns; met | setup met; hold met in every mode and corner, worst +0.031 ns | trial-15 |
+| clk to aclk paths with the 0.1 ns reserve | met | setup +2.874 ns, hold +0.153 ns worst (propagated clocks) | trial-15 |
+| Router markers, antenna nets | none | 0, 0 after each ECO round | trial-15 |
+| Routing, LVS | clean | clean, supply nets each in one piece | trial-15 |
+| DRC | clean | clean in every deck (density not checked) | trial-15 |
+| Equivalence to the RTL | proved | 52,829 of 52,843 compare points proved, 14 by random cycles | trial-15 |
+| Cells | about 100,000, at most 200,000 | 112,902 synthesized; size check passes | trial-15 |
 | Decode rate, two lanes | at least 205 MB/s | 206.00 MB/s | bench `capacity` |
 | Combined line rate | at least 60 MB/s | 67.41 MB/s | bench `workload` |
-| Virus power, typical | at least 1.2 x workload | 134.30 mW against 86.88 mW, 1.546 | make power, trial-13 |
-| Bank accesses in the virus run | 10 a cycle (planned shortfall) | 3.78 a cycle, the rest added as 3.96 mW a bank | make power, trial-13 |
-| Static IR drop at virus power | 1.6% each rail | sign-off 9.34 mV VDD, 9.09 mV VSS (0.78%, 0.76%); own taps-only run 11.10 mV VDD (0.93%), 9.98 mV VSS (0.83%) | trial-13 |
-| Clock pin slew, typical | at most 150 ps | 153.61 ps, 1 of 16,481 pins over | trial-13 |
-| Macro pin slew and capacitance | Liberty limits | 8 inputs over slew (slow), 3 outputs over capacitance | trial-13 |
-| A buffer at each switching port | every port | 93 ports without one | trial-13 |
-| Macro clock advance | 0.45 to 0.75 ns | 0.51 to 0.68 ns, all 14 macros | trial-13 |
-| clk register skew, insertion | at most 0.97 ns, 4.0 ns | 0.851 ns, mean 3.545 ns | trial-13 |
-| aclk against clk, register means | within 0.1 ns | +0.214 ns | trial-13 |
-| Outline at RTL freeze | 3385.44 x 2116.80 um | fixed in the settings, 52.01% utilization | trial-13 |
-| Keep-out, southwest | 18% x 22% | 18.0% x 22.1%, no cells or supply metal | trial-13 |
-| Taps per rail | 3 north, 3 south | 3 and 3, each on its own strap with one TopVia2 array | trial-13 |
-| Scan chains | 8, lengths within 5% | 8 of 2,048-2,049 flip-flops, shift passes on the final netlist | trial-13 |
-| Flag write latency | at most 8 cycles | at most 5 in the workload run on RTL and both netlists, 8 in the BIST run (probe check) | trial-13 |
-| BIST failure report | failing macro named | bank 6 named alone with a stuck bit, RTL and both netlists | trial-13 |
-| Coverage | 90% of lines and branches | passes | trial-13 |
-| Mutants | 85% of 30, 70% of 20 in control | passes | trial-13 |
+| Virus power, typical | at least 1.2 x workload | 134.44 mW against 87.01 mW, 1.545 | make power, trial-15 |
+| Bank accesses in the virus run | 10 a cycle (planned shortfall) | 3.78 a cycle, the rest added as 3.96 mW a bank | make power, trial-15 |
+| Static IR drop at virus power | 1.6% each rail | sign-off 9.35 mV VDD, 9.10 mV VSS (0.78%, 0.76%); own taps-only run 12.60 mV VDD (1.05%), 10.00 mV VSS (0.83%) | trial-15 |
+| Clock pin slew, typical | at most 150 ps | met on every pin, worst clock slew 94.2 ps | trial-15 |
+| Macro pin slew and capacitance | Liberty limits | met on every pin | trial-15 |
+| A buffer at each switching port | every port | met (269 port buffers) | trial-15 |
+| Macro clock advance | 0.45 to 0.75 ns | 0.50 to 0.66 ns, all 14 macros | trial-15 |
+| clk register skew, insertion | at most 0.97 ns, 4.0 ns | 0.879 ns, mean 3.562 ns | trial-15 |
+| aclk against clk, register means | within 0.1 ns | -0.008 ns | trial-15 |
+| Read register within 150 um of the macro pins | every macro | banks 111 to 156 um; flag copies 230 and 428 um, lane buffers 484 and 540 um (not met; 35 to 42 um in read-1, not routed) | trial-15 |
+| Outline at RTL freeze | 3385.44 x 2116.80 um | fixed in the settings, 52.01% utilization | trial-15 |
+| Keep-out, southwest | 18% x 22% | 18.0% x 22.1%, no cells or supply metal | trial-15 |
+| Taps per rail | 3 north, 3 south | 3 and 3, each on its own strap with one TopVia2 array | trial-15 |
+| Scan chains | 8, lengths within 5% | 8 of 2,048-2,049 flip-flops, shift passes on the final netlist | trial-15 |
+| Four-state, no control output unknown after reset | RTL and netlists | RTL and synthesized netlist pass; final netlist fails (ID read 0, a zero-delay race) | trial-15 |
+| Flag write latency | at most 8 cycles | at most 5 in the workload run on RTL and both netlists, 8 in the BIST run (probe check) | trial-15 |
+| BIST failure report | failing macro named | bank 6 named alone with a stuck bit, RTL and both netlists | trial-15 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.1% of branches | trial-15 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 80.0% | trial-15 |
 
 Closed:
 
@@ -97,46 +87,36 @@ Closed:
 - Constraints for the `func`, `shift` and `capture` modes, with 0.1 ns of
   `clk` to `aclk` skew reserved in func and capture (case 6 of the second
   review); the sdc, exceptions and constrained checks pass.
-- Setup and hold in every mode and corner on extracted parasitics
-  (trial-13). Timing-driven placement took the worst path before repair at
-  global route from -2.084 to -0.392 ns and the wire length by 12%
-  (`runs/trial-12.rst`, section 5), and three ECO rounds on extracted
-  parasitics closed the rest.
-- Macro clock advance and clk register skew and insertion delay meet the
-  specification's targets (clock check, trial-13).
-- Equivalence to the RTL (`rtl`, `equiv`), supply grid, routing, DRC, LVS,
-  antenna, IR: pass (trial-13).
+- Sign-off of trial-15: SIGNOFF PASS in every mode and corner, with
+  setup, hold, clock slew, macro pin limits, port buffers, equivalence,
+  crossings, grid, routing, antenna, IR, DRC and LVS.
+- The project's clock check (macro advance, skew, insertion, aclk against
+  clk), scan shift, layout check (63 of 63), macro probes and `make power`
+  pass on trial-15.
 - Flow: floorplan with the fixed die, pins, grid, scan, timing-driven
-  placement, clock trees, repair before and after global route, detailed
-  route with antenna repair, three ECO rounds on extracted parasitics, GDS,
+  placement, port buffers, clock trees, repair before and after global
+  route, detailed route with antenna repair, three ECO rounds on extracted
+  parasitics (macro pin buffers, clock pin split, aclk root balance), GDS,
   and the abstract, netlist, Liberty and SPEF at each corner and the SDC
-  of each mode (views of trial-13).
-- Own checks in `make signoff`: scan shift, four-state reset, layout (63 of
-  63), macro probes and `make power` pass on trial-13; the clock check
-  fails one item (above).
+  of each mode (views of trial-15).
 
-Open (each is listed in `signoff/pending`):
+Open:
 
-- Clock pin slew: one register of lane 1's Chien search hangs on a
-  sg13g2_buf_16 trunk net 250 um from its driver (153.61 ps, typical).
-- Electrical: macro inputs driven from 270 to 530 um away and lane buffer
-  read data running 300 um to its first gate; the ECO's design repair
-  judges the nets it changes on wire-load models and left them (cleared in
-  trial-14). No stage buffered the ports (93 ports meet logic directly).
-- aclk against clk: the ECO sized 63 clk tree drivers up, which brought the
-  clk registers 0.21 ns earlier, and nothing moved the aclk tree with them
-  (+0.131 ns in trial-14).
-- Four-state check on trial-14's final netlist: the ID register read as 0
-  after reset in the zero-delay run; it passes with the kit's specify
-  delays, and the racing register was not traced.
-- The changes of commits 8b339b0, 8115ce2, ed8237e and b4af4f4 have not run
-  together from an empty build folder; a full `make signoff` must follow.
+- Four-state check on the final netlist (listed in `signoff/pending`):
+  undecided at zero delay; the check must run the final netlist with SDF
+  from the signed-off database.
 - Read registers: the flag copies' and lane buffers' read data is captured
-  230 to 540 um from the pins, against the plan's 150 um (banks 111 to
-  156 um); their paths meet timing (trial-13, by a script run by hand).
-- IR hot spots: the drop maps show none near the limit (highest about
-  11 mV against 19.2 mV), so no strap was added and no before-and-after
-  table exists.
+  230 to 540 um from the pins in trial-15, against the specification's
+  150 um (banks 111 to 156 um), with their paths met. Commit 1b0b260
+  places them at the pins; it has not been routed.
+- IR hot spots: rail ends far from the grid's via stacks make small
+  clusters up to 12.6 mV (own run, trial-15) against a median near 6 mV.
+  Commit d95ed26 adds straps over them (`runs/ir-1.rst`); it has not been
+  routed, so no before-and-after table of slack exists yet.
+- The ECO's repair judges the nets it changes on wire-load models: in
+  trial-15 one path read -0.37 and -0.36 ns on the extractions of rounds 2
+  and 3 while each round's estimate read it met, and the last round's
+  sizing closed it (+0.065 ns at sign-off).
 - Release 1.0 is therefore not signed off; `signoff run --release` has not
   been run.
 
