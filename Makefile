@@ -303,11 +303,17 @@ CHECK_DIR := build/checks
 scan_check:
 	openroad -python -exit scripts/scan_shift_check.py $(SCAN_DB) --work $(CHECK_DIR)/scan
 
+# The final netlist runs with the typical SDF of the final database, since
+# the kit's cell models have zero delays and its clock trees then race.
 xstate_check:
 	status=0
 	python3 scripts/xstate_check.py --work $(CHECK_DIR)/xstate_rtl || status=1
 	python3 scripts/xstate_check.py --netlist $(DESIGN_DIR)/synth.v --work $(CHECK_DIR)/xstate_synth || status=1
-	python3 scripts/xstate_check.py --netlist $(DESIGN_DIR)/final.v --work $(CHECK_DIR)/xstate_final || status=1
+	mkdir -p $(CHECK_DIR)/xstate_final
+	DESIGN_DIR=$(DESIGN_DIR) SDF_FILE=$(CHECK_DIR)/xstate_final/final_typ.sdf \
+	    openroad -threads $(THREADS) -exit flow/write_sdf.tcl > $(CHECK_DIR)/xstate_final/write_sdf.log 2>&1 || status=1
+	python3 scripts/xstate_check.py --netlist $(DESIGN_DIR)/final.v --sdf $(CHECK_DIR)/xstate_final/final_typ.sdf \
+	    --def $(DESIGN_DIR)/final.def --work $(CHECK_DIR)/xstate_final || status=1
 	exit $$status
 
 # ============================================================================

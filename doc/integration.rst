@@ -349,11 +349,11 @@ and corner on that database (setup, hold, slew and capacitance, routing,
 DRC, LVS, equivalence to the RTL and static IR drop). The following items
 are open.
 
-* The project's four-state check fails on the final netlist (the ID
-  register reads 0 after reset). The kit's cell models have zero specify
-  delays, so that run is a race between the registers behind the clock
-  trees and does not decide the check; it needs SDF from the signed-off
-  database. Sign-off's gate-level runs pass on the same netlist.
+* The project's four-state check failed on the final netlist in the
+  release run (the ID register read 0 after reset), because the kit's cell
+  models have zero delays and the run raced. Run with the SDF of the final
+  database and a bench fix it passes by hand; a ``make signoff`` must show
+  it. Sign-off's gate-level runs pass on the same netlist.
 * The flag copies' and lane buffers' read registers lie 230 to 540 um from
   the macro pins, against 150 um (specification, Section 7.3); their paths
   meet timing. The flow change that places them at the pins has not been

@@ -13,15 +13,7 @@ set saif_scope power_bench/bench/dut
 # Typical corner
 # ============================================================================
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach cell $macro_cells {
-  read_liberty $sram_dir/lib/${cell}_typ_1p20V_25C.lib
-}
+read_typical_libraries
 read_db $power_db
 read_spef $power_spef
 set ::clock_tree_built 1

@@ -222,6 +222,20 @@ proc read_libraries {} {
   }
 }
 
+# Typical corner, for power and the four-state run's SDF
+proc read_typical_libraries {} {
+  global tech_lef cell_lef macro_lefs platform_dir sram_dir macro_cells
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+  foreach cell $macro_cells {
+    read_liberty $sram_dir/lib/${cell}_typ_1p20V_25C.lib
+  }
+}
+
 proc read_stage {odb} {
   global sdc_func rc_script
   read_libraries

@@ -155,32 +155,63 @@ Verilator's two states cannot show an unknown value in a chain. The
 four-state check covers the functional mode with idle inputs and one
 read only, not the test modes or traffic.
 
-5. Netlists with the kit's delays
-=================================
+5. The final netlist with SDF
+=============================
 
 Trial-14's final netlist failed the zero-delay run (ID read as 0) and
-passed with the kit's specify delays. At zero delay the registers behind
-the clock trees capture one delta cycle after another, so one register can
-take its neighbour's next state on the same edge. Since then the netlist
-runs compile with ``-gspecify``; the RTL, which has no tree, still runs at
-zero delay. The delayed run was shown to fail on a netlist copy whose
-``s_axi_arready`` register holds its own output and has its reset tied
-off (the netlist form of the RTL copy above)::
+passed with ``-gspecify``, and commit 0feb81c compiled every netlist run
+with ``-gspecify`` on that basis. That reading was wrong: the kit's cell
+models carry specify delays of 0.0 on every arc, so ``-gspecify`` changes
+only the order of events. trial-15's final netlist then failed with
+``-gspecify`` (ID read as 0) and passed at plain zero delay. A netlist
+with clock trees runs at zero delay as a race between the registers behind
+them, and neither run decides the check.
 
-   python3 tests/xstate/hold_register.py build/rosella/synth.v build/checks/bad/hold.v s_axi_arready
-   python3 scripts/xstate_check.py --netlist build/checks/bad/hold.v --work build/checks/xstate_hold
+The final netlist now runs with the typical-corner SDF of the final
+database (``flow/write_sdf.tcl``). Icarus cannot annotate it as written:
+its SDF reader splits escaped instance names at their dots, it finds each
+SDF instance by a linear search (hours for 130,000 cells), and it applies
+an INTERCONNECT only between ports of one scope. ``scripts/icarus_sdf.py``
+therefore renames every escaped name in the netlist and the SDF, writes
+the netlist again as placement groups of a few hundred cells with an SDF
+file each, and gives each wire that leaves its group a path-delay cell at
+its sink. The check fails on any SDF or VPI message, on a file or
+interconnect that Icarus did not load, and on a dropped interconnect.
 
-.. table:: Delayed netlist runs (trial-13's ``synth.v``)
+With real delays the run showed a fault of the bench, not of the design.
+The bench dropped ``s_axi_arvalid`` 1 ns after the ``aclk`` edge that
+completed the handshake, but ``aclk`` reaches the AXI input registers
+about 2.1 ns after the pin edge, so ``u_regs.ar_pin`` captured 0 and the
+read was never taken ("no response in 200 aclk cycles"). The port
+budgets count from the mean clock arrival at the port registers
+(integration notes, Section 3.3), so an input must hold past that arrival,
+not only past the pin edge.
+The bench now changes ``s_axi_arvalid`` and ``s_axi_rready`` on the
+falling ``aclk`` edge, as it already did the address.
 
-   ============================== ======= ======= =================== ====
-   Input                          Samples Unknown ID read             Exit
-   ============================== ======= ======= =================== ====
-   ``synth.v``                    13,392  0       5253_0102, OKAY     0
-   ``s_axi_arready`` held, no     23,427  4,012   no response in 200  1
-   reset                                          ``aclk`` cycles
-   ============================== ======= ======= =================== ====
+.. table:: Four-state runs of trial-15's final netlist
 
-The zero-delay run fails on the same copy with the same figures (17 s).
-A first copy that only tied the reset off passed both runs: during reset
-that register loads a known value from its data input, so it was no fault
-the check is meant to find.
+   ================================== ======= ======= ===================== ====
+   Run                                Samples Unknown ID read               Exit
+   ================================== ======= ======= ===================== ====
+   ``-gspecify``, old bench (in the   13,392  0       0000_0000, OKAY       1
+   release run)
+   Plain zero delay, old bench        13,392  0       5253_0102, OKAY       0
+   SDF, old bench                     31,500  0       no response           1
+   SDF, bench holding to the falling  18,009  0       5253_0102, OKAY       0
+   edge
+   SDF, ``s_axi_arready`` held, no    27,477  4,704   no response           1
+   reset
+   ================================== ======= ======= ===================== ====
+
+The faulty copy is made by ``tests/xstate/hold_register.py`` from the
+final netlist, whose cells OpenROAD writes with the first pin on the
+header line, which the script now reads. Its SDF drops the two
+interconnects of the edited pins (``--drop-stale``), and the check counts
+them as a failure too. Timing checks are not evaluated by Icarus, so a
+setup or hold violation in the run would not show as X. The SDF runs
+annotated 128,449 cells with 276,628 IOPATHs in 393 files, 225,857
+interconnects within groups and 103,127 as wire cells, with no SDF
+message; the SDF is written in about 80 s and the run takes about 3
+minutes. The RTL and ``synth.v`` runs pass with the changed bench (13,428
+samples each, 0 unknown).

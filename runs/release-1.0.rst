@@ -16,9 +16,11 @@ README's figures are those of this run.
 
 The release is not signed off, because the project's four-state check
 failed on the final netlist in the same run (the ID register read as 0
-after reset). The kit's cell models have zero specify delays, so that run
-is a delta-cycle race that does not decide the check, and it stays open
-in ``signoff/pending``. ``signoff run --release`` was therefore not run.
+after reset). The kit's cell models have zero delays, so that run was a
+race that did not decide the check. Run afterwards with the SDF of the
+final database and a bench fix, the check passes on this run's final
+netlist, but only by hand, so it stays open in ``signoff/pending``.
+``signoff run --release`` was therefore not run.
 
 An earlier release run, trial-13 of commit 52fc9c1, gave SIGNOFF FAIL
 (clocks and electrical open); its record stays in ``runs/trial-13.rst``.

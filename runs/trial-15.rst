@@ -197,17 +197,18 @@ so with ideal clocks; the figures above replace them.
                            VSS (0.83%)
    ======================= ==================================================
 
-The four-state miss is not a fault of the design: the kit's cell models
+The four-state miss is not a fault of the design. The kit's cell models
 carry specify delays of 0.0 on every arc, so ``-gspecify`` changes only
-the order of events, and a netlist with clock trees still runs as a race.
-The same final netlist passes the plain zero-delay run (ID 5253_0102),
-which trial-14's netlist failed and passed with ``-gspecify``. Sign-off's
-gate-level runs pass on it. Neither run decides the check, which stays
-open in ``signoff/pending`` until the netlist runs with the delays of the
-signed-off database (SDF). An SDF-annotated run was tried by hand:
-Icarus's SDF reader splits the escaped instance names of the netlist at
-their dots, so the annotation stayed incomplete and no result was taken
-from it.
+the order of events, and a netlist with clock trees runs as a race: the
+same final netlist passes the plain zero-delay run (ID 5253_0102), which
+trial-14's netlist failed. Sign-off's gate-level runs pass on it. After
+the run the check was changed to run the final netlist with the typical
+SDF of the final database, which showed a fault of the bench itself (it
+dropped the read request before ``aclk`` reached the AXI input
+registers). With the bench fixed, the final netlist of this run passes by
+hand (18,009 samples, 0 unknown, ID 5253_0102) and a faulty copy fails
+(``runs/checks-1.rst``, section 5). The check stays open in
+``signoff/pending`` until a ``make signoff`` runs it.
 
 Hold buffers: 2,466, of which 463 lie in chains that end on macro inputs
 (311 A_DIN, 102 A_ADDR, 42 A_BM, 5 B_ADDR, 3 A_REN), as in trial-13.

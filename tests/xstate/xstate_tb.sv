@@ -72,6 +72,13 @@ module xstate_tb;
 
   rosella dut (.*);
 
+  // One SDF file per netlist group, each annotated in its own scope
+`ifdef SDF_ANNOTATE
+  initial begin
+`include "sdf_annotate.vh"
+  end
+`endif
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -181,12 +188,12 @@ module xstate_tb;
     fork
       begin
         do @(posedge aclk); while (s_axi_arready !== 1'b1);
-        #1 s_axi_arvalid = 1'b0;
+        @(negedge aclk) s_axi_arvalid = 1'b0;
         do @(posedge aclk); while (s_axi_rvalid !== 1'b1);
         read_data     = s_axi_rdata;
         read_response = s_axi_rresp;
         read_done     = 1'b1;
-        #1 s_axi_rready = 1'b0;
+        @(negedge aclk) s_axi_rready = 1'b0;
       end
       begin
         repeat (READ_TIMEOUT) @(posedge aclk);

@@ -26,16 +26,18 @@ every stage, the views and sign-off in 3 hours 51 minutes
 passed, DRC and LVS clean, setup and hold met in every mode and corner).
 
 The design is nevertheless **not signed off**, because one of the
-project's own checks failed in the same run: the four-state check reads
+project's own checks failed in the same run: the four-state check read
 the ID register as 0 after reset on the final netlist. The kit's cell
-models carry specify delays of 0.0, so a netlist with clock trees runs in
-Icarus as a delta-cycle race, and neither the plain nor the `-gspecify`
-run decides it (trial-15's final netlist passes the one and fails the
-other, trial-14's the reverse); the check needs the delays of the
-signed-off database (SDF). It is listed in `signoff/pending`, and
-`signoff run --release` has not been run.
+models have zero delays, so that run was a race between the registers
+behind the clock trees. The check now runs the final netlist with the
+typical SDF of the final database, which exposed a fault of its bench
+(the read request was dropped 1 ns after the `aclk` pin edge, before
+`aclk` reaches the AXI input registers); with the bench fixed, it passes on
+trial-15's final netlist when run by hand (`runs/checks-1.rst`, section 5).
+No `make signoff` has run it yet, so it stays listed in `signoff/pending`,
+and `signoff run --release` has not been run.
 
-Commits after 0feb81c change the flow and have not run end to end:
+Other commits after 0feb81c change the flow and have not run end to end:
 d95ed26 adds TopMetal1 straps with via stacks over rail ends that lie far
 from the grid's stacks (`runs/ir-1.rst`: on trial-13's database the worst
 drop fell from 11.13 to 8.35 mV on VDD and from 9.98 to 8.73 mV on VSS),
@@ -71,7 +73,7 @@ those of trial-15.
 | Keep-out, southwest | 18% x 22% | 18.0% x 22.1%, no cells or supply metal | trial-15 |
 | Taps per rail | 3 north, 3 south | 3 and 3, each on its own strap with one TopVia2 array | trial-15 |
 | Scan chains | 8, lengths within 5% | 8 of 2,048-2,049 flip-flops, shift passes on the final netlist | trial-15 |
-| Four-state, no control output unknown after reset | RTL and netlists | RTL and synthesized netlist pass; final netlist fails (ID read 0, a zero-delay race) | trial-15 |
+| Four-state, no control output unknown after reset | RTL and netlists | RTL and synthesized netlist pass; final netlist failed in the run (ID read 0, a zero-delay race), passes with SDF and the fixed bench by hand | trial-15 |
 | Flag write latency | at most 8 cycles | at most 5 in the workload run on RTL and both netlists, 8 in the BIST run (probe check) | trial-15 |
 | BIST failure report | failing macro named | bank 6 named alone with a stuck bit, RTL and both netlists | trial-15 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.1% of branches | trial-15 |
@@ -103,8 +105,8 @@ Closed:
 Open:
 
 - Four-state check on the final netlist (listed in `signoff/pending`):
-  undecided at zero delay; the check must run the final netlist with SDF
-  from the signed-off database.
+  failed in trial-15's run; the SDF run and the bench fix pass on its
+  final netlist by hand, and must pass in a `make signoff`.
 - Read registers: the flag copies' and lane buffers' read data is captured
   230 to 540 um from the pins in trial-15, against the specification's
   150 um (banks 111 to 156 um), with their paths met. Commit 1b0b260
