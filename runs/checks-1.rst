@@ -215,3 +215,11 @@ interconnects within groups and 103,127 as wire cells, with no SDF
 message; the SDF is written in about 80 s and the run takes about 3
 minutes. The RTL and ``synth.v`` runs pass with the changed bench (13,428
 samples each, 0 unknown).
+
+The SDF run has limits of its own. The preparation removes 16,660 timing
+check blocks and 218,162 conditional IOPATHs (each with an unconditional
+twin that stays), and merges the SRAMs' per-bit IOPATHs to one path per
+bus at the earliest bit (the bits differ by about 20 ps). The regrouped
+netlist was not checked for equivalence with ``final.v``; the passing ID
+read is the only evidence that it is the same design. The path-delay
+cells at group boundaries filter pulses shorter than the wire delay.
