@@ -120,7 +120,9 @@ Open:
   and 3 while each round's estimate read it met, and the last round's
   sizing closed it (+0.065 ns at sign-off).
 - Release 1.0 is therefore not signed off; `signoff run --release` has not
-  been run.
+  been run. The next step is one `make signoff` from an empty build folder
+  at the newest commit, which runs the SDF four-state check, the rail end
+  straps and the read register placement together (about four hours).
 
 ## Layout
 
