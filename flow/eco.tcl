@@ -232,6 +232,11 @@ puts [exec cat $reports/macro_clocks.rpt]
 lassign [trim_early_leaves] latest_register skew_threshold skew_leaves
 lassign [balance_aclk] aclk_gap aclk_change aclk_expected
 
+# The repair reads the nets it changes on wire-load models, which miss the
+# routed wire: in trial-15 a sg13g2_buf_1 that it put on a long net read
+# 0.94 ns once extracted, and another one split from it 0.79 ns. The
+# weakest buffer is therefore left out of the repair.
+set_dont_use sg13g2_buf_1
 set_max_transition $route(data_slew) [current_design]
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50 -skip_last_gasp -skip_buffering

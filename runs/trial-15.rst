@@ -113,6 +113,25 @@ the slow view's extraction the path reads +0.11 ns (0.49 ns for
 ``wire60172``). A round that ends on such a repair is judged only by
 sign-off, so the ECO's convergence rests on the last round's sizing.
 
+After the run the ECO was changed to leave sg13g2_buf_1 out of its repair
+and was run once by hand on trial-15's routed database (round 1 at twelve
+threads, 19.6 minutes, 11.7 GB), then extracted the same way. Its
+database reads better on the extraction than trial-15's own round 1:
+
+.. table:: Round 1 output, extracted (slow setup, fast hold)
+
+   ============================== ================ ===================
+   Figure                         trial-15 round 1 without sg13g2_buf_1
+   ============================== ================ ===================
+   Setup WNS                      -0.370 ns        +0.048 ns
+   Setup TNS                      -0.370 ns        0
+   Hold WNS                       -0.018 ns        -0.012 ns
+   Changed cells, rerouted nets   726, 1,920       725, 1,919
+   ============================== ================ ===================
+
+The worst setup endpoint is then ``port_address[72]`` at +0.05 ns. The
+change has not run in a ``make signoff``.
+
 4. Sign-off
 ===========
 

@@ -118,11 +118,16 @@ Open:
 - The ECO's repair judges the nets it changes on wire-load models: in
   trial-15 one path read -0.37 and -0.36 ns on the extractions of rounds 2
   and 3 while each round's estimate read it met, and the last round's
-  sizing closed it (+0.065 ns at sign-off).
+  sizing closed it (+0.065 ns at sign-off). The ECO now leaves
+  sg13g2_buf_1 out of its repair; one round of it run by hand on
+  trial-15's routed database read +0.048 ns setup and -0.012 ns hold on
+  extraction, against -0.370 and -0.018 ns for trial-15's round 1
+  (`runs/trial-15.rst`, section 3).
 - Release 1.0 is therefore not signed off; `signoff run --release` has not
   been run. The next step is one `make signoff` from an empty build folder
   at the newest commit, which runs the SDF four-state check, the rail end
-  straps and the read register placement together (about four hours).
+  straps, the read register placement and the ECO change together (about
+  four hours).
 
 ## Layout
 
