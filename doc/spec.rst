@@ -1000,7 +1000,10 @@ each round also swaps one ``aclk`` root delay cell for the menu cell, or
 the pair of menu cells, that brings the two register means nearest
 together once they differ by more than 0.05 ns (-0.008 ns after trial-15's
 rounds), and gives a register clock pin over the limit whose driver is
-already the largest buffer a sg13g2_buf_8 of its own.
+already the largest buffer a sg13g2_buf_8 of its own. The repair leaves
+sg13g2_buf_1 out, because it judges the nets it changes on wire-load
+models and a weak buffer on a long routed net reads far slower once
+extracted (commit 4c5119a).
 
 12.2 Port budgets
 =================
