@@ -125,7 +125,7 @@ row no longer covered a miss).
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock beside the run's checkout, so nothing was compared)
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 3 s
    PASS  bench        17 of 17 items passed, 22 s
