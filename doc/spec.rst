@@ -801,8 +801,8 @@ Each macro's read registers, with the gates between pin and register, sit
 in the rows just past the macro's halo in front of their own pins, within
 the 150 um of Section 7.3. Wire length alone leaves them anywhere between
 pin and load, so the flow moves them there after global placement (commit
-1b0b260, not yet routed; trial-15 has the flag copies' and lane buffers'
-registers 230 to 540 um away).
+1b0b260). In run trial-17 they lie 37.9 to 58.0 um from their pins on the
+final database, against 111 to 540 um in trial-15.
 
 9.3 Pins
 ========
@@ -854,7 +854,10 @@ closes around it. Each rail is fed from TopMetal1 by via stacks, one every
 100 um. Where rows stop at a macro halo or the core edge, a rail can end
 up to 95 um past its last stack, so every run of rail ends more than 25 um
 from a stack gets a TopMetal1 strap of its own with stacks onto each rail
-below (commit d95ed26, not yet routed).
+below (commit d95ed26, routed in run trial-17). Such a strap keeps clear
+of the other rail's straps, the keep-out and, after trial-17, its own
+rail's straps: one that overlapped a grid strap of its own rail by 0.76 um
+stacked two via arrays into each other and broke the via rules.
 
 10.2 Taps
 =========
@@ -900,9 +903,10 @@ of the middle band, which are farthest from both tap rows, and the SRAM field
 beside the keep-out. The routed block shows neither. Its drop clusters at
 rail ends beside the macros and at the core's east and west edges, up to
 12.6 mV against a median near 6 mV (trial-15, own analysis), and the rail
-end straps of Section 10.1 take them to the median on trial-13's database
-(run ir-1). Clusters of clock and delay buffers on the lane logic are
-the next highest (about 8.8 mV on VSS). Hot spots are cleared with added
+end straps of Section 10.1 take them to the median (run ir-1 on trial-13's
+database, and trial-17 routed with them: 9.41 mV VDD, 9.68 mV VSS at
+worst). Clusters of clock and delay buffers on lane 0's logic, between two
+feeds, are now the highest on both rails; they have not been spread. Hot spots are cleared with added
 straps, vias and spread clock buffers, with no loss of setup or hold.
 
 =====================================
@@ -991,10 +995,17 @@ one or two delay cells in front of its clock buffer, and one less than
 0.5 ns ahead loses a delay cell that an earlier round added or moves to an
 earlier tap nearer than its present one. The last round moves no tap,
 because no extraction follows it. The ECO also sizes up every tree driver
-whose clock pins exceed 150 ps at the slow corner, and puts a delay cell of
-about 0.14 ns in front of each leaf buffer whose ``clk`` registers arrive
-more than 0.92 ns before the latest one, which holds the register skew
-under 0.97 ns with 0.05 ns to spare. Sizing the tree drivers moves the
+whose clock pins exceed 150 ps at the slow corner, and puts delay cells in
+front of each leaf buffer whose ``clk`` registers arrive more than 0.92 ns
+before the latest one, one for each 0.10 ns that its earliest register
+lacks and at most four, which holds the register skew under 0.97 ns with
+0.05 ns to spare (one cell a round left 1.032 ns in run trial-17). At the
+tree stage, a clock gate whose output net reads over the
+clock slew limit after legalization drives a sg13g2_buf_8 beside it, since
+the gate has one size only: lane 0's syndrome count gate, moved 223 um north
+by the tree builder and the legalization, drove its first buffer 197 um away
+at 1.04 ns of transition, and its registers set the latest arrival in
+run trial-17. Sizing the tree drivers moves the
 ``clk`` registers earlier (0.21 ns in run trial-13), so from commit 8b339b0
 each round also swaps one ``aclk`` root delay cell for the menu cell, or
 the pair of menu cells, that brings the two register means nearest
@@ -1077,19 +1088,18 @@ them. The figures below have been measured in the runs named.
 =============================  ===========================  ===================================
 Figure                         Target                       Measured (run)
 =============================  ===========================  ===================================
-Die                            3,385.44 x 2,116.80 um       fixed, 52.01% utilization (trial-15)
-Scan chain length spread       under 5%                     2,048 to 2,049 (trial-15)
+Die                            3,385.44 x 2,116.80 um       fixed, 52.01% utilization (trial-17)
+Scan chain length spread       under 5%                     2,048 to 2,049 (trial-17)
 ``decode_mbps``                at least 205                 206.00 (``+test=capacity``)
 ``line_mbps``                  at least 60                  67.41 (``+test=workload``)
-Virus to workload power        at least 1.2                 1.545 (trial-15)
-Worst static drop, each rail   under 19.2 mV                9.35 mV VDD, 9.10 mV VSS (trial-15)
-Read register distance         under 150 um                 banks 111 to 156 um, flag copies and
-                                                            lane buffers 230 to 540 um, open
-                                                            (trial-15); 35 to 42 um (read-1,
-                                                            not routed)
-Setup and hold, every mode     at least 0                   +0.065 ns, +0.031 ns (trial-15)
-Macro clock advance            0.45 to 0.75 ns              0.50 to 0.66 ns (trial-15)
-Register skew, ``clk``         at most 0.97 ns              0.879 ns (trial-15)
-``aclk`` less ``clk`` means    within 0.1 ns                -0.008 ns (trial-15)
-Clock pin slew, typical        at most 150 ps               met on every pin (trial-15)
+Virus to workload power        at least 1.2                 1.549 (trial-17)
+Worst static drop, each rail   under 19.2 mV                9.41 mV VDD, 9.19 mV VSS (trial-17)
+Read register distance         under 150 um                 37.9 to 58.0 um, every macro
+                                                            (trial-17)
+Setup and hold, every mode     at least 0                   +0.004 ns, +0.026 ns (trial-17)
+Macro clock advance            0.45 to 0.75 ns              0.554 to 0.690 ns (trial-17)
+Register skew, ``clk``         at most 0.97 ns              1.032 ns, open (trial-17; 0.879 ns
+                                                            in trial-15)
+``aclk`` less ``clk`` means    within 0.1 ns                -0.041 ns (trial-17)
+Clock pin slew, typical        at most 150 ps               met on every pin (trial-17)
 =============================  ===========================  ===================================

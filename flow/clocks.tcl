@@ -251,10 +251,17 @@ proc retune_macro_clocks {} {
 # Chien search registers behind their clock gate at 3.21 ns and the latest
 # storage registers at 4.20 ns. A leaf buffer whose registers arrive more
 # than the limit less a margin before the latest gets a delay cell in front
-# of it, which moves only its own registers, by about 0.14 ns.
+# of it, which moves only its own registers, by about 0.14 ns. One cell a
+# round was too few: in run trial-17 a register of lane 1's Chien search
+# hung on an inner buffer of its gated branch, got one cell in each of the
+# three rounds (0.09 to 0.13 ns each on the extraction) and still ended
+# 1.032 ns before the latest. A leaf now gets as many cells as its earliest
+# register needs at 0.10 ns a cell, up to four.
 set register_skew(limit)  0.97
 set register_skew(margin) 0.05
 set register_skew(cell)   sg13g2_buf_1
+set register_skew(step)   0.10
+set register_skew(most)   4
 
 proc trim_early_leaves {} {
   global register_skew
@@ -280,7 +287,11 @@ proc trim_early_leaves {} {
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        dict set leaves [[$iterm getInst] getName] [$iterm getInst]
+        set name [[$iterm getInst] getName]
+        set gap [expr {$threshold - $arrival}]
+        if {![dict exists $leaves $name] || [lindex [dict get $leaves $name] 1] < $gap} {
+          dict set leaves $name [list [$iterm getInst] $gap]
+        }
       }
     }
   }
@@ -290,11 +301,17 @@ proc trim_early_leaves {} {
       incr serial
     }
   }
-  dict for {name leaf} $leaves {
-    incr serial
-    insert_before $leaf $register_skew(cell) skew_delay_$serial
+  set cells 0
+  dict for {name entry} $leaves {
+    lassign $entry leaf gap
+    set count [expr {min($register_skew(most), int(ceil($gap / $register_skew(step))))}]
+    for {set n 0} {$n < $count} {incr n} {
+      incr serial
+      incr cells
+      insert_before $leaf $register_skew(cell) skew_delay_$serial
+    }
   }
-  return [list $latest $threshold [dict size $leaves]]
+  return [list $latest $threshold [dict size $leaves] $cells]
 }
 
 # ============================================================================

@@ -351,6 +351,57 @@ detailed_placement
 estimate_parasitics -placement
 
 # ============================================================================
+# Clock gate outputs
+# ============================================================================
+
+# The tree builder moves a clock gate between its driver and its first
+# buffer, and the legalization above moves it again where the rows are
+# full. Lane 0's syndrome count gate, a sg13g2_slgcp_1 (the only size), so
+# came to lie 197 um from its first buffer and drove 0.16 pF at 1.04 ns of
+# transition: its registers arrived 0.4 ns after the rest, which set the
+# register skew at 1.032 ns against 0.97 ns (run trial-17). A gate whose
+# output net reads over the clock slew limit now drives a sg13g2_buf_8
+# beside it, which drives the wire.
+set gate_drivers 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gclk [$inst findITerm GCLK]
+  set net [$gclk getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  set load_iterm NULL
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lappend loads $pin
+    set load_iterm $iterm
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst <= $route(clock_slew) || ![llength $loads]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  incr gate_drivers
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    -buffer_name gate_drive_$gate_drivers -net_name gate_drive_${gate_drivers}_net \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  # The command appends a number to the names given
+  $net setSigType CLOCK
+  [$load_iterm getNet] setSigType CLOCK
+}
+if {$gate_drivers > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 
@@ -451,6 +502,7 @@ puts $summary [format "%-28s%14.3f" "aclk gap after ns" $gap_after]
 puts $summary [format "%-28s%14d" "aclk delay cells" $delay_cells]
 puts $summary [format "%-28s%14d" "clock buffers" $clock_buffers]
 puts $summary [format "%-28s%14d" "hot spot clock buffers" [llength $hot_buffers]]
+puts $summary [format "%-28s%14d" "clock gate drivers" $gate_drivers]
 puts $summary [format "%-28s%14d" "design repair cells" [expr {$after_design - $before}]]
 puts $summary [format "%-28s%14d" "setup repair cells" [expr {$after_setup - $after_design}]]
 puts $summary [format "%-28s%14d" "hold repair cells" [expr {$after_hold - $after_setup}]]

@@ -229,7 +229,7 @@ foreach row $retuned {
 close $report
 puts [exec cat $reports/macro_clocks.rpt]
 
-lassign [trim_early_leaves] latest_register skew_threshold skew_leaves
+lassign [trim_early_leaves] latest_register skew_threshold skew_leaves skew_cells
 lassign [balance_aclk] aclk_gap aclk_change aclk_expected
 
 # The repair reads the nets it changes on wire-load models, which miss the
@@ -318,6 +318,7 @@ puts $summary [format "%-28s%14d" "clock drivers sized up" $clock_sized]
 puts $summary [format "%-28s%14d" "macros outside the window" [llength $retuned]]
 puts $summary [format "%-28s%14.3f" "latest register ns" $latest_register]
 puts $summary [format "%-28s%14d" "early leaves delayed" $skew_leaves]
+puts $summary [format "%-28s%14d" "early leaf delay cells" $skew_cells]
 puts $summary [format "%-28s%14d" "clock pins split off" $clock_split]
 puts $summary [format "%-28s%14d" "macro pins buffered" $macro_buffered]
 puts $summary [format "%-28s%14.3f" "aclk after clk ns" $aclk_gap]

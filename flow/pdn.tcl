@@ -349,8 +349,12 @@ foreach net_name {VDD VSS} {
     set y2 [expr {[lindex $ys end] + $dbu}]
     set where "[expr {$edge / double($dbu)}] um, y [expr {$y1 / double($dbu)}] to [expr {$y2 / double($dbu)}] um"
 
-    # Clear of the keep-out above and below, and of the other rail
-    set blockers [supply_boxes $other $top1]
+    # Clear of the keep-out above and below, of the other rail, and of the
+    # rail's own straps: a VSS strap pushed east by a VDD one came to overlap
+    # a VSS grid strap by 0.76 um, and the two via stacks under the overlap
+    # broke Via1 to Via4 width and spacing and TopVia2 spacing (run trial-17,
+    # x 925.46 um)
+    set blockers [concat [supply_boxes $other $top1] [supply_boxes $net $top1]]
     foreach obstruction [$block getObstructions] {
       set box [$obstruction getBBox]
       if {[$box getTechLayer] ne $top1} {
