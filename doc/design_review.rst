@@ -107,12 +107,12 @@ results are kept with the runs.
 |        | global routing.                    |          | the die is fixed at the outline of | route stage: no overflow on any  |
 |        |                                    |          | RTL freeze.                        | layer (trial-11 record).         |
 +--------+------------------------------------+----------+------------------------------------+----------------------------------+
-| R13    | Scan flip-flop setup is 0.32 to    | Low      | The figures are corrected, read    | Sign-off timing of trial-15:     |
+| R13    | Scan flip-flop setup is 0.32 to    | Low      | The figures are corrected, read    | Sign-off timing of trial-17:     |
 |        | 0.35 ns and the test-mode block    |          | registers sit within 150 um of the | macro input hold and every read  |
 |        | sits in the read path, so about    |          | pins, and any macro clock advance  | path met at every corner (setup  |
-|        | 1.2 ns remains, not 1.6, and data  |          | is derived from 0.91 ns.           | +0.065, hold +0.031 ns worst).   |
-|        | and mask need 0.91 ns of hold, not |          |                                    |                                  |
-|        | 0.85.                              |          |                                    |                                  |
+|        | 1.2 ns remains, not 1.6, and data  |          | is derived from 0.91 ns.           | +0.004, hold +0.026 ns worst);   |
+|        | and mask need 0.91 ns of hold, not |          |                                    | read registers 37.9 to 58.0 um   |
+|        | 0.85.                              |          |                                    | from the pins (run record).      |
 +--------+------------------------------------+----------+------------------------------------+----------------------------------+
 | Case 1 | A line enabled in running traffic  | High     | Tones wait for the first           | ``+test=alignment``, check       |
 |        | counted tones and bytes from       |          | ``tone_last``, bytes for the first | ``aligned`` (lines 4 to 7        |
@@ -158,17 +158,17 @@ results are kept with the runs.
 2 Open findings
 ================
 
-A finding stays open until the run or test that covers it has passed. The
-following are open.
+A finding stays open until the run or test that covers it has passed. No
+finding is open. R13 closed with run trial-17: its timing passes in every
+mode and corner, and every macro's read registers lie 37.9 to 58.0 um from
+its pins on the final database (trial-15 had 111 to 540 um). trial-17 as a
+whole is not signed off (DRC at one rail end strap, and the project's
+register skew target); those are items of its run record and of
+``signoff/pending``, not findings of this review.
 
-* R13: its timing passes (trial-15), but the read registers are not all
-  within 150 um of the pins. Measured on trial-15, the banks read 111 to
-  156 um, the flag copies 230 and 428 um and the lane buffers 484 and
-  540 um. Commit 1b0b260 places every read register 35 to 42 um from its
-  pin (run read-1, through global route); no routed run has it yet.
-
-Case 6 closed with trial-13 and holds in trial-15: sign-off timing passes
-in every mode and corner, and the paths between the clocks pass with the
-reserve, read with propagated clocks on trial-15's final database (setup
-+2.874 ns slow, hold +0.153 ns fast, trial-15 record). trial-13's figures
+Case 6 closed with trial-13 and holds in trial-15 and trial-17: sign-off
+timing passes in every mode and corner, and the paths between the clocks
+pass with the reserve, read with propagated clocks on the final database
+(trial-15: setup +2.874 ns slow, hold +0.153 ns fast; trial-17: +2.823 ns
+and +0.143 ns; run records). trial-13's figures
 for these paths had been read with ideal clocks.

@@ -352,12 +352,16 @@ are open.
 * The project's four-state check failed on the final netlist in the
   release run (the ID register read 0 after reset), because the kit's cell
   models have zero delays and the run raced. Run with the SDF of the final
-  database and a bench fix it passes by hand; a ``make signoff`` must show
-  it. Sign-off's gate-level runs pass on the same netlist.
+  database and a bench fix it passes in the later run trial-17 (commit
+  1909dd9), a full ``make signoff``.
 * The flag copies' and lane buffers' read registers lie 230 to 540 um from
-  the macro pins, against 150 um (specification, Section 7.3); their paths
-  meet timing. The flow change that places them at the pins has not been
-  routed (run read-1).
+  the macro pins in the release, against 150 um (specification, Section
+  7.3); their paths meet timing. In trial-17 every macro's read registers
+  lie 37.9 to 58.0 um from its pins.
+* trial-17 is not a release: its sign-off failed DRC at one rail end strap
+  of the grid (an overlap with a strap of the same rail, changed after the
+  run), and its ``clk`` register skew read 1.032 ns against 0.97 ns. Its
+  views are not handed over.
 * The paths between ``clk`` and ``aclk`` meet timing with the 0.1 ns
   reserve (setup +2.874 ns, hold +0.153 ns worst, propagated clocks), and
   the aclk register mean lies 0.008 ns before the clk register mean.

@@ -37,6 +37,8 @@ keep-out).
    trial-15 0feb81c  sign-off      +0.065    0            +0.031 0          0     1.75 mm2, 52% trial-15.rst
    trial-16 d95ed26  global route  -1.021    -40.9        +0.050 0          n/r   1.75 mm2, 52% ir-1.rst
    read-1   1b0b260  global route  -0.704    -26.9        +0.050 0          n/r   1.75 mm2, 52% read-1.rst
+   trial-17 1909dd9  sign-off      +0.004    0            +0.026 0          591   1.75 mm2, 52% trial-17.rst
+   trial-18 d4f0b50  global route  -0.657    -30.5        +0.050 0          n/r   1.75 mm2, 52% trial-17.rst
    ======== ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -69,9 +71,20 @@ the rail end straps of commit d95ed26 through the route stage's global
 route and repair at four threads and was stopped before detailed routing;
 its row gives the global route before repair (+0.003 ns after repair).
 read-1 took the read register regions of commit 1b0b260 the same way
-(+0.007 ns after repair).
+(+0.007 ns after repair). trial-17 is the third release run, ``make signoff`` from an
+empty build folder at commit 1909dd9 with the rail end straps and the read
+registers; its row gives sign-off's worst setup and hold of all modes and
+corners, and its DRC figure is the sign-off decks' marker count (591, all
+under one rail end strap; the router's count was 0). Its verdict was
+SIGNOFF FAIL on DRC alone, and its figures were not carried into
+``runs/signoff.csv``. trial-18 took the changes made after it (commit
+d4f0b50) through the route stage's global route and repair at four
+threads; its row gives the global route before repair (+0.007 ns after
+repair).
 
-The stage times of trial-15 (3 hours 51 minutes, route 52 minutes at
+The stage times of trial-17 (3 hours 45 minutes, route 55 minutes at
+14.3 GB, each ECO round 17 to 20 minutes at 12.1 GB, sign-off 85) are in
+its record. The stage times of trial-15 (3 hours 51 minutes, route 52 minutes at
 17.1 GB, each ECO round about 20 minutes at 11.6 GB, sign-off 93) are in
 its record. Those of trial-13, whose whole ``make signoff`` took 3 hours 40
 minutes at twelve threads (route 52 minutes at 16.5 GB, each ECO round
