@@ -46,7 +46,10 @@ arrays); the tree stage gives a clock gate that drives a long output net
 a sg13g2_buf_8 beside it (lane 0's count gate, moved 223 um by the tree
 builder and legalization, set the latest register arrival); and the ECO
 gives an early leaf as many delay cells as it needs in one round, where it
-gave one a round.
+gave one a round. Commit d4f0b50 holds them; run trial-18 took it through
+global route (no overflow, setup met after repair, one gate driver), and
+the ECO change, run by hand as trial-17's third round, met the skew target
+(0.915 ns).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
