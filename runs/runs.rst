@@ -38,7 +38,7 @@ keep-out).
    trial-16 d95ed26  global route  -1.021    -40.9        +0.050 0          n/r   1.75 mm2, 52% ir-1.rst
    read-1   1b0b260  global route  -0.704    -26.9        +0.050 0          n/r   1.75 mm2, 52% read-1.rst
    trial-17 1909dd9  sign-off      +0.004    0            +0.026 0          591   1.75 mm2, 52% trial-17.rst
-   trial-18 d4f0b50  global route  -0.657    -30.5        +0.050 0          n/r   1.75 mm2, 52% trial-17.rst
+   trial-18 d4f0b50  global route  -0.657    -30.5        +0.050 0          0     1.75 mm2, 52% trial-17.rst
    ======== ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -80,7 +80,8 @@ SIGNOFF FAIL on DRC alone, and its figures were not carried into
 ``runs/signoff.csv``. trial-18 took the changes made after it (commit
 d4f0b50) through the route stage's global route and repair at four
 threads; its row gives the global route before repair (+0.007 ns after
-repair).
+repair), and its DRC figure the router's markers of a second run of the
+same commit through detailed routing, stopped before the ECO.
 
 The stage times of trial-17 (3 hours 45 minutes, route 55 minutes at
 14.3 GB, each ECO round 17 to 20 minutes at 12.1 GB, sign-off 85) are in

@@ -330,8 +330,15 @@ global route equal trial-17's but for the changes:
    ===================================== ============== ==============
 
 The placement and tree stages read the same figures at four threads as
-trial-17 at twelve. The gate driver's effect on the routed arrivals, and
-DRC on the changed grid, need a routed run.
+trial-17 at twelve. trial-18 was then run again from the same commit at
+twelve threads through detailed routing and extraction (route 49 minutes,
+14.5 GB; 0 router markers, 0 antenna nets) and stopped before the ECO. On
+the routed database before the ECO, with the same extraction, lane 0's
+count registers arrive at 3.74 ns against 4.61 ns in trial-17, and the
+latest ``clk`` register is now one of ``u_regs`` at 4.33 ns (trial-17:
+the count registers at 4.62 ns); the register spread that the ECO starts
+from is 1.353 ns against 1.610 ns. DRC on the changed grid still needs
+the decks.
 
 8. Picture
 ==========
