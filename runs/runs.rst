@@ -39,6 +39,7 @@ keep-out).
    read-1   1b0b260  global route  -0.704    -26.9        +0.050 0          n/r   1.75 mm2, 52% read-1.rst
    trial-17 1909dd9  sign-off      +0.004    0            +0.026 0          591   1.75 mm2, 52% trial-17.rst
    trial-18 d4f0b50  global route  -0.657    -30.5        +0.050 0          0     1.75 mm2, 52% trial-17.rst
+   trial-19 9c6a061  sign-off      +0.123    0            +0.033 0          0     1.75 mm2, 52% trial-19.rst
    ======== ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -82,8 +83,15 @@ d4f0b50) through the route stage's global route and repair at four
 threads; its row gives the global route before repair (+0.007 ns after
 repair), and its DRC figure the router's markers of a second run of the
 same commit through detailed routing, stopped before the ECO.
+trial-19 is the fourth release run, ``make signoff`` from an empty build
+folder at commit 9c6a061 (the changes of d4f0b50), with SIGNOFF PASS and
+every own check passing; its row gives sign-off's worst setup and hold of
+all modes and corners and the decks' DRC count, and its figures are
+recorded in ``runs/signoff.csv``. It is release 1.0.
 
-The stage times of trial-17 (3 hours 45 minutes, route 55 minutes at
+The stage times of trial-19 (3 hours 7 minutes, route 47 minutes at
+13.8 GB, ECO rounds 18, 14 and 8 minutes at up to 11.8 GB, sign-off 77)
+are in its record. The stage times of trial-17 (3 hours 45 minutes, route 55 minutes at
 14.3 GB, each ECO round 17 to 20 minutes at 12.1 GB, sign-off 85) are in
 its record. The stage times of trial-15 (3 hours 51 minutes, route 52 minutes at
 17.1 GB, each ECO round about 20 minutes at 11.6 GB, sign-off 93) are in
