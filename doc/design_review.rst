@@ -161,14 +161,13 @@ results are kept with the runs.
 A finding stays open until the run or test that covers it has passed. No
 finding is open. R13 closed with run trial-17: its timing passes in every
 mode and corner, and every macro's read registers lie 37.9 to 58.0 um from
-its pins on the final database (trial-15 had 111 to 540 um). trial-17 as a
-whole is not signed off (DRC at one rail end strap, and the project's
-register skew target); those are items of its run record and of
-``signoff/pending``, not findings of this review.
+its pins on the final database (trial-15 had 111 to 540 um). The release
+run trial-19 holds both (setup +0.123 ns, hold +0.033 ns worst, read
+registers 37.9 to 58.0 um).
 
-Case 6 closed with trial-13 and holds in trial-15 and trial-17: sign-off
+Case 6 closed with trial-13 and holds in trial-15, trial-17 and trial-19: sign-off
 timing passes in every mode and corner, and the paths between the clocks
 pass with the reserve, read with propagated clocks on the final database
 (trial-15: setup +2.874 ns slow, hold +0.153 ns fast; trial-17: +2.823 ns
-and +0.143 ns; run records). trial-13's figures
+and +0.143 ns; trial-19: +2.961 ns and +0.210 ns; run records). trial-13's figures
 for these paths had been read with ideal clocks.

@@ -26,9 +26,9 @@ Section 9.1.
 The views below are handed to the chip team. ``make views`` writes them into
 ``build/rosella`` from the database of the final stage, which streams the
 block after its ECO, and ``make signoff`` builds them before it runs
-sign-off. No view is committed. The present set comes from run trial-15
-(commit 0feb81c, the database of its third ECO round), release 1.0, which
-passed sign-off but is not signed off (Section 9).
+sign-off. No view is committed. The present set comes from run trial-19
+(commit 9c6a061, the database of its third ECO round), release 1.0
+(Section 9).
 
 ================  ==============================  ===========================================  ==========================
 View              File in ``build/rosella``       Content                                      Corners or modes
@@ -62,7 +62,9 @@ cell and macro libraries of its corner loaded, on the SPEF of that corner.
 With several corners loaded in one session, the fast model took the slow
 corner's clock-to-output delays and hid hold misses at the top. The fast
 view uses the macros' fast models, which the kit gives at -55 C. Each view is
-to be read for its own chip corner only.
+to be read for its own chip corner only. In trial-19's views the clock to
+``dout_valid`` reads 4.51 ns slow, 2.83 ns typical and 1.87 ns fast at the
+smallest load.
 
 The model is written from the ``func`` constraints with their driving cells
 removed and with a clock source latency of 0. The chip therefore applies its
@@ -257,28 +259,28 @@ activity. The virus cannot keep all
 ten banks busy, so the unfilled bank accesses are added as power on the ten
 1024x32 banks (specification, Section 11). The results are written to
 ``build/rosella/power``. The figures below were measured on the database
-of run trial-15, release 1.0.
+of run trial-19, release 1.0.
 
 ==================================  =====================  ==========================================
-Figure                              Value (trial-15)       Written by ``make power`` to
+Figure                              Value (trial-19)       Written by ``make power`` to
 ==================================  =====================  ==========================================
-Workload power, typical             87.01 mW               ``power_workload.rpt``
-Virus power, typical                134.44 mW              ``power_virus.rpt``
-Virus to workload power             1.545                  ``summary.rpt``
+Workload power, typical             86.85 mW               ``power_workload.rpt``
+Virus power, typical                134.61 mW              ``power_virus.rpt``
+Virus to workload power             1.550                  ``summary.rpt``
 Bank power added to the virus       3.96 mW a bank         ``analysis.rpt``
-Worst static drop, VDD              12.60 mV (1.05%)       ``ir_VDD.rpt``
-Worst static drop, VSS              10.00 mV (0.83%)       ``ir_VSS.rpt``
-Drop map, VDD                       runs/trial-15-ir-VDD   ``ir_VDD.png``, ``ir_VDD_map.csv``
-Drop map, VSS                       runs/trial-15-ir-VSS   ``ir_VSS.png``, ``ir_VSS_map.csv``
+Worst static drop, VDD              9.36 mV (0.78%)        ``ir_VDD.rpt``
+Worst static drop, VSS              9.50 mV (0.79%)        ``ir_VSS.rpt``
+Drop map, VDD                       runs/trial-19-ir-VDD   ``ir_VDD.png``, ``ir_VDD_map.csv``
+Drop map, VSS                       runs/trial-19-ir-VSS   ``ir_VSS.png``, ``ir_VSS_map.csv``
 ==================================  =====================  ==========================================
 
 The drop above is the project's own analysis, fed at the six taps of each
-rail, at 174.0 mW (the virus power with every bank busy). Sign-off's IR
-check, with ideal supplies at the six TopMetal2 pin shapes, read 9.35 mV on
-VDD and 9.10 mV on VSS (0.78% and 0.76%) in the same run. The drop is
-highest in small clusters at rail ends beside the macros and at the core's
-east and west edges, where a rail runs up to 95 um past its last via stack
-(run ir-1).
+rail, at 174.2 mW (the virus power with every bank busy). Sign-off's IR
+check, with ideal supplies at the six TopMetal2 pin shapes, read 9.31 mV on
+VDD and 9.10 mV on VSS (0.78% and 0.76%) in the same run. TopMetal1 straps
+at the rail ends took the clusters there to the median (run ir-1). The
+drop is now highest on lane 0's logic, between two feeds, where clock and
+delay buffers cluster.
 
 ==================
 7 Test access
@@ -341,30 +343,21 @@ run, and the core stays held after it until ``rst_n``.
 9 Open items
 =================
 
-The block is not signed off. Release 1.0 is run trial-15 (commit 0feb81c)
-after its third ECO round, and the views in build/rosella/views come from
-it. Figures in the documents of the block come from recorded runs, and any
-other figure is marked as planned or derived. Sign-off passed in every mode
-and corner on that database (setup, hold, slew and capacitance, routing,
-DRC, LVS, equivalence to the RTL and static IR drop). The following items
-are open.
+Release 1.0 is run trial-19 (commit 9c6a061) after its third ECO round,
+and the views in build/rosella/views come from it. Sign-off passed in
+every mode and corner on that database (setup, hold, slew and
+capacitance, routing, DRC, LVS, equivalence to the RTL and static IR
+drop), and the project's own checks passed in the same run (scan shift,
+four-state on the final netlist with its SDF, layout, clock targets,
+macro probes and power). The release run of sign-off passed, so the block is signed off. Figures in the documents of the block come
+from recorded runs, and any other figure is marked as planned or derived.
+The following items remain for the chip team.
 
-* The project's four-state check failed on the final netlist in the
-  release run (the ID register read 0 after reset), because the kit's cell
-  models have zero delays and the run raced. Run with the SDF of the final
-  database and a bench fix it passes in the later run trial-17 (commit
-  1909dd9), a full ``make signoff``.
-* The flag copies' and lane buffers' read registers lie 230 to 540 um from
-  the macro pins in the release, against 150 um (specification, Section
-  7.3); their paths meet timing. In trial-17 every macro's read registers
-  lie 37.9 to 58.0 um from its pins.
-* trial-17 is not a release: its sign-off failed DRC at one rail end strap
-  of the grid (an overlap with a strap of the same rail, changed after the
-  run), and its ``clk`` register skew read 1.032 ns against 0.97 ns. Its
-  views are not handed over.
 * The paths between ``clk`` and ``aclk`` meet timing with the 0.1 ns
-  reserve (setup +2.874 ns, hold +0.153 ns worst, propagated clocks), and
-  the aclk register mean lies 0.008 ns before the clk register mean.
+  reserve (setup +2.961 ns, hold +0.210 ns worst, propagated clocks), and
+  the aclk register mean lies 0.028 ns before the clk register mean.
+* DRC ran without the deck's density rules, and the kit's SRAMs are black
+  boxes to DRC and LVS.
 * The abstract obstructs the whole outline on every layer, the keep-out
   included. It does not leave the corner open for the trim bank, and how the
   bank is placed over the obstruction is not settled.

@@ -801,7 +801,7 @@ Each macro's read registers, with the gates between pin and register, sit
 in the rows just past the macro's halo in front of their own pins, within
 the 150 um of Section 7.3. Wire length alone leaves them anywhere between
 pin and load, so the flow moves them there after global placement (commit
-1b0b260). In run trial-17 they lie 37.9 to 58.0 um from their pins on the
+1b0b260). In run trial-19 they lie 37.9 to 58.0 um from their pins on the
 final database, against 111 to 540 um in trial-15.
 
 9.3 Pins
@@ -857,7 +857,10 @@ from a stack gets a TopMetal1 strap of its own with stacks onto each rail
 below (commit d95ed26, routed in run trial-17). Such a strap keeps clear
 of the other rail's straps, the keep-out and, after trial-17, its own
 rail's straps: one that overlapped a grid strap of its own rail by 0.76 um
-stacked two via arrays into each other and broke the via rules.
+stacked two via arrays into each other and broke the via rules. Where no
+place within 25 um clears every strap, the rail ends keep no strap (one VSS
+run at x = 903.84 um, whose ends lie 26 um from a stack); run trial-19
+routed 21 such straps with 1,317 stacks and passed DRC.
 
 10.2 Taps
 =========
@@ -904,7 +907,7 @@ beside the keep-out. The routed block shows neither. Its drop clusters at
 rail ends beside the macros and at the core's east and west edges, up to
 12.6 mV against a median near 6 mV (trial-15, own analysis), and the rail
 end straps of Section 10.1 take them to the median (run ir-1 on trial-13's
-database, and trial-17 routed with them: 9.41 mV VDD, 9.68 mV VSS at
+database, and trial-19 routed with them: 9.36 mV VDD, 9.50 mV VSS at
 worst). Clusters of clock and delay buffers on lane 0's logic, between two
 feeds, are now the highest on both rails; they have not been spread. Hot spots are cleared with added
 straps, vias and spread clock buffers, with no loss of setup or hold.
@@ -999,7 +1002,8 @@ whose clock pins exceed 150 ps at the slow corner, and puts delay cells in
 front of each leaf buffer whose ``clk`` registers arrive more than 0.92 ns
 before the latest one, one for each 0.10 ns that its earliest register
 lacks and at most four, which holds the register skew under 0.97 ns with
-0.05 ns to spare (one cell a round left 1.032 ns in run trial-17). At the
+0.05 ns to spare (one cell a round left 1.032 ns in run trial-17; run
+trial-19 reads 0.631 ns). At the
 tree stage, a clock gate whose output net reads over the
 clock slew limit after legalization drives a sg13g2_buf_8 beside it, since
 the gate has one size only: lane 0's syndrome count gate, moved 223 um north
@@ -1088,18 +1092,17 @@ them. The figures below have been measured in the runs named.
 =============================  ===========================  ===================================
 Figure                         Target                       Measured (run)
 =============================  ===========================  ===================================
-Die                            3,385.44 x 2,116.80 um       fixed, 52.01% utilization (trial-17)
-Scan chain length spread       under 5%                     2,048 to 2,049 (trial-17)
+Die                            3,385.44 x 2,116.80 um       fixed, 52.01% utilization (trial-19)
+Scan chain length spread       under 5%                     2,048 to 2,049 (trial-19)
 ``decode_mbps``                at least 205                 206.00 (``+test=capacity``)
 ``line_mbps``                  at least 60                  67.41 (``+test=workload``)
-Virus to workload power        at least 1.2                 1.549 (trial-17)
-Worst static drop, each rail   under 19.2 mV                9.41 mV VDD, 9.19 mV VSS (trial-17)
+Virus to workload power        at least 1.2                 1.550 (trial-19)
+Worst static drop, each rail   under 19.2 mV                9.31 mV VDD, 9.10 mV VSS (trial-19)
 Read register distance         under 150 um                 37.9 to 58.0 um, every macro
-                                                            (trial-17)
-Setup and hold, every mode     at least 0                   +0.004 ns, +0.026 ns (trial-17)
-Macro clock advance            0.45 to 0.75 ns              0.554 to 0.690 ns (trial-17)
-Register skew, ``clk``         at most 0.97 ns              1.032 ns, open (trial-17; 0.879 ns
-                                                            in trial-15)
-``aclk`` less ``clk`` means    within 0.1 ns                -0.041 ns (trial-17)
-Clock pin slew, typical        at most 150 ps               met on every pin (trial-17)
+                                                            (trial-19)
+Setup and hold, every mode     at least 0                   +0.123 ns, +0.033 ns (trial-19)
+Macro clock advance            0.45 to 0.75 ns              0.546 to 0.681 ns (trial-19)
+Register skew, ``clk``         at most 0.97 ns              0.631 ns (trial-19)
+``aclk`` less ``clk`` means    within 0.1 ns                -0.028 ns (trial-19)
+Clock pin slew, typical        at most 150 ps               met on every pin, 101.5 ps (trial-19)
 =============================  ===========================  ===================================

@@ -254,3 +254,12 @@ spread; both rails stay under half of the 19.2 mV limit.
 ``runs/trial-19-routed.png`` is the GDS of the final database, drawn by
 ``scripts/gds_picture.py``; ``runs/trial-19-ir-VDD.png`` and
 ``runs/trial-19-ir-VSS.png`` are the drop maps of ``make power``.
+
+8. Release
+==========
+
+``signoff run signoff/rosella.toml --release -j 12`` ran on this run's
+build folder at commit 92090bf (the recorded figures only) in 21 minutes:
+SIGNOFF PASS, 30 checks passed, the lock and the record included; frozen,
+rebuilt, levels and faults had nothing to judge. The run is release 1.0
+(``runs/release-1.0.rst``).
