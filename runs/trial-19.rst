@@ -245,8 +245,15 @@ The worst cells stay where trial-17 had them, on lane 0's logic 26 to 36
 um from its lane buffer and between two feeds (25 to 55 um from the
 nearest), where clock and delay buffers cluster. Without the VSS end
 strap at x = 903.84 um, the worst VSS cell within 75 um of it rose from
-5.94 to 6.15 mV, well below the worst cells. These clusters were not
-spread; both rails stay under half of the 19.2 mV limit.
+5.94 to 6.15 mV, well below the worst cells. Read on the final database,
+the 30 um square around the worst VDD cell holds clock buffers
+``clkbuf_3_6_1_clk`` and ``clkbuf_8_229_0_clk_regs`` (both sg13g2_buf_16,
+4 um apart) with three sg13g2_buf_8 of the tree, and the square around
+the worst VSS cell holds ``clkbuf_8_227_0_clk_regs``, ``delaybuf_11_clk``
+and ``delaybuf_13_clk`` (all sg13g2_buf_16, within 20 um). Strong clock
+buffers switching every cycle side by side are the cause. Spreading them
+(padding on the largest tree buffers before each legalization) was not
+tried; both rails stay under half of the 19.2 mV limit.
 
 7. Picture
 ==========
