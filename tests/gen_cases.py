@@ -1090,8 +1090,22 @@ def run_monitor():
     case.set_enables(0x40)
     case.run_streams([sender], symbols={6: 120})
     case.drain()
-    case.barrier_tone_line[6] = case.read(model.ADDRESS_LINE_FIRST + model.LINE_STRIDE * 6
-                                          + model.OFFSET_FLAGGED_COUNT)
+
+    # One-word codewords held at dout, then sent and counted on consecutive
+    # cycles from both lanes
+    case.check("counted")
+    held = case.gaps(dout=0)
+    case.barrier_tone_line[6] = held
+    case.barrier_din_line[6] = held
+    case.run_streams([sender], symbols={6: 16})
+    case.wait(600)
+    case.gaps(dout=100)
+    case.drain()
+    base = model.ADDRESS_LINE_FIRST + model.LINE_STRIDE * 6
+    case.read(base + model.OFFSET_CODEWORD_COUNT)
+    case.read(base + model.OFFSET_CORRECTED_COUNT)
+    case.read(base + model.OFFSET_FAILED_COUNT)
+    case.barrier_tone_line[6] = case.read(base + model.OFFSET_FLAGGED_COUNT)
 
     # Flag count read 8 cycles after the tone_last of a flagged symbol
     if sender.tone_symbol % 2 == 0:
