@@ -81,7 +81,7 @@ the ECO change, run by hand as trial-17's third round, met the skew target
 | Flag write latency | at most 8 cycles | at most 5 in the workload run on RTL and both netlists, 8 in the BIST run (probe check) | trial-17 |
 | BIST failure report | failing macro named | bank 6 named alone with a stuck bit, RTL and both netlists | trial-17 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.1% of branches | trial-17 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 80.0% | trial-17 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 85.0%; the five survivors change no specified behaviour (`runs/mutants-1.rst`) | mutants-1 |
 
 Closed:
 
