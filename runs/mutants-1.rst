@@ -106,6 +106,9 @@ line rates are unchanged (206.00 and 67.41 MB/s).
 5. Not checked
 ==============
 
-The new check was not run on the synthesized or final netlist, since
-gatesim was not part of this run. It uses the ports alone. The reasons for
-the five survivors rest on the RTL and on the runs above.
+Gatesim was not part of this run. The monitor run was built by hand on
+the netlist of ``make synth`` at commit db412d4, with cell models written
+from the typical Liberty file as the probe check does, and passes there
+from the default start and from a random one (``+verilator+rand+reset+2``).
+It was not run on the final netlist, which this checkout has not built.
+The reasons for the five survivors rest on the RTL and on the runs above.
