@@ -62,6 +62,7 @@ record included; 21 minutes), so **release 1.0 is signed off**. The figures belo
 | BIST failure report | failing macro named | bank 6 named alone with a stuck bit, RTL and both netlists | trial-19 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.1% of branches | trial-19 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 80.0% (six survivors, listed below) | trial-19 |
+| Mutants, after the release | 85% of 30, 70% of 20 in control | 93.3%, 85.0%; mutant 100 caught by the monitor run's counter check, five survivors change no specified behaviour | mutants-1 |
 
 Closed:
 
@@ -91,11 +92,17 @@ Closed:
 
 Open (none of them fails a check; `signoff/pending` is empty):
 
-- Six mutants survive the testbench in the sign-off draw (93.3% and 80.0%
-  caught, above the 85% and 70% bars): MBIST settle count, a flag copy's
-  read enable during writes, three AXI register-file conditions (dropped
-  request, codeword base, writable decode) and a line-setup wrap
-  remainder. Better tests for them are not yet in the release.
+- Six mutants survived the testbench in the release's sign-off draw (93.3%
+  and 80.0% caught, above the 85% and 70% bars). After the release, the
+  monitor run gained a check of the line counters with codewords of one
+  line leaving on consecutive cycles, which catches the codeword-base
+  mutant (control 85.0%, `runs/mutants-1.rst`). The other five (MBIST
+  settle count, a flag copy's read enable during writes, the dropped
+  request, the writable decode and a line-setup state match) change no
+  behaviour that the specification defines at the ports, so no test can
+  catch them; they stay as survivors with their reasons in that record.
+  The new check has run on the RTL and on the synthesized netlist, not yet
+  on the final netlist.
 - The worst cells of both drop maps lie on lane 0's logic between two
   feeds, where clock and delay buffers cluster (9.36 mV VDD, 9.50 mV VSS,
   own run); these clusters were not spread.
