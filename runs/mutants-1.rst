@@ -110,5 +110,19 @@ Gatesim was not part of this run. The monitor run was built by hand on
 the netlist of ``make synth`` at commit db412d4, with cell models written
 from the typical Liberty file as the probe check does, and passes there
 from the default start and from a random one (``+verilator+rand+reset+2``).
-It was not run on the final netlist, which this checkout has not built.
+Afterwards sign-off's netlist simulation (``signoff run
+signoff/rosella.toml --only gatesim -j 8``) ran at the merged commit on
+trial-19's build folder and passed 24 of 24 items, the monitor run on
+``synth.v`` and on the final netlist from seeds 1 to 3 and all ones
+included (285 s).
 The reasons for the five survivors rest on the RTL and on the runs above.
+The reasons for mutants 99, 103 and 109 were also put to k-induction
+proofs (SymbiYosys) on scratch copies of ``axi_regs`` and ``line_setup``
+with the properties added, and each passed, with a wrong property failing
+at step 3 for 103; those copies duplicate the RTL and are not committed,
+so the record does not rest on them. The proof for 103 replaced the clock
+gate by an ungated stand-in. Mutant 19's reason is reasoning alone, since
+no proof covered the macro. The check relies on the 600-cycle hold
+filling both lanes so that line 6's codewords leave back to back; the
+mutant lost two counts of 270, and a change of lane timing could leave no
+back-to-back pair, which the check would not notice.

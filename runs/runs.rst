@@ -88,6 +88,9 @@ folder at commit 9c6a061 (the changes of d4f0b50), with SIGNOFF PASS and
 every own check passing; its row gives sign-off's worst setup and hold of
 all modes and corners and the decks' DRC count, and its figures are
 recorded in ``runs/signoff.csv``. It is release 1.0.
+mutants-1 is no flow run: sign-off's design, bench, coverage and mutant
+checks at commit db412d4, after the release, with the monitor run's new
+counter check (control mutants 85.0%, ``runs/mutants-1.rst``).
 
 The stage times of trial-19 (3 hours 7 minutes, route 47 minutes at
 13.8 GB, ECO rounds 18, 14 and 8 minutes at up to 11.8 GB, sign-off 77)

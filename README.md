@@ -101,8 +101,9 @@ Open (none of them fails a check; `signoff/pending` is empty):
   request, the writable decode and a line-setup state match) change no
   behaviour that the specification defines at the ports, so no test can
   catch them; they stay as survivors with their reasons in that record.
-  The new check has run on the RTL and on the synthesized netlist, not yet
-  on the final netlist.
+  The new check passes on the RTL, and sign-off's netlist simulation
+  (gatesim, 24 of 24) passes it on the synthesized netlist and on
+  trial-19's final netlist from four starts each.
 - The worst cells of both drop maps lie on lane 0's logic between two
   feeds, where clock and delay buffers cluster (9.36 mV VDD, 9.50 mV VSS,
   own run); these clusters were not spread.
