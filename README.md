@@ -103,10 +103,12 @@ Open (none of them fails a check; `signoff/pending` is empty):
   catch them; they stay as survivors with their reasons in that record.
   The new check passes on the RTL, and sign-off's netlist simulation
   (gatesim, 24 of 24) passes it on the synthesized netlist and on
-  trial-19's final netlist from four starts each.
+  trial-19's final netlist from four starts each. The release commit
+  92090bf does not hold the check.
 - The worst cells of both drop maps lie on lane 0's logic between two
-  feeds, where clock and delay buffers cluster (9.36 mV VDD, 9.50 mV VSS,
-  own run); these clusters were not spread.
+  feeds, where two or three sg13g2_buf_16 clock and delay buffers stand
+  within 20 um of each other (9.36 mV VDD, 9.50 mV VSS, own run); these
+  clusters were not spread.
 - The route stage's hold repair added 724 cells in trial-19 against 265 in
   trial-17 (hold -0.432 ns at 619 endpoints after global route); the cause
   was not traced.
