@@ -367,5 +367,7 @@ The following items remain for the chip team.
 * A clean rebuild of release 1.0's flow failed sign-off on one read pin
   (lane 0's ``B_DOUT[7]``, 64.93 fF against 64 fF). The flow after it
   buffers every read pin and passed sign-off in run trial-21, whose views
-  are not a release. The hand-off set stays release 1.0's until release
-  1.1 is built from an empty build folder.
+  are not a release. Run trial-22 rebuilt the same views byte for byte
+  from an empty build folder (the SPEF files differ in their date line),
+  but its sign-off was killed for memory and gave no verdict. The hand-off
+  set stays release 1.0's until release 1.1 is signed off.

@@ -44,6 +44,9 @@ keep-out).
    det-1    9c6a061  ECO round 1   +0.007    0            -0.000 0          0     1.75 mm2, 52% det-1.rst
    trial-20 eb603da  placement     n/r       n/r          n/r    n/r        n/r   1.75 mm2, 52% trial-21.rst
    trial-21 9e87a1d  sign-off      +0.062    0            +0.031 0          0     1.75 mm2, 52% trial-21.rst
+   trial-22 1971206  final         +0.062    0            +0.031 0          n/r   1.75 mm2, 52% trial-22.rst
+   setup-1a 1971206  ECO round 3   +0.236    0            +0.050 0          n/r   1.75 mm2, 52% setup-1.rst
+   setup-1b 1971206  ECO round 3   +0.116    0            +0.030 0          n/r   1.75 mm2, 52% setup-1.rst
    ======== ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -105,6 +108,16 @@ SIGNOFF_ARGS=--record THREADS=12`` from an empty build folder at commit
 same folder (SIGNOFF PASS, recorded in ``runs/signoff.csv`` at a75df1f);
 its row gives sign-off's worst setup and hold of all modes and corners and
 the decks' DRC count. It is not a release.
+trial-22 is ``make signoff SIGNOFF_ARGS=--record THREADS=12`` from an
+empty build folder at commit 1971206; its databases equal trial-21's byte
+for byte and its own checks passed, but its sign-off was killed by the
+kernel's out-of-memory killer, so its row gives the last ECO round's own
+extraction (as sign-off reads it) and no DRC. It is not a release.
+setup-1a and setup-1b are attempts of run setup-1 from trial-21's
+databases, read on the last ECO round's own extraction: setup-1a the three
+ECO rounds with margins of 0.2 ns (setup) and 0.05 ns (hold), setup-1b
+the tree stage with the spread changed (clock gates exempt, least added
+wire) and the route and ECO stages after it.
 mutants-1 is no flow run: sign-off's design, bench, coverage and mutant
 checks at commit db412d4, after the release, with the monitor run's new
 counter check (control mutants 85.0%, ``runs/mutants-1.rst``).

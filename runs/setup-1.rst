@@ -12,6 +12,9 @@ ns of setup at the slow corner in func and +0.031 ns of hold at the fast
 corner, against trial-19's +0.123 ns and +0.033 ns. This run traces the
 setup loss and makes the attempts to win it back. Scripts are in
 ``runs/setup-1/``; every figure below names the database it was read on.
+``endpoints.tcl`` and ``latency.tcl`` ran before their common reading
+part was moved into ``read_final.tcl``; ``latency.tcl`` was run again in
+its committed form and wrote the same file, ``endpoints.tcl`` was not.
 
 1. The worst endpoints
 ======================
@@ -70,16 +73,16 @@ on the tree-stage databases:
 
 .. table:: Tree stage on trial-21's detailed placement (two threads)
 
-   ===============================  ========  ==========  ==========  ==========  ==========
-   Tree stage                       setup     arrival     gate nets   gate nets   over 50 um
-                                    (ns, est) spread (ns) median (um) p90 / max
-   ===============================  ========  ==========  ==========  ==========  ==========
-   trial-19 (its own placement)     +0.076    1.205       13.9        24.5 / 40.8 0
-   no spread (passes 0)             +0.062    1.211       13.1        21.9 / 38.0 0
-   flow's spread (trial-21)         -0.220    1.260       42.0        109.8/167.9 73
-   least added wire                 +0.015    1.291       42.1        92.5 / 148.7 64
-   least added wire, gates exempt   +0.016    1.226       25.8        71.1 / 107.5 30
-   ===============================  ========  ==========  ==========  ==========  ==========
+   ===============================  ==========  ===========  ===========  ===============  ==========
+   Tree stage                       setup       arrival      gate nets    gate nets        over 50 um
+                                    (ns, est)   spread (ns)  median (um)  p90 / max (um)
+   ===============================  ==========  ===========  ===========  ===============  ==========
+   trial-19 (its own placement)     +0.076      1.205        13.9         24.5 / 40.8      0
+   no spread (passes 0)             +0.062      1.211        13.1         21.9 / 38.0      0
+   flow's spread (trial-21)         -0.220      1.260        42.0         109.8 / 167.9    73
+   least added wire                 +0.015      1.291        42.1         92.5 / 148.7     64
+   least added wire, gates exempt   +0.016      1.226        25.8         71.1 / 107.5     30
+   ===============================  ==========  ===========  ===========  ===============  ==========
 
 Without the spread the same placement has 2,466 close pairs. The flow's
 spread run here at two threads gave trial-21's tree stage figure for figure
@@ -100,7 +103,28 @@ Attempt 2: the three ECO rounds again from trial-21's routed database
 with the repair's margins raised from 0.05 to 0.2 ns (setup) and from 0.03
 to 0.05 ns (hold), since both final figures of trial-19 and trial-21 sit
 just above the margins that the last round repairs to
-(``runs/setup-1/eco_margins.sh``). Not finished at this commit.
+(``runs/setup-1/eco_margins.sh``), at four and then six threads.
+
+.. table:: Attempt 2 against trial-21, ECO rounds (own extraction, ns)
+
+   =====  ==================  ==================  ==================  ==================  =============  =============
+   Round  trial-21 repaired   trial-21 after      attempt 2 repaired  attempt 2 after     changed cells  rerouted nets
+          setup / hold        setup / hold        setup / hold        setup / hold        21 / att. 2    21 / att. 2
+   =====  ==================  ==================  ==================  ==================  =============  =============
+   1      +0.069 / +0.030     -0.053 / -0.034     +0.190 / +0.050     +0.143 / -0.037     866 / 958      2,203 / 2,409
+   2      +0.012 / +0.031     +0.029 / +0.005     +0.210 / +0.050     +0.236 / +0.010     94 / 162       218 / 343
+   3      +0.073 / +0.031     +0.062 / +0.031     +0.236 / +0.050     +0.236 / +0.050     11 / 8         28 / 17
+   =====  ==================  ==================  ==================  ==================  =============  =============
+
+The last round's limit check passed at both corners in func, no router
+marker was left and no strong cell pair was too close. Setup ended at
++0.236 ns and hold at +0.050 ns, both above trial-19's +0.123 and +0.033
+ns, for 159 more changed cells and 320 more rerouted nets over the three
+rounds. The latest register stayed at 4.121 ns (trial-21: 4.115), since
+the margins do not touch the tree. Like attempt 3, it was not finished
+into a GDS or judged by sign-off, and its drop was not analysed. The run
+stopped once after round 1 (its ECO round 2 was stopped to give sign-off
+memory) and went on from round 1's database.
 
 Attempt 3: the tree stage with the spread changed
 (``runs/setup-1/spread_wire.patch``): a moved cell takes, of the first 40
@@ -109,4 +133,55 @@ to its nets; and a pair with a clock gate needs no distance, since a
 gate's 5.0 uA lies below the 15.54 uA bound from which Section 10.4
 derives the distances, so a gate adds less than the bound to any
 neighbour's rise. Route and ECO as in the flow
-(``runs/setup-1/tree_attempt.sh``). Not finished at this commit.
+(``runs/setup-1/tree_attempt.sh``), from trial-21's detailed placement at
+eight threads, the tree stage at two.
+
+.. table:: Attempt 3 against trial-21 (own extraction, slow setup / fast hold, ns)
+
+   =============================  ==================  ==================
+   Point                          trial-21            attempt 3
+   =============================  ==================  ==================
+   tree stage, estimate           -0.220 / +0.077     +0.016 / +0.080
+   global route, before repair    -0.903 / -0.463     -0.739 / -0.341
+   route stage, repaired          +0.006 / +0.050     +0.003 / +0.050
+   routed, extracted              -0.144 / -0.063     -0.139 / -0.100
+   after ECO round 1              -0.053 / -0.034     -0.205 / -0.078
+   after ECO round 2              +0.029 / +0.005     +0.116 / +0.029
+   after ECO round 3 (last)       +0.062 / +0.031     +0.116 / +0.030
+   latest register (round 3)      4.115               3.922
+   =============================  ==================  ==================
+
+The last round's limit check passed at both corners in func (no miss),
+no strong cell pair was too close by the changed rule, and no router
+marker was left. Setup came back to +0.116 ns, 0.054 ns of the 0.061 ns
+lost, and 0.007 ns short of trial-19's +0.123 ns; hold stayed at +0.030
+ns, 0.003 ns short of +0.033 ns. At global route hold missed by less
+(-0.341 against -0.463 ns), and the route stage's timing repair added 300
+cells against 325. The attempt was not
+finished into a GDS or judged by sign-off, and its drop was not analysed.
+
+4. Findings
+===========
+
+* The setup loss of trial-21 is traced to the spread: pairs of a clock
+  gate and a strong cell counted as close, and moves took no account of
+  wire, so gates and their sg13g2_buf_16 roots were moved apart and the
+  gated trees came up to 0.3 ns late (0.28 ns of setup at the tree stage,
+  register skew 0.926 against 0.631 ns).
+* Attempt 1 (a fourth round with 0.15 ns of setup margin) won back 0.039
+  ns of setup and no hold. Attempt 3 (the spread exempting gates and
+  choosing the place that adds least wire) won back 0.054 ns of setup and
+  no hold, and took the latest register from 4.115 to 3.922 ns. Attempt 2
+  (setup margin 0.2 ns and hold margin 0.05 ns in every round) ended above
+  trial-19 on both, +0.236 and +0.050 ns, on the ECO stage alone.
+* None of the three is in the flow, and none was judged by sign-off. The
+  loss is therefore not one that three attempts could not win back, and
+  ``signoff/pending`` gets no row for it; it stands in the README's open
+  items until a release carries a fix. The flow for the next release run
+  is the present one with attempt 2's margins and attempt 3's spread
+  (``runs/setup-1/spread_wire.patch``, with the matching layout check and
+  the gate exemption to be written into Section 10.4), each of which has
+  been run only to the last ECO round's extraction, and never together.
+* Memory: trial-22's sign-off was killed by the kernel while this run's
+  attempt 2 (10.1 GB) and attempt 3 (9.5 GB) ran beside it; a side run
+  beside a sign-off must leave it about 30 GB.

@@ -8,17 +8,7 @@
 # and writes each clk endpoint of the 3,000 worst a line: name, slack,
 # launch clock latency, capture clock delay, skew and data arrival, in ns.
 # The path to port_address[62] is written beside it in full.
-source flow/settings.tcl
-set run $::env(RUN_DIR)
-set out $::env(OUT)
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs { read_lef $lef }
-foreach lib $slow_libs { read_liberty $lib }
-read_db $run/rosella/final.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-read_spef $run/signoff-release/parasitics/slow_1p08V_125C.spef
+source runs/setup-1/read_final.tcl
 set h [open $out w]
 foreach path [find_timing_paths -path_delay max -group_path_count 3000 -endpoint_path_count 1 -sort_by_slack] {
   puts $h [format "%s %.4f %.4f %.4f %.4f %.4f" [get_full_name [$path pin]] \

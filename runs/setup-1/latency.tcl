@@ -5,17 +5,7 @@
 # usage (from the checkout): RUN_DIR=BUILD OUT=FILE openroad -exit runs/setup-1/latency.tcl
 # Slow corner, sign-off's parasitics; a line a register clock pin: name,
 # arrival (s), driving pin, cell location (database units).
-source flow/settings.tcl
-set run $::env(RUN_DIR)
-set out $::env(OUT)
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs { read_lef $lef }
-foreach lib $slow_libs { read_liberty $lib }
-read_db $run/rosella/final.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-read_spef $run/signoff-release/parasitics/slow_1p08V_125C.spef
+source runs/setup-1/read_final.tcl
 set h [open $out w]
 foreach pin [get_pins -hierarchical */CLK] {
   set clocks [get_property $pin clocks]

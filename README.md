@@ -46,8 +46,30 @@ not won back. Its figures are recorded in `runs/signoff.csv` at commit
 a75df1f, and `signoff run --release` on the same build folder at that
 commit gave **SIGNOFF PASS** with the release bars (30 checks passed).
 Because that is not one `make signoff` from an empty build folder,
-**release 1.1 is not made**; its run is the next step. The figures below
-are trial-21's where the run is named so.
+release 1.1 was not made from it.
+
+Run trial-22 (`runs/trial-22.rst`) was to be release 1.1: `make signoff
+SIGNOFF_ARGS=--record THREADS=12` from an empty build folder at commit
+1971206. Its databases after route, after each of the three ECO rounds and
+at the end equal trial-21's byte for byte (the GDS differs in its header's
+date only), so the flow now repeats through the whole ECO stage, and every
+own check passed. Its sign-off, though, was killed by the kernel's
+out-of-memory killer while side runs of run setup-1 used 20 GB beside it,
+so trial-22 has **no sign-off verdict** and **release 1.1 is not made**.
+Release 1.0 stays the released block. The figures below are trial-21's
+where the run is named so; trial-22's databases are the same.
+
+The setup loss against release 1.0 is traced (`runs/setup-1.rst`): the
+spread took clock gates and the sg13g2_buf_16 roots that they drive apart
+(gate output nets of 42 um median against 14 um), which made gated trees
+up to 0.3 ns late and cost 0.28 ns of setup at the tree stage. Three attempts ran to the last ECO round's own
+extraction, which reads the last round as sign-off does: a fourth ECO
+round with 0.15 ns of setup margin (+0.101 / +0.031 ns), the three ECO
+rounds with setup and hold margins of 0.2 and 0.05 ns (+0.236 / +0.050
+ns, above release 1.0 on both), and the spread exempting clock gates and
+taking the place that adds least wire (+0.116 / +0.030 ns, latest
+register 3.922 ns against 4.115). None is in the flow or judged by
+sign-off yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -102,9 +124,12 @@ Closed:
   capacitance and fanout limits in every mode at both corners, and the
   build stops there with the pin named; it fails on trial-19's second
   round and passes on trial-21's last.
-- An ECO round repeats: two runs of round 1 from one routed database gave
+- The flow repeats: two runs of round 1 from one routed database gave
   the same database once the macro pin misses were sorted by name, as
-  they did with address randomization off (`runs/det-1.rst`).
+  they did with address randomization off (`runs/det-1.rst`), and
+  trial-22, a second `make signoff` from an empty build folder, gave
+  trial-21's databases byte for byte after route, after each of the three
+  ECO rounds and at the end (`runs/trial-22.rst`).
 - Strong clock cells keep a distance along any rail they share (51 um for
   sg13g2_buf_16, 21 um for sg13g2_buf_8, derived in section 10.4 of the
   specification from the rail and the cells' virus currents), at the tree
@@ -133,28 +158,32 @@ Closed:
 
 Open (none of them fails a check; `signoff/pending` is empty):
 
-- Release 1.1: trial-21 passed sign-off and every own check, but its
-  `make signoff` at 9e87a1d resumed a build folder that one at 59e8c32 had
-  filled up to the ECO check, so it is not one run from an empty build
-  folder. One `make signoff SIGNOFF_ARGS=--record THREADS=12` from an empty
-  build folder at the newest commit, then `signoff run --release`, makes
-  the release (about 3.5 hours).
+- Release 1.1: trial-21 resumed a filled build folder, and trial-22's
+  sign-off was killed for memory, so neither is a release. The next
+  release run is one `make signoff SIGNOFF_ARGS=--record THREADS=12` from
+  an empty build folder with nothing else running beside it (sign-off
+  needs about 30 GB with the own checks), then `signoff run --release`.
 - Setup and hold against release 1.0: +0.062 ns against +0.123 ns at the
-  slow corner in func, and +0.031 ns against +0.033 ns at the fast corner.
-  The worst path is a bank address path through two sg13g2_buf_1 of the
-  placement repair. It was not traced to the spread and not won back. One
-  attempt, a fourth ECO round with 0.15 ns of setup margin on trial-21's
-  last database, read +0.101 ns and +0.031 ns on its own extraction
-  (which reads trial-21's last round as sign-off does); it is not in the
-  flow and was not judged by sign-off.
+  slow corner in func, and +0.031 ns against +0.033 ns at the fast corner,
+  in trial-21 and trial-22. The cause is traced to the spread moving clock
+  gates and their roots apart (`runs/setup-1.rst`). Attempt 2 (ECO margins
+  0.2 / 0.05 ns) won both back on the ECO stage's own extraction, and
+  attempt 3 (gates exempt, least added wire; `runs/setup-1/spread_wire.patch`
+  with the matching layout check) most of the setup and the tree's
+  lateness; neither has run through sign-off, together or alone, so the
+  flow keeps its margins and spread until a release run carries them.
+  Since an attempt won the loss back, it stands here and not in
+  `signoff/pending`.
+- The register skew rose from 0.631 to 0.926 ns (limit 0.97 ns) and the
+  latest register to 4.126 ns with the spread; attempt 3 took the latest
+  register to 3.922 ns at the last ECO round.
 - The clock layer change that takes the route-stage hold repair back to
   about 210 cells on both earlier trees (clock nets on Metal4 and Metal5)
   was tried to global route only and is not in the flow; trial-21's route
   stage added 294.
-- The ECO stage was repeated through its first round, not through all
-  three.
-- The register skew rose from 0.631 to 0.926 ns (limit 0.97 ns) and the
-  latest register to 4.126 ns with the spread.
+- Section 10.4 of the specification states the rule that the flow runs
+  (the larger distance of a pair, gates included); the gate exemption of
+  attempt 3 follows from the same derivation but is not written there yet.
 - Five mutants that survived release 1.0's sign-off draw change no
   behaviour that the specification defines at the ports, so no test can
   catch them; they stay as survivors with their reasons in
