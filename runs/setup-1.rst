@@ -160,6 +160,24 @@ ns, 0.003 ns short of +0.033 ns. At global route hold missed by less
 cells against 325. The attempt was not
 finished into a GDS or judged by sign-off, and its drop was not analysed.
 
+The clock arrivals at the ``clk`` registers of each last round, read by
+``runs/setup-1/latency.tcl`` on the round's own slow extraction
+(``DATABASE`` and ``SPEF`` set), show where the attempts leave the tree:
+
+.. table:: clk register arrivals after the last ECO round (slow, own extraction, ns)
+
+   ===========  ======  ======  ======  ======  ===================
+   Run          mean    p1      p99     latest  later than 3.9 ns
+   ===========  ======  ======  ======  ======  ===================
+   trial-21     3.548   3.207   3.989   4.126   442
+   attempt 2    3.538   3.221   3.990   4.131   365
+   attempt 3    3.487   3.053   3.797   3.922   36
+   ===========  ======  ======  ======  ======  ===================
+
+These are not the clock check's figures, which leave some registers out
+(its minimum for trial-21 is 3.200 ns against 2.238 ns here), so its skew
+of 0.926 ns has no counterpart in this table.
+
 4. Findings
 ===========
 

@@ -4,7 +4,8 @@
 
 # Sourced by endpoints.tcl and latency.tcl from the checkout: reads
 # RUN_DIR's final database at the slow corner with the func constraints and
-# the slow parasitics of a signoff --release run in RUN_DIR/signoff-release.
+# the slow parasitics of a signoff --release run in RUN_DIR/signoff-release,
+# or the database and slow SPEF named by DATABASE and SPEF.
 source flow/settings.tcl
 set run $::env(RUN_DIR)
 set out $::env(OUT)
@@ -12,7 +13,7 @@ read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }
-read_db $run/rosella/final.odb
+read_db [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$run/rosella/final.odb"}]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-read_spef $run/signoff-release/parasitics/slow_1p08V_125C.spef
+read_spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$run/signoff-release/parasitics/slow_1p08V_125C.spef"}]
