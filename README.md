@@ -162,7 +162,8 @@ Open (none of them fails a check; `signoff/pending` is empty):
   sign-off was killed for memory, so neither is a release. The next
   release run is one `make signoff SIGNOFF_ARGS=--record THREADS=12` from
   an empty build folder with nothing else running beside it (sign-off
-  needs about 30 GB with the own checks), then `signoff run --release`.
+  and the own checks held about 26 GB of the 47 GB when it was killed),
+  then `signoff run --release`.
 - Setup and hold against release 1.0: +0.062 ns against +0.123 ns at the
   slow corner in func, and +0.031 ns against +0.033 ns at the fast corner,
   in trial-21 and trial-22. The cause is traced to the spread moving clock
