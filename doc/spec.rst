@@ -974,10 +974,19 @@ Clock gates          5.0              none
 ===================  ===============  ===================
 
 Two strong clock cells in the same or adjacent rows must stand apart along
-the row by the larger distance of their two masters. Cells two rows apart
-share no rail, so a move of two rows (7.56 um) clears a pair. The tree
-stage moves one cell of each close pair to the nearest free place that
-clears it, and legalizes the moved cells alone. Strong cells are then
+the row by the larger distance of their two masters. A clock gate draws at
+most 5.0 uA, below the 15.54 uA bound, so it adds less than the bound to
+any neighbour's rise, and a pair with a gate needs no distance. Cells two
+rows apart share no rail, so a move of two rows (7.56 um) clears a pair.
+The tree stage moves one cell of each close pair: of the first 40 free
+places that clear it, nearest first, it takes the one that adds the least
+half-perimeter wire to the cell's nets, and it legalizes the moved cells
+alone. In trial-21 a gate and its own sg13g2_buf_16 root formed a pair and
+one of the two went to the nearest free place, so the gates' output nets
+grew from 14 to 42 um at the median, gated trees came up to 0.3 ns late
+and the tree stage lost 0.28 ns of setup against no spread; with gates
+exempt and the least added wire, the same placement lost 0.046 ns, with
+the gates' output nets at 26 um (run setup-1). Strong cells are then
 FIRM, so that the repairs after the tree do not move them. Each ECO round
 does the same after its legalization, moving its own new or resized cells
 first: the sizing of round 1 made 63 of trial-19's 67 sg13g2_buf_16 from
@@ -1097,7 +1106,12 @@ rounds), and gives a register clock pin over the limit whose driver is
 already the largest buffer a sg13g2_buf_8 of its own. The repair leaves
 sg13g2_buf_1 out, because it judges the nets it changes on wire-load
 models and a weak buffer on a long routed net reads far slower once
-extracted (commit 4c5119a).
+extracted (commit 4c5119a). Each round repairs setup to 0.2 ns and hold to
+0.05 ns: rerouted and extracted, a round's changes moved setup by -0.12
+to +0.03 ns and hold by -0.09 to 0 ns against its repaired figures, and
+with margins of 0.05 and 0.03 ns trial-21 ended at +0.062 and +0.031 ns,
+where the same routed database ended at +0.236 and +0.050 ns with the
+larger margins (run setup-1).
 
 No extraction followed the last round in release 1.0, and sign-off was the
 first to read its slew and capacitance: a clean rebuild failed on one read

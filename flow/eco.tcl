@@ -245,8 +245,15 @@ lassign [balance_aclk] aclk_gap aclk_change aclk_expected
 set_dont_use sg13g2_buf_1
 set_max_transition $route(data_slew) [current_design]
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50 -skip_last_gasp -skip_buffering
-repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+# Each round reads its changes on estimates, and once rerouted and
+# extracted they moved setup by -0.12 to +0.03 ns and hold by -0.09 to
+# 0 ns against the repaired figures (trial-21's rounds and run setup-1).
+# With margins of 0.05 and 0.03 ns the last round ended at +0.062 and
+# +0.031 ns; with 0.2 and 0.05 ns the same routed database ended at +0.236
+# and +0.050 ns for 159 more changed cells over three rounds (run setup-1,
+# attempt 2).
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 50 -skip_last_gasp -skip_buffering
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 set wns_repaired [worst_slack -max]
 set hold_repaired [worst_slack -min]
 

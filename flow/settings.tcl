@@ -206,9 +206,11 @@ set spread(margin)    3.0
 set spread(passes)    8
 set spread(search)    8.0
 # A moved cell may go this many rows up or down, or this many distances
-# along the row, nearest place first
+# along the row; of the first free places, nearest first, it takes the one
+# that adds the least wire
 set spread(rows)      30
 set spread(columns)   3
+set spread(candidates) 40
 
 # ============================================================================
 # Trial route

@@ -89,10 +89,13 @@ proc rail_neighbours {bins inst x y margin} {
         if {$other eq $inst} {
           continue
         }
-        set need [expr {max($own, [cell_distance $other])}]
-        if {$need == 0} {
+        # A clock gate's current is below the bound that sets the distances
+        # (specification, section 10.4), so a pair with a gate needs none
+        set theirs [cell_distance $other]
+        if {$own == 0 || $theirs == 0} {
           continue
         }
+        set need [expr {max($own, $theirs)}]
         lassign [rail_place $other] - other_centre
         if {abs($other_centre - $centre) < $need + $margin} {
           lappend found $other
@@ -188,6 +191,63 @@ proc row_at {spans x y width} {
   return ""
 }
 
+# The signal nets of a cell: for each, the box of its other pins and the
+# centre of the cell's own pin on it, in database units
+proc cell_net_boxes {inst} {
+  set boxes {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set own [$iterm getBBox]
+    set pin_x [expr {([$own xMin] + [$own xMax]) / 2}]
+    set pin_y [expr {([$own yMin] + [$own yMax]) / 2}]
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      lappend points [$other getBBox]
+    }
+    foreach other [$net getBTerms] {
+      lappend points [$other getBBox]
+    }
+    if {![info exists points]} {
+      continue
+    }
+    set low_x [set high_x [set low_y [set high_y ""]]]
+    foreach box $points {
+      set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$low_x eq ""} {
+        lassign [list $centre_x $centre_x $centre_y $centre_y] low_x high_x low_y high_y
+      } else {
+        set low_x [expr {min($low_x, $centre_x)}]
+        set high_x [expr {max($high_x, $centre_x)}]
+        set low_y [expr {min($low_y, $centre_y)}]
+        set high_y [expr {max($high_y, $centre_y)}]
+      }
+    }
+    unset points
+    lappend boxes [list $pin_x $pin_y $low_x $high_x $low_y $high_y]
+  }
+  return $boxes
+}
+
+# Half-perimeter wire that moving a cell by dx dy adds to its nets
+proc added_wire {boxes dx dy} {
+  set added 0
+  foreach box $boxes {
+    lassign $box pin_x pin_y low_x high_x low_y high_y
+    set old [expr {max($high_x, $pin_x) - min($low_x, $pin_x) + max($high_y, $pin_y) - min($low_y, $pin_y)}]
+    set x [expr {$pin_x + $dx}]
+    set y [expr {$pin_y + $dy}]
+    set new [expr {max($high_x, $x) - min($low_x, $x) + max($high_y, $y) - min($low_y, $y)}]
+    incr added [expr {$new - $old}]
+  }
+  return $added
+}
+
 # Moves one cell of each close pair, cells in the list given first, and
 # legalizes the moved cells with every other cell held. Strong cells are
 # then FIRM, so that later legalizations leave them where they are. The
@@ -235,7 +295,15 @@ proc spread_clock_cells {{preferred {}}} {
         continue
       }
       set width [[$inst getMaster] getWidth]
+
+      # Of the first free places, nearest first, the one that adds the
+      # least wire to the cell's nets is taken: a tree root sg13g2_buf_16
+      # moved 134 um from the clock gate that drives it made that gate's
+      # 16 registers 0.3 ns late (run setup-1).
+      set nets [cell_net_boxes $inst]
       set place ""
+      set best_cost ""
+      set found 0
       foreach step $spread(steps) {
         lassign $step rows columns
         set base_x [expr {$x + $columns * $spread(target_dbu)}]
@@ -250,10 +318,17 @@ proc spread_clock_cells {{preferred {}}} {
           if {[llength [rail_neighbours $bins $inst $new_x $new_y $spread(margin_dbu)]]} {
             continue
           }
-          set place [list $new_x $new_y $orient]
-          break
+          set cost [added_wire $nets [expr {$new_x - $x}] [expr {$new_y - $y}]]
+          if {$best_cost eq "" || $cost < $best_cost} {
+            set best_cost $cost
+            set place [list $new_x $new_y $orient]
+          }
+          incr found
+          if {$found >= $spread(candidates)} {
+            break
+          }
         }
-        if {$place ne ""} {
+        if {$found >= $spread(candidates)} {
           break
         }
       }
