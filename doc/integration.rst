@@ -26,9 +26,8 @@ Section 9.1.
 The views below are handed to the chip team. ``make views`` writes them into
 ``build/rosella`` from the database of the final stage, which streams the
 block after its ECO, and ``make signoff`` builds them before it runs
-sign-off. No view is committed. The present set comes from run trial-19
-(commit 9c6a061, the database of its third ECO round), release 1.0
-(Section 9).
+sign-off. No view is committed. The present set comes from release 1.1
+(commit 67d3db2, the database of its third ECO round; Section 9).
 
 ================  ==============================  ===========================================  ==========================
 View              File in ``build/rosella``       Content                                      Corners or modes
@@ -62,9 +61,9 @@ cell and macro libraries of its corner loaded, on the SPEF of that corner.
 With several corners loaded in one session, the fast model took the slow
 corner's clock-to-output delays and hid hold misses at the top. The fast
 view uses the macros' fast models, which the kit gives at -55 C. Each view is
-to be read for its own chip corner only. In trial-19's views the clock to
-``dout_valid`` reads 4.51 ns slow, 2.83 ns typical and 1.87 ns fast at the
-smallest load.
+to be read for its own chip corner only. In release 1.1's views the clock
+to ``dout_valid`` reads 4.43 ns slow, 2.78 ns typical and 1.85 ns fast at
+the smallest load (release 1.0: 4.51, 2.83 and 1.87 ns).
 
 The model is written from the ``func`` constraints with their driving cells
 removed and with a clock source latency of 0. The chip therefore applies its
@@ -259,28 +258,29 @@ activity. The virus cannot keep all
 ten banks busy, so the unfilled bank accesses are added as power on the ten
 1024x32 banks (specification, Section 11). The results are written to
 ``build/rosella/power``. The figures below were measured on the database
-of run trial-19, release 1.0.
+of release 1.1.
 
-==================================  =====================  ==========================================
-Figure                              Value (trial-19)       Written by ``make power`` to
-==================================  =====================  ==========================================
-Workload power, typical             86.85 mW               ``power_workload.rpt``
-Virus power, typical                134.61 mW              ``power_virus.rpt``
-Virus to workload power             1.550                  ``summary.rpt``
-Bank power added to the virus       3.96 mW a bank         ``analysis.rpt``
-Worst static drop, VDD              9.36 mV (0.78%)        ``ir_VDD.rpt``
-Worst static drop, VSS              9.50 mV (0.79%)        ``ir_VSS.rpt``
-Drop map, VDD                       runs/trial-19-ir-VDD   ``ir_VDD.png``, ``ir_VDD_map.csv``
-Drop map, VSS                       runs/trial-19-ir-VSS   ``ir_VSS.png``, ``ir_VSS_map.csv``
-==================================  =====================  ==========================================
+==================================  =========================  ==========================================
+Figure                              Value (release 1.1)        Written by ``make power`` to
+==================================  =========================  ==========================================
+Workload power, typical             86.96 mW                   ``power_workload.rpt``
+Virus power, typical                134.71 mW                  ``power_virus.rpt``
+Virus to workload power             1.549                      ``summary.rpt``
+Bank power added to the virus       3.96 mW a bank             ``analysis.rpt``
+Worst static drop, VDD              8.23 mV (0.69%)            ``ir_VDD.rpt``
+Worst static drop, VSS              8.60 mV (0.72%)            ``ir_VSS.rpt``
+Drop map, VDD                       runs/release-1.1-ir-VDD    ``ir_VDD.png``, ``ir_VDD_map.csv``
+Drop map, VSS                       runs/release-1.1-ir-VSS    ``ir_VSS.png``, ``ir_VSS_map.csv``
+==================================  =========================  ==========================================
 
 The drop above is the project's own analysis, fed at the six taps of each
-rail, at 174.2 mW (the virus power with every bank busy). Sign-off's IR
-check, with ideal supplies at the six TopMetal2 pin shapes, read 9.31 mV on
-VDD and 9.10 mV on VSS (0.78% and 0.76%) in the same run. TopMetal1 straps
-at the rail ends took the clusters there to the median (run ir-1). The
-drop is now highest on lane 0's logic, between two feeds, where clock and
-delay buffers cluster.
+rail, at 174.3 mW (the virus power with every bank busy). Sign-off's IR
+check, with ideal supplies at the six TopMetal2 pin shapes, read 9.21 mV on
+VDD and 9.10 mV on VSS (0.77% and 0.76%) in the same run. TopMetal1 straps
+at the rail ends took the clusters there to the median (run ir-1), and
+strong clock cells keep apart along the rails they share (specification,
+Section 10.4), which took the clusters on lane 0's logic from 9.37 and
+9.50 mV in release 1.0 to 8.23 and 8.60 mV in the own analysis.
 
 ==================
 7 Test access
@@ -343,9 +343,9 @@ run, and the core stays held after it until ``rst_n``.
 9 Open items
 =================
 
-Release 1.0 is run trial-19 (commit 9c6a061) after its third ECO round,
-and the views in build/rosella/views come from it. Sign-off passed in
-every mode and corner on that database (setup, hold, slew and
+Release 1.1 is one ``make signoff`` from an empty build folder at commit
+67d3db2, after its third ECO round, and the views in build/rosella/views
+come from it. Sign-off passed in every mode and corner on that database (setup, hold, slew and
 capacitance, routing, DRC, LVS, equivalence to the RTL and static IR
 drop), and the project's own checks passed in the same run (scan shift,
 four-state on the final netlist with its SDF, layout, clock targets,
@@ -354,8 +354,9 @@ from recorded runs, and any other figure is marked as planned or derived.
 The following items remain for the chip team.
 
 * The paths between ``clk`` and ``aclk`` meet timing with the 0.1 ns
-  reserve (setup +2.961 ns, hold +0.210 ns worst, propagated clocks), and
-  the aclk register mean lies 0.028 ns before the clk register mean.
+  reserve (setup +2.961 ns, hold +0.210 ns worst, propagated clocks, in
+  release 1.0), and in release 1.1 the aclk register mean lies 0.004 ns
+  before the clk register mean.
 * DRC ran without the deck's density rules, and the kit's SRAMs are black
   boxes to DRC and LVS.
 * The abstract obstructs the whole outline on every layer, the keep-out
@@ -365,9 +366,10 @@ The following items remain for the chip team.
   macros, which the sign-off testbench may not reach. The project's probe
   check covers both on the RTL and the two netlists.
 * A clean rebuild of release 1.0's flow failed sign-off on one read pin
-  (lane 0's ``B_DOUT[7]``, 64.93 fF against 64 fF). The flow after it
-  buffers every read pin and passed sign-off in run trial-21, whose views
-  are not a release. Run trial-22 rebuilt the same views byte for byte
-  from an empty build folder (the SPEF files differ in their date line),
-  but its sign-off was killed for memory and gave no verdict. The hand-off
-  set stays release 1.0's until release 1.1 is signed off.
+  (lane 0's ``B_DOUT[7]``, 64.93 fF against 64 fF). Release 1.1's flow
+  buffers every read pin and checks the last ECO round's own extraction,
+  and two of its earlier runs from empty build folders gave the same
+  databases byte for byte. Release 1.1's views replace release 1.0's.
+* Setup in the scan capture mode (25 MHz) is 0.082 ns (slow) and 0.058 ns
+  (typical) below release 1.0's, at +13.426 and +17.250 ns, on the
+  ``scan_en`` path to lane 1's solver update gate.

@@ -1195,20 +1195,20 @@ them. The figures below have been measured in the runs named.
 =============================  ===========================  ===================================
 Figure                         Target                       Measured (run)
 =============================  ===========================  ===================================
-Die                            3,385.44 x 2,116.80 um       fixed, 52.01% utilization (trial-21)
-Scan chain length spread       under 5%                     2,048 to 2,049 (trial-21)
+Die                            3,385.44 x 2,116.80 um       fixed, 52.01% utilization (release 1.1)
+Scan chain length spread       under 5%                     2,048 to 2,049 (release 1.1)
 ``decode_mbps``                at least 205                 206.00 (``+test=capacity``)
 ``line_mbps``                  at least 60                  67.41 (``+test=workload``)
-Virus to workload power        at least 1.2                 1.548 (trial-21)
-Worst static drop, each rail   under 19.2 mV                9.24 mV VDD, 9.11 mV VSS (trial-21)
-Read register distance         under 150 um                 34.6 to 42.5 um, every macro
-                                                            (trial-21)
+Virus to workload power        at least 1.2                 1.549 (release 1.1)
+Worst static drop, each rail   under 19.2 mV                9.21 mV VDD, 9.10 mV VSS (release 1.1)
+Read register distance         under 150 um                 34.6 to 50.2 um, every macro
+                                                            (release 1.1)
 Read pin load                  at most 64 fF                one buffer a pin, within 62.6 um
-                                                            (trial-21)
-Strong clock cell spacing      51 um and 21 um on a rail    no close pair of 3,855 (trial-21)
-Setup and hold, every mode     at least 0                   +0.062 ns, +0.031 ns (trial-21)
-Macro clock advance            0.45 to 0.75 ns              0.530 to 0.674 ns (trial-21)
-Register skew, ``clk``         at most 0.97 ns              0.926 ns (trial-21)
-``aclk`` less ``clk`` means    within 0.1 ns                -0.037 ns (trial-21)
-Clock pin slew, typical        at most 150 ps               met on every pin, 103.0 ps (trial-21)
+                                                            (release 1.1)
+Strong clock cell spacing      51 um and 21 um on a rail    no close pair of 3,856 (release 1.1)
+Setup and hold, every mode     at least 0                   +0.199 ns, +0.035 ns (release 1.1)
+Macro clock advance            0.45 to 0.75 ns              0.516 to 0.676 ns (release 1.1)
+Register skew, ``clk``         at most 0.97 ns              0.854 ns (release 1.1)
+``aclk`` less ``clk`` means    within 0.1 ns                -0.004 ns (release 1.1)
+Clock pin slew, typical        at most 150 ps               met on every pin, 105.2 ps (release 1.1)
 =============================  ===========================  ===================================

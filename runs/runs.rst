@@ -47,6 +47,7 @@ keep-out).
    trial-22 1971206  final         +0.062    0            +0.031 0          n/r   1.75 mm2, 52% trial-22.rst
    setup-1a 1971206  ECO round 3   +0.236    0            +0.050 0          n/r   1.75 mm2, 52% setup-1.rst
    setup-1b 1971206  ECO round 3   +0.116    0            +0.030 0          n/r   1.75 mm2, 52% setup-1.rst
+   rel-1.1  67d3db2  sign-off      +0.199    0            +0.035 0          0     1.75 mm2, 52% release-1.1.rst
    ======== ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -118,6 +119,11 @@ databases, read on the last ECO round's own extraction: setup-1a the three
 ECO rounds with margins of 0.2 ns (setup) and 0.05 ns (hold), setup-1b
 the tree stage with the spread changed (clock gates exempt, least added
 wire) and the route and ECO stages after it.
+rel-1.1 is release 1.1: ``make signoff SIGNOFF_ARGS=--record THREADS=12``
+from an empty build folder at commit 67d3db2, which carries both setup-1
+attempts into the flow, with SIGNOFF PASS and every own check passing,
+then ``signoff run --release`` at commit c88f3f3 with SIGNOFF PASS (3 hours
+25 minutes and 22 minutes, ``runs/release-1.1.rst``).
 mutants-1 is no flow run: sign-off's design, bench, coverage and mutant
 checks at commit db412d4, after the release, with the monitor run's new
 counter check (control mutants 85.0%, ``runs/mutants-1.rst``).
