@@ -104,8 +104,9 @@ slew, capacitance or fanout limit is missed.
   threads (``cmp`` on ``7_cts.odb``, ``8_1_repaired.odb`` and
   ``8_route.odb``). So the flow repeats up to the routed database at two,
   eight and twelve threads.
-* The ECO stage at another thread count than twelve was not compared in
-  this record (see section 7).
+* The ECO stage ran again from release 1.1's routed database at four
+  threads (``runs/setup-1/eco_margins.sh`` with the flow's margins, 0.2
+  and 0.05 ns, after the release). ECO2REPEAT
 
 The repair margins are sized to what a round's reroute moves, not to a
 spread between runs, since none was seen: rerouted and extracted, a
@@ -312,9 +313,56 @@ earlier (its leaf driver ``clkbuf_leaf_40_clk`` drives a shorter net,
 250 fF), and the last scan-enable buffer drives 170 against 149 fF, so
 the setup time at ``SCE`` is 0.030 ns longer. The spread did not lengthen
 this path: its clock side got shorter. The ECO rounds time func only, in
-which ``scan_en`` is held at 0, so no stage repairs it. One attempt is
-recorded in section 6. The loss is listed in the README's open items; it
-stands in ``signoff/pending`` only once three attempts have failed.
+which ``scan_en`` is held at 0, so no stage repairs it.
+
+Two attempts ran after the release, each as a fourth ECO round on release
+1.1's last database (``runs/release-1.1/capture_round.sh``): the flow's
+ECO script with a sizing step put in ahead of its repair, then the
+extraction, the slack in capture and func at the slow and fast corners on
+the round's own extraction (``capture_figures.tcl``, which reads release
+1.1's last round as sign-off does: +13.426 ns in capture and +0.199 ns in
+func at the slow corner), and the ECO check in func.
+
+* Attempt 1 (``scan_enable_sizing.tcl``, three threads) sizes every
+  sg13g2_buf_1 and sg13g2_buf_2 of the ``scan_en`` buffer tree to
+  sg13g2_buf_4: 2,921 of its 2,924 buffers. The round changed 2,921
+  cells and rerouted 2,926 nets in 85 minutes, left no router marker,
+  and its check found no limit miss in func or capture at either corner.
+  Capture setup rose to +16.917 ns, but hold at the fast corner fell to
+  +0.026 ns in func and capture, below trial-19's +0.033 ns, and func
+  setup to +0.181 ns; the hold loss was not traced. This attempt ran the
+  script's first form, which took the sizing file without an argument.
+* Attempt 2 (``scan_enable_gate_sizing.tcl``, eight threads) sizes only
+  those on the paths from ``scan_en`` to the 165 clock gates' ``SCE``
+  pins, since the two worst capture paths end there and the next at a
+  register 0.53 ns better: 183 of 185 buffers. The round changed 183
+  cells and rerouted 187 nets in 34 minutes, left no router marker, and
+  its check found no limit miss in func or capture at either corner.
+
+.. table:: Attempts against release 1.1's last round (own extraction, ns)
+
+   ==================  ============  ============  ============  ============
+   Figure              release 1.1   attempt 1     attempt 2     trial-19
+   ==================  ============  ============  ============  ============
+   capture slow setup  +13.426       +16.917       +15.823       +13.508
+   capture fast hold   +0.035        +0.026        +0.035        +0.033
+   func slow setup     +0.199        +0.181        +0.185        +0.123
+   func fast hold      +0.035        +0.026        +0.035        +0.033
+   ==================  ============  ============  ============  ============
+
+Both attempts' fast-corner figures were read by hand with
+``capture_figures.tcl`` before ``capture_round.sh`` was given that
+reading; the slow ones came from the script. Attempt 1 trades the
+capture loss for a hold loss. Attempt 2 wins the
+capture loss back at the slow corner with 2.3 ns to spare and keeps func
+setup and every hold figure at or above trial-19's; the typical corner
+was not read, since the ECO extracts the slow and fast corners only. The
+attempts ran on copies, were not judged by sign-off and are not in the
+flow: the released database keeps the loss, which is listed in the
+README's open items. Since an attempt won it back on the same reading
+that matched sign-off, no ``signoff/pending`` row was added. The flow's
+fix would size the ``scan_en`` paths to the clock gates in the placement
+stage, where the tree is built; that needs a release run of its own.
 
 6. The hold repair after global route
 =====================================

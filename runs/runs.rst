@@ -48,6 +48,8 @@ keep-out).
    setup-1a 1971206  ECO round 3   +0.236    0            +0.050 0          n/r   1.75 mm2, 52% setup-1.rst
    setup-1b 1971206  ECO round 3   +0.116    0            +0.030 0          n/r   1.75 mm2, 52% setup-1.rst
    rel-1.1  67d3db2  sign-off      +0.199    0            +0.035 0          0     1.75 mm2, 52% release-1.1.rst
+   cap-1    c88f3f3  ECO round 4   +0.181    0            +0.026 0          n/r   1.75 mm2, 52% release-1.1.rst
+   cap-2    c88f3f3  ECO round 4   +0.185    0            +0.035 0          n/r   1.75 mm2, 52% release-1.1.rst
    ======== ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -124,6 +126,11 @@ from an empty build folder at commit 67d3db2, which carries both setup-1
 attempts into the flow, with SIGNOFF PASS and every own check passing,
 then ``signoff run --release`` at commit c88f3f3 with SIGNOFF PASS (3 hours
 25 minutes and 22 minutes, ``runs/release-1.1.rst``).
+cap-1 and cap-2 are attempts at release 1.1's capture-mode setup loss, a
+fourth ECO round on copies of its last database that sized the ``scan_en``
+buffer tree (cap-1: every buffer, capture +16.917 ns) or its paths to the
+clock gates (cap-2: 183 buffers, capture +15.823 ns), read on the round's
+own extraction.
 mutants-1 is no flow run: sign-off's design, bench, coverage and mutant
 checks at commit db412d4, after the release, with the monitor run's new
 counter check (control mutants 85.0%, ``runs/mutants-1.rst``).

@@ -157,9 +157,13 @@ Open (none of them fails a check; `signoff/pending` is empty):
   release 1.1 the gate's clock arrives 0.074 ns earlier and the setup
   time is 0.030 ns longer (`runs/release-1.1.rst`, section 5). The spread
   did not lengthen it, and no stage repairs it, since the ECO times func,
-  where `scan_en` is held. Attempts are recorded in
-  `runs/release-1.1.rst`; the loss goes to `signoff/pending` only once
-  three have failed.
+  where `scan_en` is held. A fourth ECO round on a copy that sized the
+  183 buffers on the paths from `scan_en` to the clock gates to
+  sg13g2_buf_4 read +15.823 ns in capture and +0.185 / +0.035 ns in func
+  on its own extraction (attempt 2, `runs/release-1.1.rst`, section 5);
+  it is not in the flow or the release, so no `signoff/pending` row was
+  added. The flow's fix belongs in the placement stage, where the tree
+  is built, and needs a release run of its own.
 - The register skew is 0.854 ns against 0.631 ns in release 1.0 (limit
   0.97 ns), and the latest register 3.938 ns against 3.855 ns.
 - The clock layer change that takes the route-stage hold repair back to
