@@ -105,11 +105,18 @@ slew, capacitance or fanout limit is missed.
   ``8_route.odb``). So the flow repeats up to the routed database at two,
   eight and twelve threads.
 * The ECO stage ran again from release 1.1's routed database at four
-  threads (``runs/setup-1/eco_margins.sh`` with the flow's margins, 0.2
-  and 0.05 ns, after the release). ECO2REPEAT
+  threads after the release (``runs/setup-1/eco_margins.sh`` with margins
+  of 0.2 and 0.05 ns, whose substitutions then find nothing to change, so
+  it runs the flow's ECO script). Its databases after rounds 1, 2 and 3
+  equal release 1.1's at twelve threads byte for byte (``cmp`` on
+  ``9_eco.odb``, ``9_eco2.odb`` and ``9_eco3.odb``; the SPEF files differ
+  in their date line), and the rounds took 59.8, 17.9 and 18.4 minutes.
+  So the whole flow repeats at two, four, eight and twelve threads where
+  it was tried, and the ECO stage repeats across thread counts.
 
 The repair margins are sized to what a round's reroute moves, not to a
-spread between runs, since none was seen: rerouted and extracted, a
+spread between runs, since none was seen in any of these comparisons:
+rerouted and extracted, a
 round's changes moved setup by -0.12 to +0.03 ns and hold by -0.09 to 0 ns
 against its repaired figures, and the last round now repairs to 0.2 and
 0.05 ns. In this run the three rounds went as follows (own extraction of
@@ -321,7 +328,7 @@ ECO script with a sizing step put in ahead of its repair, then the
 extraction, the slack in capture and func at the slow and fast corners on
 the round's own extraction (``capture_figures.tcl``, which reads release
 1.1's last round as sign-off does: +13.426 ns in capture and +0.199 ns in
-func at the slow corner), and the ECO check in func.
+func at the slow corner), and the ECO check in func and capture.
 
 * Attempt 1 (``scan_enable_sizing.tcl``, three threads) sizes every
   sg13g2_buf_1 and sg13g2_buf_2 of the ``scan_en`` buffer tree to

@@ -50,6 +50,7 @@ keep-out).
    rel-1.1  67d3db2  sign-off      +0.199    0            +0.035 0          0     1.75 mm2, 52% release-1.1.rst
    cap-1    c88f3f3  ECO round 4   +0.181    0            +0.026 0          n/r   1.75 mm2, 52% release-1.1.rst
    cap-2    c88f3f3  ECO round 4   +0.185    0            +0.035 0          n/r   1.75 mm2, 52% release-1.1.rst
+   ecorep-1 c88f3f3  ECO round 3   +0.199    0            +0.035 0          0     1.75 mm2, 52% release-1.1.rst
    ======== ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -131,6 +132,9 @@ fourth ECO round on copies of its last database that sized the ``scan_en``
 buffer tree (cap-1: every buffer, capture +16.917 ns) or its paths to the
 clock gates (cap-2: 183 buffers, capture +15.823 ns), read on the round's
 own extraction.
+ecorep-1 ran release 1.1's three ECO rounds again from its routed database
+at four threads; each round's database equals release 1.1's at twelve
+byte for byte, so its row repeats release 1.1's figures.
 mutants-1 is no flow run: sign-off's design, bench, coverage and mutant
 checks at commit db412d4, after the release, with the monitor run's new
 counter check (control mutants 85.0%, ``runs/mutants-1.rst``).

@@ -43,7 +43,8 @@ added wire), and repairs each ECO round to 0.2 ns of setup and 0.05 ns of
 hold. Two `make signoff` runs from empty build folders (trial-21 and
 trial-22) gave the same databases byte for byte through route, all three
 ECO rounds and final, and release 1.1's tree and routed databases equal
-those of a run at two and eight threads.
+those of a run at two and eight threads, and its three ECO rounds run
+again at four threads gave the same databases.
 
 Against release 1.0, worst setup rose from +0.123 to +0.199 ns and worst
 hold from +0.033 to +0.035 ns, and sign-off's worst drop fell from 9.31 to
@@ -113,7 +114,8 @@ Closed:
   folder, gave trial-21's databases byte for byte after route, after each
   of the three ECO rounds and at the end (`runs/trial-22.rst`); and release
   1.1's tree and routed databases equal those of the same stages run at
-  two and eight threads (`runs/release-1.1.rst`).
+  two and eight threads, and its three ECO rounds run again at four
+  threads equal its own at twelve (`runs/release-1.1.rst`).
 - Strong clock cells keep a distance along any rail they share (51 um for
   sg13g2_buf_16, 21 um for sg13g2_buf_8, none for a pair with a clock
   gate, derived in section 10.4 of the specification from the rail and
