@@ -147,7 +147,7 @@ Closed:
   corner and the SDC of each mode (each corner's Liberty written in a
   session of its own).
 
-Open (none of them fails a check; `signoff/pending` is empty):
+Open (none of them fails a check; `tb/pending` is empty):
 
 - Setup in the scan capture mode is below release 1.0's at the slow and
   typical corners: +13.426 ns against +13.508 ns and +17.250 ns against
@@ -163,7 +163,7 @@ Open (none of them fails a check; `signoff/pending` is empty):
   183 buffers on the paths from `scan_en` to the clock gates to
   sg13g2_buf_4 read +15.823 ns in capture and +0.185 / +0.035 ns in func
   on its own extraction (attempt 2, `runs/release-1.1.rst`, section 5);
-  it is not in the flow or the release, so no `signoff/pending` row was
+  it is not in the flow or the release, so no `tb/pending` row was
   added. The flow's fix belongs in the placement stage, where the tree
   is built, and needs a release run of its own.
 - The register skew is 0.854 ns against 0.631 ns in release 1.0 (limit
