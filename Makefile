@@ -145,11 +145,18 @@ $(STAMPS)/global_place: $(DESIGN_DIR)/3_pdn.odb flow/global_place.tcl $(STAGE_IN
 $(DESIGN_DIR)/4_global_place.odb: $(STAMPS)/global_place
 	$(call openroad,global_place)
 
-$(STAMPS)/detail_place: $(DESIGN_DIR)/4_global_place.odb flow/detail_place.tcl $(STAGE_INPUTS) FORCE
+$(STAMPS)/detail_place: $(DESIGN_DIR)/4_global_place.odb flow/detail_place.tcl flow/scan_enable_tree.tcl \
+                        flow/scan_enable_report.tcl flow/scan_enable_capture.tcl constraints/capture.sdc \
+                        $(STAGE_INPUTS) FORCE
 	$(call stamp,$(STAGE_TOOLS))
 
+# The scan enable tree is measured on the legal placement in sessions of
+# its own, for its slews and for its capture setup, and a tree pin over
+# the tree's transition limit fails the stage.
 $(DESIGN_DIR)/5_detail_place.odb: $(STAMPS)/detail_place
 	$(call openroad,detail_place)
+	$(call openroad,scan_enable_report)
+	$(call openroad,scan_enable_capture)
 
 # Trial route of the placed design, for congestion only
 $(STAMPS)/global_route: $(DESIGN_DIR)/5_detail_place.odb flow/global_route.tcl $(STAGE_INPUTS) FORCE
@@ -169,11 +176,14 @@ eco:   $(DESIGN_DIR)/9_eco3_check.rpt
 final: $(DESIGN_DIR)/final.gds
 views: $(DESIGN_DIR)/views/rosella.lef
 
-$(STAMPS)/cts: $(DESIGN_DIR)/5_detail_place.odb flow/cts.tcl flow/spread.tcl $(STAGE_INPUTS) FORCE
+$(STAMPS)/cts: $(DESIGN_DIR)/5_detail_place.odb flow/cts.tcl flow/clocks.tcl flow/spread.tcl flow/scan_enable_report.tcl \
+              $(STAGE_INPUTS) FORCE
 	$(call stamp,$(STAGE_TOOLS))
 
 $(DESIGN_DIR)/7_cts.odb: $(STAMPS)/cts
 	$(call openroad,cts)
+	export SCAN_SOURCE=7_cts
+	$(call openroad,scan_enable_report,scan_enable_report_cts)
 
 $(STAMPS)/route: $(DESIGN_DIR)/7_cts.odb flow/route.tcl flow/routing.tcl $(STAGE_INPUTS) FORCE
 	$(call stamp,$(STAGE_TOOLS))

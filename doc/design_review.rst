@@ -171,3 +171,81 @@ pass with the reserve, read with propagated clocks on the final database
 (trial-15: setup +2.874 ns slow, hold +0.153 ns fast; trial-17: +2.823 ns
 and +0.143 ns; trial-19: +2.961 ns and +0.210 ns; run records). trial-13's figures
 for these paths had been read with ideal clocks.
+================
+3 Clock network
+================
+
+The clock network of Section 9.5 was reviewed as the plan above was, by a
+reviewer who had only the requirements and the clock plan. It worked the
+trunk delay at the slow corner, the leaves' fanout and slew, the clock
+gates, the macro advance, the Metal5 tracks beside the straps and hold
+after the change, and reported the faults C1 to C8. The leaves showed none:
+a sg13g2_buf_4 with eight clock pins and 100 um of wire reads 0.074 to
+0.090 ns at the slow corner. The faults and their fixes are listed below.
+
++--------+--------------------------------------+----------+------------------------------------------+--------------------------------+
+| Item   | Failing case                         | Severity | Fix or reason                            | Covered by                     |
++========+======================================+==========+==========================================+================================+
+| C1     | The trunk from the pin to the field  | High     | Section 9.5 now derives 2.4 to 2.6 ns    | Clock check (insertion mean)   |
+|        | centre is 2.2 mm, not 2.1, and a     |          | from the measured stage count and states | on the routed run.             |
+|        | balanced H-tree gives every leaf the |          | the dependence. The tree builder reaches |                                |
+|        | path of the farthest one (2.3 mm     |          | the near leaves in fewer stages: 2.41 ns |                                |
+|        | more). At the slow Liberty's stage   |          | on placement parasitics before the       |                                |
+|        | delays that reads 3.35 ns, over the  |          | balance (run clock-1).                   |                                |
+|        | 2.6 ns target.                       |          |                                          |                                |
++--------+--------------------------------------+----------+------------------------------------------+--------------------------------+
+| C2     | A macro tap up to 1,200 um from the  | High     | Taps are chosen twice, the second time   | Clock check (advance window,   |
+|        | pin puts 0.12 to 0.38 ns of wire and |          | with the delay through the added buffer  | clock pin slew) on the routed  |
+|        | buffer behind the tap driver, so a   |          | as measured, and retuned after the       | run.                           |
+|        | tap chosen by its driver's arrival   |          | repair. The tap buffer now stands beside |                                |
+|        | gives 0.22 to 0.48 ns of advance,    |          | the tap's driver, so the long wire hangs |                                |
+|        | and a long Metal4 wire gives 0.22 to |          | on the buffer, and each ECO round adds   |                                |
+|        | 0.28 ns of transition at the tap     |          | or removes delay cells on the            |                                |
+|        | buffer.                              |          | extraction.                              |                                |
++--------+--------------------------------------+----------+------------------------------------------+--------------------------------+
+| C3     | SRAM input hold slack is the advance | Medium   | Section 9.5 gives hold cells by cause    | Hold-cell report               |
+|        | less 0.54 ns at the slow corner, and |          | and what drives each. The lower          | (scripts/hold_cells.py) on the |
+|        | a Q to SCD hop tolerates 0.17 ns at  |          | insertion and skew cut the tree stage's  | routed run.                    |
+|        | the fast corner, so a 0.35 ns skew   |          | cells from 1,493 to 1,003 (run clock-1,  |                                |
+|        | with OCV across the first split      |          | attempt 8). Chains stitched leaf by leaf |                                |
+|        | still fails hops. Nothing in the     |          | were not tried. The routed count decides |                                |
+|        | plan takes out the 1,190 cells that  |          | the target.                              |                                |
+|        | the hold target needs.               |          |                                          |                                |
++--------+--------------------------------------+----------+------------------------------------------+--------------------------------+
+| C4     | Padding leaves up to a gated branch  | High     | Seen in run clock-1 (7,258 cells in      | Run clock-1; make power on the |
+|        | 0.25 ns late takes about 1,500       |          | attempt 1). A leaf is now padded only    | routed run.                    |
+|        | sg13g2_buf_1 cells, which add about  |          | when it feeds registers alone and stays  |                                |
+|        | 2 mW and leave the network near 29.6 |          | under the latest register, early         |                                |
+|        | mW against 27.9 mW.                  |          | registers on a mixed net get a leaf      |                                |
+|        |                                      |          | buffer of their own, each round adds one |                                |
+|        |                                      |          | cell and measures again, and the margin  |                                |
+|        |                                      |          | at the tree stage is 0.05 ns (338 cells  |                                |
+|        |                                      |          | in attempt 8).                           |                                |
++--------+--------------------------------------+----------+------------------------------------------+--------------------------------+
+| C5     | A single-size gate drives 0.15 ns    | Medium   | Buffers that drive registers are resized | Clock check (clock pin slew,   |
+|        | only up to 21.5 fF. A sg13g2_buf_16  |          | to the smallest that meets 0.12 ns,      | skew) on the routed run.       |
+|        | per four to seven registers puts 32  |          | drivers of gates keep their size, a gate |                                |
+|        | fF or more on it, and a gate on a    |          | whose output net exceeds the clock slew  |                                |
+|        | leaf net puts its registers 0.36 to  |          | gets a sg13g2_buf_8 beside it, and late  |                                |
+|        | 0.45 ns late.                        |          | gates move to earlier tree nets.         |                                |
++--------+--------------------------------------+----------+------------------------------------------+--------------------------------+
+| C6     | A geometric H-tree over the field    | Medium   | The tree is built on the sinks'          | Global route with the clock    |
+|        | puts branches into the keep-out and  |          | positions and its buffers are legalized  | layers: no overflow on any     |
+|        | over the bank strips, where only     |          | into rows, so none lies in the keep-out  | layer (run clock-1, attempt    |
+|        | horizontal Metal5 is free, so a      |          | or on a macro. No sink lies beyond a     | 4).                            |
+|        | Metal4 and Metal5 clock net cannot   |          | strip. Balance is measured, not taken    |                                |
+|        | cross a strip north to south.        |          | from symmetry.                           |                                |
++--------+--------------------------------------+----------+------------------------------------------+--------------------------------+
+| C7     | aclk has a tree of its own from its  | Medium   | The interface and the constraints are    | Hold-cell report on the routed |
+|        | own port, so CRPR removes nothing on |          | fixed. The cells are counted among the   | run.                           |
+|        | paths between the clocks, and OCV    |          | register-to-register hold cells.         |                                |
+|        | costs 0.08 to 0.13 ns at the fast    |          |                                          |                                |
+|        | corner on top of the 0.1 ns          |          |                                          |                                |
+|        | allowance. Their hold cells are not  |          |                                          |                                |
+|        | counted.                             |          |                                          |                                |
++--------+--------------------------------------+----------+------------------------------------------+--------------------------------+
+| C8     | A 2 um strap blocks six or seven     | Low      | Corrected in Section 9.5.                | Global route (run clock-1,     |
+|        | tracks, so 103 to 105 of 117 Metal5  |          |                                          | attempt 4).                    |
+|        | tracks are free in each 49.14 um,    |          |                                          |                                |
+|        | not 112.                             |          |                                          |                                |
++--------+--------------------------------------+----------+------------------------------------------+--------------------------------+

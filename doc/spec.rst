@@ -707,6 +707,61 @@ In shift, ``scan_en`` and ``test_mode`` are 1 and the tester drives ``clk``
 and ``aclk`` in phase at 25 MHz. In capture, ``test_mode`` is 1 and
 ``scan_en`` is a timed input.
 
+8.1.1 Scan-enable tree
+----------------------
+
+``scan_en`` reaches the ``SCE`` pins of 16,387 scan flip-flops and 165 clock
+gates through a buffer tree that the placement stage builds behind the port
+buffer. The sinks are clustered by position into groups of at most eight
+pins, the fanout limit of the cell library, and each group is driven by a
+buffer at its centroid. The buffers are grouped in the same way, level by
+level, up to one root that the port buffer drives. The clock gates form a
+subtree of their own with fewer levels, because a gate's clock pin lies ahead
+of the register clock tree, which leaves the gates the least capture setup
+slack. No tree buffer drives a pin more than 1,000 um away (Manhattan
+distance), and a longer branch is fed through evenly spaced repeaters.
+
+Every pin of the tree must stay within 0.5 ns of transition at the slow
+corner. Each buffer is the smallest of sg13g2_buf_2, sg13g2_buf_4,
+sg13g2_buf_8 and sg13g2_buf_16 that holds this limit at its loads. At 0.5 ns
+the setup time at a clock gate's ``SCE`` is 0.30 ns, against 0.46 ns at
+1.26 ns, and the routed wire keeps room under the 0.75 ns to which the route
+stage repairs data nets. The reach of 1,000 um is the longest at which an
+sg13g2_buf_16 holds the limit, since at 1,200 um it left pins at up to
+0.77 ns. The clock tree stage moves the clock gates, so it sizes the tree's
+buffers up again to the same limit.
+
+In func ``scan_en`` is held at 0, so no later repair changes the tree. The
+placement stage and the clock tree stage fail when a tree pin is over the
+limit or a buffer that the placement stage did not build sits on the tree.
+``test_mode`` is constant in every mode and reaches 30 pins, and it is
+buffered by the generic repair.
+
+The tree of run scan-en-1 is compared below with the one that the generic
+repair built for release 1.1. Figures are at the slow corner with placement
+parasitics, and arrivals are counted from the port buffer input. Capture
+setup is the worst slack from ``scan_en``, with ideal clocks after placement
+and propagated clocks after the clock tree stage.
+
+========================================  ===============  ===============
+Figure                                    Release 1.1      scan-en-1
+========================================  ===============  ===============
+Buffers, port buffer included             2,924            2,381
+sg13g2_buf_1                              2,921            0
+sg13g2_buf_2                              0                2,351
+sg13g2_buf_4                              1                23
+sg13g2_buf_8                              2                5
+sg13g2_buf_16                             0                2
+Buffers passed to a clock gate            6 to 10          7 to 8
+Buffers passed to a flip-flop             4 to 11          9 to 10
+Worst transition (ns)                     1.770            0.493
+Latest arrival at a clock gate (ns)       7.369            4.316
+Latest arrival at a flip-flop (ns)        8.006            5.510
+Earliest arrival (ns)                     2.826            3.065
+Capture setup after placement (ns)        +14.351          +16.869
+Capture setup after the clock tree (ns)   +13.483          +16.276
+========================================  ===============  ===============
+
 8.2 Memory BIST
 ===============
 
@@ -853,6 +908,169 @@ Channels between macros start at 40 um and are widened where global routing
 shows overflow. Ten stacked macros with narrower channels failed global
 routing on this kit. Signals use Metal1 to Metal5. The macros block Metal1 to
 Metal4, and wires over them use Metal5 tracks shared with the power straps.
+
+9.5 Clock network
+=================
+
+The ``clk`` network is designed from the floorplan of Section 9.2 and the
+sinks that placement gives it. It enters on Metal3 at the west edge (x = 0,
+y = 1,633 um), above bank 9. The table below gives where its sinks lie on
+the placed database of release 1.1, which the present floorplan and
+placement reproduce, as the 10th to 90th percentile of each unit's
+register positions.
+
+====================  =========  ======  ================  ================
+Unit                  Registers  Gates   x (um)            y (um)
+====================  =========  ======  ================  ================
+Storage, banks and    7,669      0       218 to 2,329      764 to 1,516
+flags
+Lane 0                2,509      42      2,565 to 3,227    960 to 1,765
+Lane 1                2,507      42      1,944 to 3,209    333 to 790
+Registers (AXI side)  1,901      57      987 to 2,025      1,414 to 1,712
+Metric monitor        1,395      24      218 to 992        1,425 to 1,701
+Output arbiter        337        0       3,146 to 3,351    733 to 1,319
+Memory BIST           65         0       2,302 to 2,517    1,614 to 1,716
+SRAM clock pins       14         n/a     banks along the north and south
+                                         edges, flag copies at y = 892,
+                                         lane buffers at x = 2,930 to 2,959
+====================  =========  ======  ================  ================
+
+The register field thus spans 3,350 um by 1,850 um and holds about 16,300
+``clk`` registers, 10,300 of them on the ungated root and the rest behind
+165 clock gates (sg13g2_slgcp_1, one size). The largest gated branches are
+lane 0's and lane 1's solver update gates (392 registers each, spread over
+their lane) and the Chien search gates (264 each). Placement puts each gate
+between its enable logic and its registers, and the tree stage keeps it
+there (Section 10.4 exempts gates from the spread).
+
+Structure
+---------
+
+The network has four parts, listed below. The stage delays are those of
+the slow Liberty at an input transition of 0.1 ns, and wire is taken at the
+platform's Metal4 and Metal5 values (0.63 and 0.68 ohm/um, 0.17 and
+0.09 fF/um).
+
+==================  ===================================================  =====================
+Part                Construction                                         Stage delay (slow)
+==================  ===================================================  =====================
+Trunk               From the ``clk`` port buffer to the centre of the    0.14 to 0.16 ns a
+                    register field, sg13g2_buf_16 every 400 um on         stage, about 0.38
+                    Metal5 (east) and Metal4 (north and south)           ns/mm
+Branches            The tree builder's binary H-tree over the field,     0.13 to 0.19 ns a
+                    sg13g2_buf_16 at the upper branch points and on       stage
+                    long branches, sg13g2_buf_8 below
+Leaves              At most eight sinks within 50 um behind one          0.21 ns at 41 fF
+                    sg13g2_buf_4
+Gated branches      Each clock gate is a sink of a leaf or branch net,   gate 0.24 ns at
+                    with a tree of its own below it                      20 fF
+==================  ===================================================  =====================
+
+Clock nets above the leaves route on Metal4 and Metal5 only, and the tree
+stage estimates them on those layers. The leaf nets, which reach the
+register clock pins, keep the signal layers, so that the 16,300 clock pins
+get no via stacks to Metal4. Run hold-1 found a trunk net that the router
+had taken over Metal2 for 2.9 mm, which moved 1,286 registers 0.2 ns late
+after global route and cost 724 hold cells. The tree nets keep the default
+width and spacing. Metal5 above the logic has 2 um straps every 49.14 um
+(Section 10.1), and each strap with its spacing blocks six or seven tracks,
+which leaves 103 to 105 of every 117 tracks free. No sink lies beyond a
+macro strip, so no clock net has to cross one north to south, where only
+horizontal Metal5 is free.
+
+Leaf sizing
+-----------
+
+A leaf of eight scan flip-flops loads its buffer with 8 x 2.94 fF of clock
+pins and about 100 um of wire at 0.17 fF/um, some 41 fF. At the slow corner
+a sg13g2_buf_2 drives that at 0.14 ns of transition, too close to the
+150 ps limit once routed, and a sg13g2_buf_4 at 0.09 ns, so sg13g2_buf_4
+is the leaf buffer. The tree builder gives the small gated branches a
+sg13g2_buf_16 for each group of four to seven registers. The tree stage
+therefore resizes every buffer that drives registers to the smallest of
+sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16 that keeps its pins within
+0.12 ns. A buffer that drives a clock gate keeps the builder's size.
+
+Balance
+-------
+
+The tree builder balances its branch ends on estimated delays and closes
+part of the gap to the gated branches with delay buffers at the root of the
+faster trees. On placement parasitics the ``clk`` registers then spread
+over 0.56 ns (run clock-1, attempts 7 and 8). The gated branches of the
+lanes' Chien search arrive earliest, and some ``u_regs`` and ``u_monitor``
+gated branches latest. A gate whose registers arrive more than 0.05 ns after
+the 99th percentile of the ungated registers moves its clock input to an
+earlier tree net within 400 um. Early leaves then get delay cells
+(sg13g2_buf_1) in front of their buffer, one a round and at most four,
+with the arrivals measured again after each round, until every ``clk``
+register arrives within the skew limit less 0.05 ns of the latest. A leaf
+is padded only where it feeds registers alone and its latest register
+stays under the latest one. Early registers on a net that also feeds
+buffers get a sg13g2_buf_4 of their own. Each ECO round does the same on
+the extraction, one cell a round.
+
+Macro clocks and ``aclk``
+-------------------------
+
+The SRAM clock pins are taken off the tree and each is hung on the tree
+net whose driver arrives nearest 0.6 ns before the ``clk`` register mean,
+within 1,200 um, through a sg13g2_buf_8 beside that net's driver (Section
+12.1 gives the 0.45 to 0.75 ns window). The tap net then carries only the
+buffer's input, and the long wire to the pin hangs on the buffer. With the
+buffer beside the pin, three such wires on one upper tree net put the
+registers below it up to 0.3 ns late (run clock-1, attempts 5 and 6).
+``aclk`` has its own tree of 115 registers from the north pin, and delay
+cells between its port and its tree bring its register mean within 0.1 ns
+of the ``clk`` mean.
+
+Expected figures
+----------------
+
+The trunk from the pin to the field centre is about 2.2 mm, and the
+tree builder's branches reach the farthest leaf regions over another 1.7
+to 2.3 mm. At 0.38 ns/mm for the trunk and the branch stage delays above,
+the expected ``clk`` insertion is the port's 0.40 ns, 0.85 ns of trunk,
+0.9 to 1.1 ns of branches and 0.21 ns of leaf, about 2.4 to 2.6 ns, against
+the target of 2.6 ns. A tree built as a geometric H-tree to the farthest
+corner would read about 3.3 ns, so the target depends on the tree builder
+reaching the near leaves in fewer stages than the far ones. The H-tree
+spread and the gate offsets set the skew before the delay cells at about
+0.6 ns on placement parasitics.
+
+Hold cells follow the skew and the macro advance. The table below gives
+the cells of release 1.1 by cause (final database) and what drives each.
+
+==============================  ===========  ===================================
+Cause                           Release 1.1  Driven by
+==============================  ===========  ===================================
+Scan hop, Q to SCD              1,410        Skew between neighbouring leaves
+                                             (584 see more than 0.05 ns)
+SRAM inputs                     508          Macro advance (0.54 ns needed at
+                                             the slow corner)
+Register to register            327          Skew, and ``aclk`` to ``clk``
+                                             paths without common clock
+Input port to register          145          Insertion delay
+==============================  ===========  ===================================
+
+The clock network's power is the switched capacitance of its nets and the
+internal power of its cells. The table below compares the two networks on
+placement parasitics at the slow corner with the clock's own activity
+(run clock-1). The sinks' 48 pF of clock pins are common to both.
+
+================================  ===============  ===============
+Item                              Release 1.1      Clock plan
+================================  ===============  ===============
+Tree buffers                      3,655            about 3,400
+Of them sg13g2_buf_8 and larger   3,655            about 800
+Buffer input capacitance          31 pF            about 17 pF
+Clock group power (slow, est.)    30.8 mW          25.7 mW
+================================  ===============  ===============
+
+A 16% cut on placement parasitics is expected to give the 15% of the
+target at the workload's typical corner, since the sinks and the wire are
+alike in both, provided that the delay cells of the balance stay a few
+hundred.
 
 ================
 10 Power grid
@@ -1059,14 +1277,19 @@ verdict on each.
 =============================  ===============  =================================================
 Figure                         Target           Derivation
 =============================  ===============  =================================================
-``clk`` register insertion     at most 4.0 ns   The 5% late and early derates act on the part of
+``clk`` register insertion     at most 2.6 ns   The 5% late and early derates act on the part of
 delay, mean                                     the tree that launch and capture do not share, so
-                                                a path can lose a tenth of the latency. 4.0 ns
-                                                keeps that loss within 0.4 ns.
-Register skew, each clock      at most 0.97 ns  A path from the latest to the earliest register
-(latest less earliest pin)                      loses the skew from its setup. The limit is 10%
-                                                of the ``clk`` period, which repair after the
-                                                tree can recover by sizing.
+                                                a path can lose a tenth of the latency, in setup
+                                                and in hold. 2.6 ns keeps that loss within
+                                                0.26 ns, and the clock plan (Section 9.5) expects
+                                                2.3 to 2.5 ns.
+Register skew, each clock      at most 0.45 ns  A path from the latest to the earliest register
+(latest less earliest pin)                      loses the skew from its setup, and a path the
+                                                other way needs it as hold. At the fast corner
+                                                0.45 ns becomes about 0.25 ns, which a scan hop
+                                                (0.15 ns clock to Q, -0.06 ns hold at SCD) covers
+                                                with the hold uncertainty, so most hops need no
+                                                delay cell.
 ``aclk`` less ``clk``          within 0.1 ns    The two are timed as synchronous clocks. The
 register means                                  ``aclk`` root delay comes in steps of about
                                                 0.08 ns.
@@ -1086,12 +1309,13 @@ one or two delay cells in front of its clock buffer, and one less than
 0.5 ns ahead loses a delay cell that an earlier round added or moves to an
 earlier tap nearer than its present one. The last round moves no tap,
 because no extraction follows it. The ECO also sizes up every tree driver
-whose clock pins exceed 150 ps at the slow corner, and puts delay cells in
-front of each leaf buffer whose ``clk`` registers arrive more than 0.92 ns
-before the latest one, one for each 0.10 ns that its earliest register
-lacks and at most four, which holds the register skew under 0.97 ns with
-0.05 ns to spare (one cell a round left 1.032 ns in run trial-17; run
-trial-19 reads 0.631 ns). At the
+whose clock pins exceed 150 ps at the slow corner, and puts one delay cell
+a round in front of each leaf buffer whose ``clk`` registers arrive more
+than 0.40 ns before the latest one, where the leaf feeds registers alone
+and its latest register stays under the latest one. Early registers on a
+net that also feeds buffers get a sg13g2_buf_4 of their own instead. The
+tree stage does the same in up to four rounds on placement parasitics,
+with the same 0.40 ns (Section 9.5). At the
 tree stage, a clock gate whose output net reads over the
 clock slew limit after legalization drives a sg13g2_buf_8 beside it, since
 the gate has one size only: lane 0's syndrome count gate, moved 223 um north

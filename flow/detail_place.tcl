@@ -19,8 +19,10 @@ set_max_fanout $place(max_fanout) [current_design]
 estimate_parasitics -placement
 
 # scan_en and test_mode are constants in the functional mode, and
-# repair_design leaves a constant net unbuffered. Both reach thousands of
-# pins, so they are freed while the buffer trees are built.
+# repair_design leaves a constant net unbuffered. Both are freed until the
+# trees stand. The scan_en tree is built here and then judged by
+# repair_design like any other net; test_mode, constant in every mode and
+# on 30 pins, is left to repair_design.
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 
@@ -30,6 +32,8 @@ unset_case_analysis $test_ports
 set cells_before [llength [$block getInsts]]
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 set port_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+
+source flow/scan_enable_tree.tcl
 
 repair_design
 set_case_analysis 0 $test_ports
@@ -123,6 +127,7 @@ puts $summary [format "%-24s%14.3f" "wns ns" $wns]
 puts $summary [format "%-24s%14.3f" "tns ns" $tns]
 puts $summary [format "%-24s%14d" "instances" [llength [$block getInsts]]]
 puts $summary [format "%-24s%14d" "port buffers" $port_buffers]
+puts $summary [format "%-24s%14d" "scan enable buffers" [llength $tree_buffers]]
 puts $summary [format "%-24s%14d" "stage problems" [llength $problems]]
 close $summary
 puts [exec cat $reports/summary.rpt]

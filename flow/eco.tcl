@@ -235,6 +235,9 @@ foreach row $retuned {
 close $report
 puts [exec cat $reports/macro_clocks.rpt]
 
+# One delay cell a leaf a round, measured again on the next extraction, so
+# that no leaf passes the latest register and the cells stay few
+set register_skew(per_round) 1
 lassign [trim_early_leaves] latest_register skew_threshold skew_leaves skew_cells
 lassign [balance_aclk] aclk_gap aclk_change aclk_expected
 
@@ -315,8 +318,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-filler_placement $fillers
-global_connect
+fill_rows
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 # ============================================================================

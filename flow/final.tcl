@@ -7,6 +7,7 @@ set reports [stage_reports 9_final]
 set ::clock_tree_built 1
 read_stage $design_dir/9_eco3.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Final database
 global_connect
@@ -20,7 +21,7 @@ foreach obstruction [$block getObstructions] {
 }
 write_def $design_dir/final.def
 
-# Netlist without fill
+# Netlist without fill, decap cells kept
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 write_verilog -remove_cells $fillers $design_dir/final.v
 
@@ -82,9 +83,15 @@ if {$status} {
 
 set cells 0
 set fill 0
+set decap_cells 0
+set decap_area 0.0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $fillers} {
+  set master [$inst getMaster]
+  if {[$master getName] in $fillers} {
     incr fill
+  } elseif {[string match sg13g2_decap_* [$master getName]]} {
+    incr decap_cells
+    set decap_area [expr {$decap_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   } else {
     incr cells
   }
@@ -92,6 +99,8 @@ foreach inst [$block getInsts] {
 set summary [open $reports/summary.rpt w]
 puts $summary [format "%-28s%14d" "instances without fill" $cells]
 puts $summary [format "%-28s%14d" "fill cells" $fill]
+puts $summary [format "%-28s%14d" "decap cells" $decap_cells]
+puts $summary [format "%-28s%14.0f" "decap area um2" $decap_area]
 puts $summary [format "%-28s%14d" "nets" [llength [$block getNets]]]
 puts $summary [format "%-28s%14.1f" "gds size MB" [expr {[file size $design_dir/final.gds] / 1e6}]]
 close $summary

@@ -127,6 +127,13 @@ set repaired_tns [total_negative_slack -max]
 set repaired_hold [worst_slack -min]
 write_db $design_dir/8_1_repaired.odb
 
+# A trial of the tree or the placement is judged here, ahead of the router
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "repaired"} {
+  puts [format "global route wns %.3f tns %.3f hold %.3f; repaired wns %.3f hold %.3f; cells %d design %d timing %d" \
+    $global_wns $global_tns $global_hold $repaired_wns $repaired_hold $cells_before $cells_design $cells_timing]
+  exit
+}
+
 # ============================================================================
 # Antennas and fill
 # ============================================================================
@@ -136,10 +143,7 @@ set drc_report $reports/drc.rpt
 repair_antennas $diode -iterations 5 -ratio_margin 10
 check_placement -verbose
 
-# Fill goes in ahead of detailed routing, where the plain fill cells route
-# clean. Decap cells are left out because they break M1.b.
-filler_placement $fillers
-global_connect
+fill_rows
 
 # ============================================================================
 # Detailed route
@@ -160,12 +164,15 @@ set routed [design_is_routed]
 
 set diodes 0
 set fill 0
+set decap_cells 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "sg13g2_antennanp"} {
     incr diodes
   } elseif {$master in $fillers} {
     incr fill
+  } elseif {[string match sg13g2_decap_* $master]} {
+    incr decap_cells
   }
 }
 
@@ -186,6 +193,7 @@ puts $summary [format "%-28s%14d" "antenna rounds" $round]
 puts $summary [format "%-28s%14d" "antenna nets" $antenna_nets]
 puts $summary [format "%-28s%14d" "antenna diodes" $diodes]
 puts $summary [format "%-28s%14d" "fill cells" $fill]
+puts $summary [format "%-28s%14d" "decap cells" $decap_cells]
 puts $summary [format "%-28s%14d" "drc markers" $markers]
 puts $summary [format "%-28s%14s" "all nets routed" [expr {$routed ? "yes" : "no"}]]
 close $summary

@@ -5,6 +5,19 @@
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode   sg13g2_antennanp
 
+# Free row space takes decap cells, widest first, and the one- and two-site
+# fill cells close what is left, since the placer fails on a gap that its
+# masters cannot fill exactly (DPL-0002 on a gap of 605 sites with the two
+# decap cells alone). sg13g2_fill_8 and sg13g2_fill_4 are left out, so that
+# no fill cell takes a place that a decap cell fits. All go in ahead of
+# detailed routing, and remove_fillers takes out every kind.
+set row_fill {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+proc fill_rows {} {
+  global row_fill
+  filler_placement $row_fill
+  global_connect
+}
+
 # A diode added after detailed routing needs room, so the fill is taken out
 # for each further round and put back before the router runs again. The
 # rounds run and the antenna nets left are returned.
@@ -16,8 +29,7 @@ proc antenna_rounds {reports drc_report} {
     incr round
     remove_fillers
     repair_antennas $diode -iterations 5 -ratio_margin 10
-    filler_placement $fillers
-    global_connect
+    fill_rows
     detailed_route -output_drc $drc_report -verbose 1
     set antenna_nets [check_antennas -report_file $reports/antenna.rpt]
   }

@@ -50,6 +50,8 @@ set site_name     CoreSite
 
 set signal_layer_min  Metal2
 set signal_layer_max  Metal5
+set clock_layer_min   Metal4
+set clock_layer_max   Metal5
 set all_layers        {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 
 # The platform's Metal1 to Metal5 tracks miss the cell grid, so the tracks
@@ -178,6 +180,17 @@ set place(pad_right)       0
 set place(max_fanout)      8
 set place(dont_use)        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
+# The scan enable tree holds every pin within the transition below at the
+# slow corner. A clock gate's SCE setup time is 0.30 ns at 0.52 ns of
+# transition and 0.46 ns at 1.26 ns, and the limit leaves room for routed
+# wire under the route stage's data limit. No tree buffer drives a pin
+# farther away than the reach (Manhattan), since the wire then sets the
+# slew: at 1,200 um an sg13g2_buf_16 left seven pins at up to 0.77 ns
+# (run scan-en-1).
+set place(scan_buffers)    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set place(scan_slew)       0.5
+set place(scan_reach)      1000.0
+
 # Each macro read register and the gates before it are held in a region of
 # rows past the halo in front of their own pin, so that the register stays
 # within the specification's 150 um of it.
@@ -295,9 +308,15 @@ proc read_stage_corners {odb} {
   source $rc_script
 }
 
+# Clock nets above the leaves route on Metal4 and Metal5 only. Left free,
+# a trunk net detoured over Metal2 and moved 1,286 registers 0.2 ns late
+# after global route (run hold-1). The tree stage estimates clock wire on
+# the same layers, so that its stage delays hold once routed.
 proc routing_layers {} {
-  global signal_layer_min signal_layer_max
-  set_routing_layers -signal $signal_layer_min-$signal_layer_max
+  global signal_layer_min signal_layer_max clock_layer_min clock_layer_max
+  set_routing_layers -signal $signal_layer_min-$signal_layer_max \
+    -clock $clock_layer_min-$clock_layer_max
+  set_wire_rc -clock -layers [list $clock_layer_min $clock_layer_max]
 }
 
 # The placer reads the adjustments too and inflates cells for them, so
@@ -306,6 +325,44 @@ proc routing_adjustments {} {
   global route
   foreach {layer adjustment} $route(adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+proc worst_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName /]] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# Each scan enable tree buffer steps up the list of masters while the slew
+# at one of its loads is over the tree's limit. A buffer's output slew
+# hardly depends on its input slew, so the sizes settle from the sinks up
+# within a few rounds. Parasitics are estimated again each round, since a
+# swapped cell drops those of its nets, and delays are then found for the
+# whole design: found pin by pin, in tree order, the loads of a buffer
+# swapped twice kept slews from its earlier master (0.534 against 0.419 ns).
+proc size_scan_enable_tree {buffers} {
+  global place
+  while {1} {
+    estimate_parasitics -placement
+    sta::find_delays
+    set upsized {}
+    foreach inst $buffers {
+      set step [lsearch $place(scan_buffers) [[$inst getMaster] getName]]
+      if {$step < [llength $place(scan_buffers)] - 1 && [worst_load_slew $inst] > $place(scan_slew)} {
+        lappend upsized $inst [lindex $place(scan_buffers) $step+1]
+      }
+    }
+    foreach {inst master} $upsized {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    if {![llength $upsized]} {
+      return
+    }
   }
 }
 

@@ -15,43 +15,44 @@ keep-out).
 
 .. table:: Runs
 
-   ======== ======== ============= ========= ============ ====== ========== ===== ============= ==============
-   Run      Commit   Stage reached WNS (ns)  TNS (ns)     Hold   Overflow   DRC   Cell area     Record
-   ======== ======== ============= ========= ============ ====== ========== ===== ============= ==============
-   trial-1  139d826  global route  -14.216   -17,164.9    n/r    0          n/r   1.71 mm2, 52% trial-1.rst
-   trial-2  3d09220  global route  -13.025   -21,920.9    n/r    0          n/r   1.72 mm2, 52% trial-2-3.rst
-   trial-3  5853bb0  global route  -3.658    -4,557.8     n/r    0          n/r   1.72 mm2, 52% trial-2-3.rst
-   trial-4  e7a1399  placement     -2.107    -7.847       n/r    n/r        n/r   1.75 mm2, 52% trial-4-5.rst
-   trial-5  a07e151  placement     -0.077    -1.017       n/r    n/r        n/r   1.75 mm2, 52% trial-4-5.rst
-   trial-6  09b525d  clock tree    -0.487    -45.0        +0.077 0          n/r   1.75 mm2, 52% trial-4-5.rst
-   trial-7  2c9cf5b  clock tree    -0.050    -0.17        +0.11  n/r        n/r   1.75 mm2, 52% trial-7.rst
-   trial-6r 2c9cf5b  sign-off      -9.172    -1,963       -0.055 0          0     1.75 mm2, 52% signoff-1.rst
-   trial-8  2c9cf5b  clock tree    -0.039    -0.156       +0.076 n/r        n/r   1.75 mm2, 52% trial-7.rst
-   trial-9  392c92c  clock tree    -0.597    -1.759       +0.080 n/r        n/r   1.75 mm2, 52% signoff-1.rst
-   trial-10 78dcdd5  clock tree    -0.617    -1.668       +0.080 n/r        n/r   1.75 mm2, 52% trial-11.rst
-   trial-11 39288d7  sign-off      -3.345    -524.7       met    0          0     1.75 mm2, 52% signoff-3.rst
-   eco-r2   2b62836  sign-off      -1.139    -58.81       met    0          0     1.75 mm2, 52% eco-round2.rst
-   trial-12 42a4e3d  route         -2.084    -336.4       +0.051 0          n/r   1.75 mm2, 52% trial-12.rst
-   trial-13 52fc9c1  sign-off      +0.059    0            +0.031 0          0     1.75 mm2, 52% trial-13.rst
-   trial-14 8b339b0  sign-off      +0.086    0            +0.032 0          0     1.75 mm2, 52% trial-14.rst
-   trial-15 0feb81c  sign-off      +0.065    0            +0.031 0          0     1.75 mm2, 52% trial-15.rst
-   trial-16 d95ed26  global route  -1.021    -40.9        +0.050 0          n/r   1.75 mm2, 52% ir-1.rst
-   read-1   1b0b260  global route  -0.704    -26.9        +0.050 0          n/r   1.75 mm2, 52% read-1.rst
-   trial-17 1909dd9  sign-off      +0.004    0            +0.026 0          591   1.75 mm2, 52% trial-17.rst
-   trial-18 d4f0b50  global route  -0.657    -30.5        +0.050 0          0     1.75 mm2, 52% trial-17.rst
-   trial-19 9c6a061  sign-off      +0.123    0            +0.033 0          0     1.75 mm2, 52% trial-19.rst
-   hold-1   9c6a061  global route  -0.736    n/r          +0.050 n/r        n/r   1.75 mm2, 52% hold-1.rst
-   det-1    9c6a061  ECO round 1   +0.007    0            -0.000 0          0     1.75 mm2, 52% det-1.rst
-   trial-20 eb603da  placement     n/r       n/r          n/r    n/r        n/r   1.75 mm2, 52% trial-21.rst
-   trial-21 9e87a1d  sign-off      +0.062    0            +0.031 0          0     1.75 mm2, 52% trial-21.rst
-   trial-22 1971206  final         +0.062    0            +0.031 0          n/r   1.75 mm2, 52% trial-22.rst
-   setup-1a 1971206  ECO round 3   +0.236    0            +0.050 0          n/r   1.75 mm2, 52% setup-1.rst
-   setup-1b 1971206  ECO round 3   +0.116    0            +0.030 0          n/r   1.75 mm2, 52% setup-1.rst
-   rel-1.1  67d3db2  sign-off      +0.199    0            +0.035 0          0     1.75 mm2, 52% release-1.1.rst
-   cap-1    c88f3f3  ECO round 4   +0.181    0            +0.026 0          n/r   1.75 mm2, 52% release-1.1.rst
-   cap-2    c88f3f3  ECO round 4   +0.185    0            +0.035 0          n/r   1.75 mm2, 52% release-1.1.rst
-   ecorep-1 c88f3f3  ECO round 3   +0.199    0            +0.035 0          0     1.75 mm2, 52% release-1.1.rst
-   ======== ======== ============= ========= ============ ====== ========== ===== ============= ==============
+   ========= ======== ============= ========= ============ ====== ========== ===== ============= ==============
+   Run       Commit   Stage reached WNS (ns)  TNS (ns)     Hold   Overflow   DRC   Cell area     Record
+   ========= ======== ============= ========= ============ ====== ========== ===== ============= ==============
+   trial-1   139d826  global route  -14.216   -17,164.9    n/r    0          n/r   1.71 mm2, 52% trial-1.rst
+   trial-2   3d09220  global route  -13.025   -21,920.9    n/r    0          n/r   1.72 mm2, 52% trial-2-3.rst
+   trial-3   5853bb0  global route  -3.658    -4,557.8     n/r    0          n/r   1.72 mm2, 52% trial-2-3.rst
+   trial-4   e7a1399  placement     -2.107    -7.847       n/r    n/r        n/r   1.75 mm2, 52% trial-4-5.rst
+   trial-5   a07e151  placement     -0.077    -1.017       n/r    n/r        n/r   1.75 mm2, 52% trial-4-5.rst
+   trial-6   09b525d  clock tree    -0.487    -45.0        +0.077 0          n/r   1.75 mm2, 52% trial-4-5.rst
+   trial-7   2c9cf5b  clock tree    -0.050    -0.17        +0.11  n/r        n/r   1.75 mm2, 52% trial-7.rst
+   trial-6r  2c9cf5b  sign-off      -9.172    -1,963       -0.055 0          0     1.75 mm2, 52% signoff-1.rst
+   trial-8   2c9cf5b  clock tree    -0.039    -0.156       +0.076 n/r        n/r   1.75 mm2, 52% trial-7.rst
+   trial-9   392c92c  clock tree    -0.597    -1.759       +0.080 n/r        n/r   1.75 mm2, 52% signoff-1.rst
+   trial-10  78dcdd5  clock tree    -0.617    -1.668       +0.080 n/r        n/r   1.75 mm2, 52% trial-11.rst
+   trial-11  39288d7  sign-off      -3.345    -524.7       met    0          0     1.75 mm2, 52% signoff-3.rst
+   eco-r2    2b62836  sign-off      -1.139    -58.81       met    0          0     1.75 mm2, 52% eco-round2.rst
+   trial-12  42a4e3d  route         -2.084    -336.4       +0.051 0          n/r   1.75 mm2, 52% trial-12.rst
+   trial-13  52fc9c1  sign-off      +0.059    0            +0.031 0          0     1.75 mm2, 52% trial-13.rst
+   trial-14  8b339b0  sign-off      +0.086    0            +0.032 0          0     1.75 mm2, 52% trial-14.rst
+   trial-15  0feb81c  sign-off      +0.065    0            +0.031 0          0     1.75 mm2, 52% trial-15.rst
+   trial-16  d95ed26  global route  -1.021    -40.9        +0.050 0          n/r   1.75 mm2, 52% ir-1.rst
+   read-1    1b0b260  global route  -0.704    -26.9        +0.050 0          n/r   1.75 mm2, 52% read-1.rst
+   trial-17  1909dd9  sign-off      +0.004    0            +0.026 0          591   1.75 mm2, 52% trial-17.rst
+   trial-18  d4f0b50  global route  -0.657    -30.5        +0.050 0          0     1.75 mm2, 52% trial-17.rst
+   trial-19  9c6a061  sign-off      +0.123    0            +0.033 0          0     1.75 mm2, 52% trial-19.rst
+   hold-1    9c6a061  global route  -0.736    n/r          +0.050 n/r        n/r   1.75 mm2, 52% hold-1.rst
+   det-1     9c6a061  ECO round 1   +0.007    0            -0.000 0          0     1.75 mm2, 52% det-1.rst
+   trial-20  eb603da  placement     n/r       n/r          n/r    n/r        n/r   1.75 mm2, 52% trial-21.rst
+   trial-21  9e87a1d  sign-off      +0.062    0            +0.031 0          0     1.75 mm2, 52% trial-21.rst
+   trial-22  1971206  final         +0.062    0            +0.031 0          n/r   1.75 mm2, 52% trial-22.rst
+   setup-1a  1971206  ECO round 3   +0.236    0            +0.050 0          n/r   1.75 mm2, 52% setup-1.rst
+   setup-1b  1971206  ECO round 3   +0.116    0            +0.030 0          n/r   1.75 mm2, 52% setup-1.rst
+   rel-1.1   67d3db2  sign-off      +0.199    0            +0.035 0          0     1.75 mm2, 52% release-1.1.rst
+   cap-1     c88f3f3  ECO round 4   +0.181    0            +0.026 0          n/r   1.75 mm2, 52% release-1.1.rst
+   cap-2     c88f3f3  ECO round 4   +0.185    0            +0.035 0          n/r   1.75 mm2, 52% release-1.1.rst
+   ecorep-1  c88f3f3  ECO round 3   +0.199    0            +0.035 0          0     1.75 mm2, 52% release-1.1.rst
+   scan-en-1 6e15d1b  clock tree    +0.010    0            +0.080 n/r        n/r   1.75 mm2, 52% scan-en-1.rst
+   ========= ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
 after the clock tree, DRC after detailed routing). Timing of the rows that
@@ -135,6 +136,10 @@ own extraction.
 ecorep-1 ran release 1.1's three ECO rounds again from its routed database
 at four threads; each round's database equals release 1.1's at twelve
 byte for byte, so its row repeats release 1.1's figures.
+scan-en-1 took release 1.1's global placement through the placement and
+clock tree stages at four threads, with the scan enable tree built by the
+placement stage on top of commit 6e15d1b; its row gives the clock tree
+stage's figures.
 mutants-1 is no flow run: sign-off's design, bench, coverage and mutant
 checks at commit db412d4, after the release, with the monitor run's new
 counter check (control mutants 85.0%, ``runs/mutants-1.rst``).

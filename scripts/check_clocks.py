@@ -23,8 +23,8 @@ MACRO_CLOCK = "clk"
 SYNCHRONOUS = ("aclk", "clk")
 
 # Targets of the specification, section 12.1, slow corner
-INSERTION_MAX_NS = {"clk": 4.0}
-SKEW_MAX_NS = 0.97
+INSERTION_MAX_NS = {"clk": 2.6}
+SKEW_MAX_NS = 0.45
 SYNCHRONOUS_GAP_NS = 0.1
 ADVANCE_NS = (0.45, 0.75)
 
