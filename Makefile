@@ -384,6 +384,7 @@ own_checks:
 	$(MAKE) xstate_check || status=1
 	openroad -python scripts/check_layout.py $(DESIGN_DIR)/final.odb || status=1
 	$(MAKE) clock_check || status=1
+	$(MAKE) hold_report || status=1
 	$(MAKE) probe_check || status=1
 	$(MAKE) power || status=1
 	exit $$status

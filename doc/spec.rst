@@ -1056,15 +1056,17 @@ Input port to register          145          Insertion delay
 The clock network's power is the switched capacitance of its nets and the
 internal power of its cells. The table below compares the two networks on
 placement parasitics at the slow corner with the clock's own activity
-(run clock-1). The sinks' 48 pF of clock pins are common to both.
+(run clock-1, attempt 8). The sinks' 48 pF of clock pins are common to
+both.
 
 ================================  ===============  ===============
 Item                              Release 1.1      Clock plan
 ================================  ===============  ===============
-Tree buffers                      3,655            about 3,400
-Of them sg13g2_buf_8 and larger   3,655            about 800
-Buffer input capacitance          31 pF            about 17 pF
-Clock group power (slow, est.)    30.8 mW          25.7 mW
+Tree cells, delay cells included  3,655            3,784
+sg13g2_buf_16 and sg13g2_buf_8    3,655            827
+sg13g2_buf_4, sg13g2_buf_1        0                2,691, 263
+Buffer input capacitance          31.3 pF          21.9 pF
+Clock group power (slow, est.)    30.8 mW          25.8 mW
 ================================  ===============  ===============
 
 A 16% cut on placement parasitics is expected to give the 15% of the

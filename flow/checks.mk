@@ -27,6 +27,24 @@ clock_check:
 	tail -n 1 $(CHECK_DIR)/clock_check.log | grep -q '^CLOCK CHECK PASS'
 
 # ============================================================================
+# Hold cells
+# ============================================================================
+
+# Hold cells after each stage, and on the final database by cause, read at
+# the fast corner on the last round's extraction
+HOLD_STAGES = 7_cts 8_1_repaired 8_route 9_eco 9_eco2 9_eco3 final
+
+.PHONY: hold_report
+hold_report:
+	for stage in $(HOLD_STAGES); do
+	    test -s $(DESIGN_DIR)/$$stage.odb || { echo "hold_report: no database $$stage.odb"; exit 1; }
+	done
+	mkdir -p $(CHECK_DIR)
+	openroad -python -exit scripts/hold_cells.py --threads $(THREADS) \
+	    --spef $(DESIGN_DIR)/9_eco3_fast.spef --report $(CHECK_DIR)/hold_cells.rpt \
+	    $(foreach stage,$(HOLD_STAGES),$(DESIGN_DIR)/$(stage).odb)
+
+# ============================================================================
 # Probe check
 # ============================================================================
 
