@@ -17,6 +17,11 @@ SHELL       := /bin/bash
 # The layout tools can give other results on another thread count, so it
 # is fixed here and kept in each layout stamp.
 THREADS    := 8
+
+# CLOCK_PLAN=1 builds the clock plan of the specification, section 9.5,
+# with its scan enable tree and decap cells, and holds the clock check to
+# its targets. Left empty, the flow is release 1.1's.
+CLOCK_PLAN ?=
 DESIGN_DIR := build/rosella
 SDC_FUNC   := constraints/func.sdc
 STAMPS     := $(DESIGN_DIR)/stamps
@@ -24,7 +29,7 @@ LOGS       := $(DESIGN_DIR)/logs
 BENCH_DIR  := build/bench
 KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-export DESIGN_DIR THREADS SDC_FUNC
+export DESIGN_DIR THREADS SDC_FUNC CLOCK_PLAN
 
 # Yosys runs abc in TMPDIR, and abc hangs there with a long path or with
 # TERM unset.
@@ -63,7 +68,7 @@ endif
 # edit to a check script rebuilds no layout.
 STAGE_SCRIPTS := scripts/floorplan.py scripts/pins.py scripts/scan_replace.py scripts/read_registers.py scripts/scan_stitch.py
 STAGE_INPUTS = flow/settings.tcl $(SDC_FUNC) $(STAGE_SCRIPTS)
-STAGE_TOOLS  = openroad -version; echo THREADS=$(THREADS)
+STAGE_TOOLS  = openroad -version; echo THREADS=$(THREADS) CLOCK_PLAN=$(CLOCK_PLAN)
 
 # ============================================================================
 # Content stamps
@@ -155,8 +160,10 @@ $(STAMPS)/detail_place: $(DESIGN_DIR)/4_global_place.odb flow/detail_place.tcl f
 # the tree's transition limit fails the stage.
 $(DESIGN_DIR)/5_detail_place.odb: $(STAMPS)/detail_place
 	$(call openroad,detail_place)
+ifeq ($(CLOCK_PLAN),1)
 	$(call openroad,scan_enable_report)
 	$(call openroad,scan_enable_capture)
+endif
 
 # Trial route of the placed design, for congestion only
 $(STAMPS)/global_route: $(DESIGN_DIR)/5_detail_place.odb flow/global_route.tcl $(STAGE_INPUTS) FORCE
@@ -176,14 +183,19 @@ eco:   $(DESIGN_DIR)/9_eco3_check.rpt
 final: $(DESIGN_DIR)/final.gds
 views: $(DESIGN_DIR)/views/rosella.lef
 
-$(STAMPS)/cts: $(DESIGN_DIR)/5_detail_place.odb flow/cts.tcl flow/clocks.tcl flow/spread.tcl flow/scan_enable_report.tcl \
-              $(STAGE_INPUTS) FORCE
+$(STAMPS)/cts: $(DESIGN_DIR)/5_detail_place.odb flow/cts.tcl flow/cts_plan.tcl flow/clocks_plan.tcl flow/spread.tcl \
+              flow/scan_enable_report.tcl $(STAGE_INPUTS) FORCE
 	$(call stamp,$(STAGE_TOOLS))
 
+ifeq ($(CLOCK_PLAN),1)
 $(DESIGN_DIR)/7_cts.odb: $(STAMPS)/cts
-	$(call openroad,cts)
+	$(call openroad,cts_plan,cts)
 	export SCAN_SOURCE=7_cts
 	$(call openroad,scan_enable_report,scan_enable_report_cts)
+else
+$(DESIGN_DIR)/7_cts.odb: $(STAMPS)/cts
+	$(call openroad,cts)
+endif
 
 $(STAMPS)/route: $(DESIGN_DIR)/7_cts.odb flow/route.tcl flow/routing.tcl $(STAGE_INPUTS) FORCE
 	$(call stamp,$(STAGE_TOOLS))
@@ -201,7 +213,7 @@ $(DESIGN_DIR)/8_route_slow.spef: $(STAMPS)/extract
 	export ECO_SOURCE=8_route
 	$(call openroad,extract)
 
-$(STAMPS)/eco: $(DESIGN_DIR)/8_route_slow.spef flow/eco.tcl flow/routing.tcl flow/clocks.tcl flow/spread.tcl $(STAGE_INPUTS) FORCE
+$(STAMPS)/eco: $(DESIGN_DIR)/8_route_slow.spef flow/eco.tcl flow/routing.tcl flow/clocks.tcl flow/clocks_plan.tcl flow/spread.tcl $(STAGE_INPUTS) FORCE
 	$(call stamp,$(STAGE_TOOLS))
 
 $(DESIGN_DIR)/9_eco.odb: $(STAMPS)/eco
@@ -215,7 +227,7 @@ $(DESIGN_DIR)/9_eco_slow.spef: $(STAMPS)/extract2
 	export ECO_SOURCE=9_eco
 	$(call openroad,extract,extract2)
 
-$(STAMPS)/eco2: $(DESIGN_DIR)/9_eco_slow.spef flow/eco.tcl flow/routing.tcl flow/clocks.tcl flow/spread.tcl $(STAGE_INPUTS) FORCE
+$(STAMPS)/eco2: $(DESIGN_DIR)/9_eco_slow.spef flow/eco.tcl flow/routing.tcl flow/clocks.tcl flow/clocks_plan.tcl flow/spread.tcl $(STAGE_INPUTS) FORCE
 	$(call stamp,$(STAGE_TOOLS))
 
 $(DESIGN_DIR)/9_eco2.odb: $(STAMPS)/eco2
@@ -229,7 +241,7 @@ $(DESIGN_DIR)/9_eco2_slow.spef: $(STAMPS)/extract3
 	export ECO_SOURCE=9_eco2
 	$(call openroad,extract,extract3)
 
-$(STAMPS)/eco3: $(DESIGN_DIR)/9_eco2_slow.spef flow/eco.tcl flow/routing.tcl flow/clocks.tcl flow/spread.tcl $(STAGE_INPUTS) FORCE
+$(STAMPS)/eco3: $(DESIGN_DIR)/9_eco2_slow.spef flow/eco.tcl flow/routing.tcl flow/clocks.tcl flow/clocks_plan.tcl flow/spread.tcl $(STAGE_INPUTS) FORCE
 	$(call stamp,$(STAGE_TOOLS))
 
 $(DESIGN_DIR)/9_eco3.odb: $(STAMPS)/eco3

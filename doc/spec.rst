@@ -913,7 +913,11 @@ Metal4, and wires over them use Metal5 tracks shared with the power straps.
 =================
 
 The ``clk`` network is designed from the floorplan of Section 9.2 and the
-sinks that placement gives it. It enters on Metal3 at the west edge (x = 0,
+sinks that placement gives it. The flow builds it, with the scan enable
+tree of Section 8.1 and decap cells in the free row space, when
+``CLOCK_PLAN=1`` is given to make. Without it the flow builds release
+1.1's network, held to release 1.1's targets (Section 12.1), until the plan
+meets its own. It enters on Metal3 at the west edge (x = 0,
 y = 1,633 um), above bank 9. The table below gives where its sinks lie on
 the placed database of release 1.1, which the present floorplan and
 placement reproduce, as the 10th to 90th percentile of each unit's
@@ -1284,14 +1288,14 @@ delay, mean                                     the tree that launch and capture
                                                 a path can lose a tenth of the latency, in setup
                                                 and in hold. 2.6 ns keeps that loss within
                                                 0.26 ns, and the clock plan (Section 9.5) expects
-                                                2.3 to 2.5 ns.
+                                                2.4 to 2.6 ns. Release 1.1 is held to 4.0 ns.
 Register skew, each clock      at most 0.45 ns  A path from the latest to the earliest register
 (latest less earliest pin)                      loses the skew from its setup, and a path the
                                                 other way needs it as hold. At the fast corner
                                                 0.45 ns becomes about 0.25 ns, which a scan hop
                                                 (0.15 ns clock to Q, -0.06 ns hold at SCD) covers
                                                 with the hold uncertainty, so most hops need no
-                                                delay cell.
+                                                delay cell. Release 1.1 is held to 0.97 ns.
 ``aclk`` less ``clk``          within 0.1 ns    The two are timed as synchronous clocks. The
 register means                                  ``aclk`` root delay comes in steps of about
                                                 0.08 ns.

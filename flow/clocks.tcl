@@ -110,60 +110,6 @@ proc insert_before {buffer master name} {
   [[$buffer findITerm A] getNet] setSigType CLOCK
 }
 
-# The same in the database alone, beside the buffer and left for the
-# caller to legalize. insert_buffer took over twenty minutes for the
-# thousand leaves of a tree stage.
-proc delay_before {buffer master name} {
-  set block [ord::get_db_block]
-  set input [$buffer findITerm A]
-  set net [$input getNet]
-  set cell [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  $input disconnect
-  $input connect $output
-  [$cell findITerm A] connect $net
-  [$cell findITerm X] connect $output
-  $cell setLocation {*}[$buffer getLocation]
-  $cell setPlacementStatus PLACED
-}
-
-# A macro clock buffer stands beside its tap's driver, so that the tap net
-# carries only its input and the long wire to the macro pin hangs on the
-# buffer. Beside the pin, three such wires on one tree net put the
-# registers below that net 0.3 ns late (run clock-1).
-proc place_at_driver {buffer net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $buffer setPlacementStatus PLACED
-      $buffer setLocation {*}[[$iterm getInst] getLocation]
-      return
-    }
-  }
-}
-
-# Puts a buffer of its own, at their centroid, in front of some loads of a
-# clock net
-proc buffer_group {net iterms master name} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master $name]
-  set branch [odb::dbNet_create $block ${name}_net]
-  $branch setSigType CLOCK
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $branch
-  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-  $buffer setPlacementStatus PLACED
-}
-
 # Moves a buffer's input to another net
 proc move_input {buffer net} {
   set pin [get_pins [$buffer getName]/A]
@@ -255,20 +201,14 @@ proc retune_macro_clocks {} {
       lappend rows [list [$inst getName] $advance "left, no tap moves in this round" ""]
       continue
     }
-    # Earlier tap: the buffer stands beside its tap's driver, so the delay
-    # from the driver to the macro pin carries over to a candidate that
-    # lies no farther from the pin than the present tap.
-    set pin_x ""
-    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-      if {[$iterm getInst] eq $inst} {
-        set box [$iterm getBBox]
-        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-    }
+    # Earlier tap: the wire delay per micron of the present tap serves for
+    # the candidate, whose wire must be no longer than the present one.
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set buffer_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
     lassign [net_driver $tap] tap_arrival tap_x tap_y
-    set tap_distance [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}]
-    set beyond [expr {$arrival - $tap_arrival}]
+    set tap_distance [expr {abs($tap_x - $buffer_x) + abs($tap_y - $buffer_y)}]
+    set per_dbu [expr {($buffer_arrival - $tap_arrival) / max(1.0, $tap_distance)}]
+    set beyond [expr {$arrival - $buffer_arrival}]
     set wanted [expr {$mean - $macro_clock(target)}]
     set best ""
     set best_gap [expr {abs($advance - $macro_clock(target))}]
@@ -281,11 +221,11 @@ proc retune_macro_clocks {} {
         continue
       }
       lassign $driver driver_arrival driver_x driver_y
-      set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+      set distance [expr {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y)}]
       if {$distance > $reach || $distance > $tap_distance} {
         continue
       }
-      set estimate [expr {$driver_arrival + $beyond}]
+      set estimate [expr {$driver_arrival + $distance * $per_dbu + $beyond}]
       if {abs($estimate - $wanted) < $best_gap} {
         set best $net
         set best_gap [expr {abs($estimate - $wanted)}]
@@ -297,7 +237,6 @@ proc retune_macro_clocks {} {
       continue
     }
     move_input $buffer $best
-    place_at_driver $buffer $best
     lappend rows [list [$inst getName] $advance "tap [$best getName]" [expr {$mean - $best_estimate}]]
   }
   return $rows
@@ -318,14 +257,11 @@ proc retune_macro_clocks {} {
 # three rounds (0.09 to 0.13 ns each on the extraction) and still ended
 # 1.032 ns before the latest. A leaf now gets as many cells as its earliest
 # register needs at 0.10 ns a cell, up to four.
-set register_skew(limit)  0.45
+set register_skew(limit)  0.97
 set register_skew(margin) 0.05
 set register_skew(cell)   sg13g2_buf_1
 set register_skew(step)   0.10
 set register_skew(most)   4
-set register_skew(per_round) 4
-set register_skew(split_cell) sg13g2_buf_4
-set register_skew(split_step) 0.20
 
 proc trim_early_leaves {} {
   global register_skew
@@ -339,42 +275,14 @@ proc trim_early_leaves {} {
   }
   set latest [lindex [lsort -real -index 0 $arrivals] end 0]
   set threshold [expr {$latest - ($register_skew(limit) - $register_skew(margin))}]
-
-  # A leaf whose latest register would pass the latest one is left alone
-  set leaf_latest [dict create]
-  foreach entry $arrivals {
-    lassign $entry arrival pin
-    set net [get_full_name [get_nets -of_objects $pin]]
-    if {![dict exists $leaf_latest $net] || [dict get $leaf_latest $net] < $arrival} {
-      dict set leaf_latest $net $arrival
-    }
-  }
   set leaves [dict create]
-  set splits [dict create]
   foreach entry $arrivals {
     lassign $entry arrival pin
     if {$arrival >= $threshold} {
       continue
     }
-    set net_name [get_full_name [get_nets -of_objects $pin]]
-    if {[dict get $leaf_latest $net_name] + $register_skew(step) > $latest} {
-      continue
-    }
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     if {$net eq "NULL" || $net eq ""} {
-      continue
-    }
-    # A driver that also feeds buffers would delay whole leaves with it
-    set buffered 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        set buffered 1
-      }
-    }
-    if {$buffered} {
-      if {[dict get $leaf_latest $net_name] + $register_skew(split_step) <= $latest} {
-        dict set splits [$net getName] $net
-      }
       continue
     }
     foreach iterm [$net getITerms] {
@@ -394,43 +302,16 @@ proc trim_early_leaves {} {
     }
   }
   set cells 0
-  set master [[ord::get_db] findMaster $register_skew(cell)]
   dict for {name entry} $leaves {
     lassign $entry leaf gap
-    set count [expr {min($register_skew(most), $register_skew(per_round), int(ceil($gap / $register_skew(step))))}]
+    set count [expr {min($register_skew(most), int(ceil($gap / $register_skew(step))))}]
     for {set n 0} {$n < $count} {incr n} {
       incr serial
       incr cells
-      delay_before $leaf $master skew_delay_$serial
+      insert_before $leaf $register_skew(cell) skew_delay_$serial
     }
   }
-
-  # Early registers on a net that also feeds buffers get a leaf buffer of
-  # their own, which delays them alone
-  set split_master [[ord::get_db] findMaster $register_skew(split_cell)]
-  dict for {name net} $splits {
-    set moved {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      if {[get_property $pin is_register_clock] && [get_property $pin arrival_max_rise] < $threshold} {
-        lappend moved $iterm
-      }
-    }
-    if {![llength $moved]} {
-      continue
-    }
-    incr serial
-    incr cells
-    buffer_group $net $moved $split_master skew_delay_$serial
-  }
-  return [list $latest $threshold [expr {[dict size $leaves] + [dict size $splits]}] $cells]
+  return [list $latest $threshold [dict size $leaves] $cells]
 }
 
 # ============================================================================

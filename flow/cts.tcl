@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
-source flow/clocks.tcl
 source flow/spread.tcl
 set reports [stage_reports 7_cts]
 
@@ -42,22 +41,23 @@ foreach inst [$block getInsts] {
 # Clock trees
 # ============================================================================
 
-# The tree follows the clock plan of the specification, section 9.5: a
-# sg13g2_buf_16 root and trunk repeaters every 400 um on Metal4 and Metal5,
-# sg13g2_buf_8 branch buffers, and leaves of at most eight sinks within
-# 50 um behind a sg13g2_buf_4. Liberty's fanout limit of 8 binds the tree
-# too. Clock pins are held to 150 ps at the slow corner.
+# Liberty's fanout limit of 8 binds the tree too, so leaves take at most
+# eight sinks. Long root wires are buffered every 200 um: at 100 um the
+# trunk across the 3.4 mm die took 28 levels and 4.3 ns (run trial-6).
+# Leaves of sg13g2_buf_2 gave 158.75 ps at a clock pin at the typical
+# corner against the specification's 150 ps (run signoff-1), so the tree is
+# built of the two stronger buffers and its nets repaired to 150 ps at the
+# slow corner.
 set_max_transition -clock_path 0.15 [all_clocks]
 repair_clock_inverters
 clock_tree_synthesis \
-  -root_buf sg13g2_buf_16 \
-  -tree_buf sg13g2_buf_8 \
-  -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 50 \
-  -sink_clustering_buffer sg13g2_buf_4 \
-  -distance_between_buffers 400 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 \
+  -balance_levels \
   -apply_ndr none \
   -repair_clock_nets
 
@@ -83,91 +83,29 @@ foreach net [$block getNets] {
   set loads [lsort -integer -index 0 $loads]
   for {set first 0} {$first < [llength $loads]} {incr first 8} {
     incr splits
-    set group [lmap load [lrange $loads $first [expr {$first + 7}]] {lindex $load 1}]
-    buffer_group $net $group $split_master clock_split_$splits
+    set buffer [odb::dbInst_create $block $split_master clock_split_$splits]
+    set branch [odb::dbNet_create $block clock_split_net_$splits]
+    $branch setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    set group [lrange $loads $first [expr {$first + 7}]]
+    foreach load $group {
+      set iterm [lindex $load 1]
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
   }
 }
 
 set ::clock_tree_built 1
 read_sdc $sdc_func
-estimate_parasitics -placement
-
-# ============================================================================
-# Leaf drivers
-# ============================================================================
-
-# The tree builder gives the small gated branches a sg13g2_buf_16 for each
-# group of four to seven registers, about a thousand of them, which drew a
-# tenth of the clock power on placement parasitics (run clock-1), and the
-# spread then moved them far from their registers. A buffer that drives
-# sinks takes the smallest size that keeps its pins within the leaf slew.
-set leaf_slew 0.12
-set leaf_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set leaves_sized 0
-set sized {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set size [lsearch $leaf_sizes $master]
-  set output [$inst findITerm X]
-  if {$size <= 0 || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads {}
-  set sinks 0
-  foreach iterm [[$output getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set load_master [[[$iterm getInst] getMaster] getName]
-    if {[string match sg13g2_*lgcp_* $load_master]} {
-      set sinks 0
-      break
-    }
-    if {![string match sg13g2_buf_* $load_master] && ![string match sg13g2_inv_* $load_master]} {
-      incr sinks
-    }
-    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-  if {$sinks == 0} {
-    continue
-  }
-  for {set try 0} {$try < $size} {incr try} {
-    $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes $try]]
-    set slew 0.0
-    foreach pin $loads {
-      set slew [expr {max($slew, [get_property $pin slew_max])}]
-    }
-    if {$slew <= $leaf_slew} {
-      incr leaves_sized
-      lappend sized [list $inst $loads]
-      break
-    }
-    $inst swapMaster [[ord::get_db] findMaster $master]
-  }
-}
-
-# A swap drops the estimate of the cell's nets, so the sizes are read again
-# on a fresh estimate and any driver over the limit goes one size up.
-for {set pass 0} {$pass < 2} {incr pass} {
-  estimate_parasitics -placement
-  sta::find_delays
-  set upsized 0
-  foreach entry $sized {
-    lassign $entry inst loads
-    set slew 0.0
-    foreach pin $loads {
-      set slew [expr {max($slew, [get_property $pin slew_max])}]
-    }
-    set size [lsearch $leaf_sizes [[$inst getMaster] getName]]
-    if {$slew > $leaf_slew && $size < [llength $leaf_sizes] - 1} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$size + 1}]]]
-      incr upsized
-    }
-  }
-  if {$upsized == 0} {
-    break
-  }
-}
 estimate_parasitics -placement
 
 # ============================================================================
@@ -205,24 +143,6 @@ proc register_arrivals {{clock clk}} {
     set late [expr {$late eq "" ? $arrival : max($late, $arrival)}]
   }
   return [list [expr {$total / max(1, $count)}] $early $late]
-}
-
-# Earliest and latest clk register, macros left out, by step of the stage
-set checkpoints {}
-proc checkpoint {step} {
-  global checkpoints
-  set early ""
-  set late ""
-  foreach pin [all_registers -clock clk -clock_pins] {
-    if {![get_property $pin is_register_clock] || [is_macro_pin $pin]} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    set early [expr {$early eq "" ? $arrival : min($early, $arrival)}]
-    set late [expr {$late eq "" ? $arrival : max($late, $arrival)}]
-  }
-  lappend checkpoints [list $step $early $late]
-  puts [format "checkpoint %-24s %.3f %.3f %.3f" $step $early $late [expr {$late - $early}]]
 }
 
 # Tree nets below a root, found by walking through buffers
@@ -285,82 +205,6 @@ proc nearest_tap {nets x y wanted reach} {
 }
 
 # ============================================================================
-# Late gated branches
-# ============================================================================
-
-# A gate hung on a leaf net puts its registers a gate and a subtree after
-# the ungated leaves, up to 0.25 ns late on placement parasitics (run
-# clock-1). Such a gate moves its clock input to an earlier tree net within
-# reach, and the arrivals are measured again after each pass.
-proc branch_latest {gate} {
-  set latest ""
-  foreach net [tree_nets [[[$gate findITerm GCLK] getNet] getName]] {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        continue
-      }
-      set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-      set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
-    }
-  }
-  return $latest
-}
-
-proc ungated_percentile {nets fraction} {
-  set arrivals {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[string match sg13g2_buf_* $master] || [string match sg13g2_*lgcp_* $master] || [[[$iterm getInst] getMaster] isBlock]} {
-        continue
-      }
-      lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  return [lindex $arrivals [expr {int($fraction * ([llength $arrivals] - 1))}]]
-}
-
-checkpoint {tree built}
-set gate_reach [expr {round(400.0 * $dbu)}]
-set clk_tree [tree_nets clk]
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
-    lappend gates $inst
-  }
-}
-set gates_moved 0
-for {set pass 0} {$pass < 2} {incr pass} {
-  set reference [ungated_percentile $clk_tree 0.99]
-  foreach gate $gates {
-    set late [expr {[branch_latest $gate] - $reference}]
-    if {$late <= 0.05} {
-      continue
-    }
-    set clock_input [$gate findITerm CLK]
-    set net [$clock_input getNet]
-    if {[lsearch -exact $clk_tree $net] < 0} {
-      continue
-    }
-    lassign [driver_arrival $net] arrival
-    lassign [$gate getLocation] x y
-    set tap [nearest_tap $clk_tree $x $y [expr {$arrival - $late}] $gate_reach]
-    if {$tap eq "" || $tap eq $net} {
-      continue
-    }
-    $clock_input disconnect
-    $clock_input connect $tap
-    incr gates_moved
-  }
-  estimate_parasitics -placement
-}
-checkpoint {gates moved}
-
-# ============================================================================
 # aclk balanced to clk
 # ============================================================================
 
@@ -404,7 +248,6 @@ foreach {master step} {sg13g2_dlygate4sd3_1 0.5 sg13g2_buf_8 0.08} {
   }
 }
 set gap_after $gap
-checkpoint {aclk balanced}
 
 lassign [register_arrivals] register_latency
 set target [expr {$register_latency - $advance}]
@@ -440,7 +283,9 @@ foreach tap $taps {
   foreach iterm $clock_pins {
     $iterm connect $net
   }
-  place_at_driver $buffer $net_in
+  set offset [expr {[$inst getOrient] eq "MX" ? round(10.0 * $dbu) : -round(14.0 * $dbu)}]
+  $buffer setLocation $pin_x [expr {$pin_y + $offset}]
+  $buffer setPlacementStatus PLACED
   lappend buffers $buffer
 }
 estimate_parasitics -placement
@@ -459,7 +304,6 @@ foreach tap $taps buffer $buffers retap $retaps {
   lassign $tap inst clock_pins
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $retap
-  place_at_driver $buffer $retap
   lappend advance_rows [list [$inst getName] [$retap getName] [lindex $clock_pins 0]]
 }
 global_connect
@@ -530,51 +374,6 @@ if {$gate_drivers > 0} {
 spread_setup
 set spread_moved [llength [spread_clock_cells]]
 estimate_parasitics -placement
-checkpoint {strong cells spread}
-
-# ============================================================================
-# Scan enable tree
-# ============================================================================
-
-# The tree builder moves the clock gates, and with them the ends of the
-# scan enable branches that reach them: 38 gate pins on six branches read
-# up to 0.76 ns after it (run scan-en-1). The tree's buffers are sized up
-# again to the placement stage's limit, and the repair below legalizes them.
-set scan_port [get_ports $scan(enable_port)]
-unset_case_analysis $scan_port
-size_scan_enable_tree [lmap inst [$block getInsts] {
-  expr {[string match $scan(enable_port)_tree_* [$inst getName]] ? $inst : [continue]}
-}]
-set_case_analysis 0 $scan_port
-estimate_parasitics -placement
-
-# ============================================================================
-# Early leaves
-# ============================================================================
-
-# Gated and ungated branches end up to 0.6 ns apart (run clock-1). Leaves
-# whose registers arrive more than the skew limit less this stage's margin
-# before the latest register get delay cells, as in the ECO rounds, and
-# routing gets the margin.
-set register_skew(margin) 0.05
-set register_skew(per_round) 1
-report_clock_skew -setup > $reports/skew_before_trim.rpt
-set skew_leaves 0
-set skew_cells 0
-set trim_rows {}
-for {set round 1} {$round <= $register_skew(most)} {incr round} {
-  lassign [trim_early_leaves] latest_register skew_threshold leaves cells
-  lappend trim_rows [list $round $latest_register $skew_threshold $leaves]
-  if {$cells == 0} {
-    break
-  }
-  incr skew_leaves $leaves
-  incr skew_cells $cells
-  estimate_parasitics -placement
-}
-detailed_placement
-estimate_parasitics -placement
-checkpoint {early leaves delayed}
 
 # ============================================================================
 # Timing repair
@@ -626,7 +425,6 @@ foreach tap $taps buffer $buffers {
   if {$retap ne "" && $retap ne $current} {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $retap
-    place_at_driver $buffer $retap
     incr retuned
   }
 }
@@ -660,7 +458,6 @@ foreach inst [$block getInsts] {
 }
 
 lassign [register_arrivals] latency_mean latency_early latency_late
-checkpoint {repaired}
 set report [open $reports/macro_clocks.rpt w]
 puts $report [format "%-56s%12s%12s" macro "slow ns" "advance ns"]
 foreach row $advance_rows {
@@ -681,18 +478,6 @@ puts $summary [format "%-28s%14d" "strong clock cells" [llength [strong_clock_ce
 puts $summary [format "%-28s%14d" "strong cells moved" $spread_moved]
 puts $summary [format "%-28s%14d" "strong cells too close" [llength [spread_pairs]]]
 puts $summary [format "%-28s%14d" "clock gate drivers" $gate_drivers]
-puts $summary [format "%-28s%14d" "leaf drivers sized" $leaves_sized]
-puts $summary [format "%-28s%14d" "gates moved earlier" $gates_moved]
-puts $summary [format "%-28s%14d" "early leaves delayed" $skew_leaves]
-puts $summary [format "%-28s%14d" "early leaf delay cells" $skew_cells]
-foreach row $trim_rows {
-  lassign $row round latest threshold leaves
-  puts $summary [format "%-28s%14s" "trim round $round" [format "%.3f %.3f %d" $latest $threshold $leaves]]
-}
-foreach row $checkpoints {
-  lassign $row step early late
-  puts $summary [format "%-28s%14s" $step [format "%.3f %.3f %.3f" $early $late [expr {$late - $early}]]]
-}
 puts $summary [format "%-28s%14d" "design repair cells" [expr {$after_design - $before}]]
 puts $summary [format "%-28s%14d" "setup repair cells" [expr {$after_setup - $after_design}]]
 puts $summary [format "%-28s%14d" "hold repair cells" [expr {$after_hold - $after_setup}]]

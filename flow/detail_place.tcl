@@ -20,9 +20,9 @@ estimate_parasitics -placement
 
 # scan_en and test_mode are constants in the functional mode, and
 # repair_design leaves a constant net unbuffered. Both are freed until the
-# trees stand. The scan_en tree is built here and then judged by
-# repair_design like any other net; test_mode, constant in every mode and
-# on 30 pins, is left to repair_design.
+# trees stand. With the clock plan the scan_en tree is built here and then
+# judged by repair_design like any other net; test_mode, constant in every
+# mode and on 30 pins, is left to repair_design.
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 
@@ -33,7 +33,10 @@ set cells_before [llength [$block getInsts]]
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 set port_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 
-source flow/scan_enable_tree.tcl
+set tree_buffers {}
+if {$clock_plan} {
+  source flow/scan_enable_tree.tcl
+}
 
 repair_design
 set_case_analysis 0 $test_ports

@@ -4,7 +4,7 @@
 
 source flow/settings.tcl
 source flow/routing.tcl
-source flow/clocks.tcl
+source flow/[expr {$clock_plan ? "clocks_plan" : "clocks"}].tcl
 source flow/spread.tcl
 set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "8_route"}]
 set target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "9_eco"}]
@@ -50,7 +50,7 @@ proc net_pins {net} {
 
 set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set connections [dict create]
 foreach net [$block getNets] {
@@ -237,7 +237,9 @@ puts [exec cat $reports/macro_clocks.rpt]
 
 # One delay cell a leaf a round, measured again on the next extraction, so
 # that no leaf passes the latest register and the cells stay few
-set register_skew(per_round) 1
+if {$clock_plan} {
+  set register_skew(per_round) 1
+}
 lassign [trim_early_leaves] latest_register skew_threshold skew_leaves skew_cells
 lassign [balance_aclk] aclk_gap aclk_change aclk_expected
 
@@ -260,12 +262,13 @@ repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 set wns_repaired [worst_slack -max]
 set hold_repaired [worst_slack -min]
 
-# Only new and resized cells may move in legalization. A resized strong
-# clock cell is FIRM from the tree stage and is freed for it.
+# Only new, resized and moved cells may move in legalization. A macro
+# clock buffer moves with its tap. A resized strong clock cell is FIRM from
+# the tree stage and is freed for it.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }

@@ -37,11 +37,13 @@ foreach run $runs {
 }
 
 # Decap cells draw leakage only
-set decap_cells [get_cells -quiet -filter "ref_name =~ sg13g2_decap_*" *]
-if {[llength $decap_cells] == 0} {
-  error "the final netlist holds no decap cells"
+if {$clock_plan} {
+  set decap_cells [get_cells -quiet -filter "ref_name =~ sg13g2_decap_*" *]
+  if {[llength $decap_cells] == 0} {
+    error "the final netlist holds no decap cells"
+  }
+  report_power -digits 6 -instances $decap_cells > $power_dir/power_decaps.rpt
 }
-report_power -digits 6 -instances $decap_cells > $power_dir/power_decaps.rpt
 
 # ============================================================================
 # Every bank busy

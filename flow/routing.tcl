@@ -13,8 +13,8 @@ set diode   sg13g2_antennanp
 # detailed routing, and remove_fillers takes out every kind.
 set row_fill {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 proc fill_rows {} {
-  global row_fill
-  filler_placement $row_fill
+  global row_fill fillers clock_plan
+  filler_placement [expr {$clock_plan ? $row_fill : $fillers}]
   global_connect
 }
 

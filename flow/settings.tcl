@@ -7,6 +7,11 @@
 # ============================================================================
 
 set design_name   rosella
+
+# The clock plan of release 1.2 (designed clock network, scan enable tree,
+# decap cells) runs with CLOCK_PLAN=1. Without it the flow is release
+# 1.1's, which main keeps buildable until the plan meets its targets.
+set clock_plan    [expr {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) eq "1"}]
 set design_dir    [expr {[info exists ::env(DESIGN_DIR)] ? $::env(DESIGN_DIR) : "build/rosella"}]
 set threads       [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 set sdc_func      [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/func.sdc"}]
@@ -313,7 +318,11 @@ proc read_stage_corners {odb} {
 # after global route (run hold-1). The tree stage estimates clock wire on
 # the same layers, so that its stage delays hold once routed.
 proc routing_layers {} {
-  global signal_layer_min signal_layer_max clock_layer_min clock_layer_max
+  global signal_layer_min signal_layer_max clock_layer_min clock_layer_max clock_plan
+  if {!$clock_plan} {
+    set_routing_layers -signal $signal_layer_min-$signal_layer_max
+    return
+  }
   set_routing_layers -signal $signal_layer_min-$signal_layer_max \
     -clock $clock_layer_min-$clock_layer_max
   set_wire_rc -clock -layers [list $clock_layer_min $clock_layer_max]
