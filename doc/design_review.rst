@@ -249,3 +249,12 @@ a sg13g2_buf_4 with eight clock pins and 100 um of wire reads 0.074 to
 |        | tracks are free in each 49.14 um,    |          |                                          |                                |
 |        | not 112.                             |          |                                          |                                |
 +--------+--------------------------------------+----------+------------------------------------------+--------------------------------+
+
+C6 and C8 are closed by the global routes of run clock-1 and trial-23, which
+overflowed on no layer with the clock nets above the leaves on Metal4 and
+Metal5. C1 to C5 and C7 stay open. trial-23, the first routed run of the
+plan, read a mean insertion of 3.100 ns and a skew of 0.785 ns on its
+extraction before the ECO rounds, because the tree stage estimated the
+branch nets at about half their routed capacitance (run record, section
+3), so C1's concern stands for the present tree. Its final hold cells,
+clock power and advance after the ECO rounds were not yet read.

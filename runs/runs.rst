@@ -52,6 +52,8 @@ keep-out).
    cap-2     c88f3f3  ECO round 4   +0.185    0            +0.035 0          n/r   1.75 mm2, 52% release-1.1.rst
    ecorep-1  c88f3f3  ECO round 3   +0.199    0            +0.035 0          0     1.75 mm2, 52% release-1.1.rst
    scan-en-1 6e15d1b  clock tree    +0.010    0            +0.080 n/r        n/r   1.75 mm2, 52% scan-en-1.rst
+   clock-1   5ae87eb  clock tree    +0.051    0            +0.080 0          n/r   1.75 mm2, 52% clock-1.rst
+   trial-23  5ae87eb  route         +0.002    0            +0.051 0          0     1.75 mm2, 52% trial-23.rst
    ========= ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -140,6 +142,14 @@ scan-en-1 took release 1.1's global placement through the placement and
 clock tree stages at four threads, with the scan enable tree built by the
 placement stage on top of commit 6e15d1b; its row gives the clock tree
 stage's figures.
+clock-1 is eight tree-stage attempts of the clock plan, attempts 1 to 7 on
+release 1.1's placement and attempt 8 on trial-23's; its row gives attempt
+8 on placement parasitics, and attempt 4's global route overflowed on no
+layer. trial-23 is the first full run of the clock plan at twelve threads
+from an empty build folder; its row gives the route stage (repair after
+global route, 0 router markers). Its routed clock check missed the plan's
+insertion and skew targets (3.100 and 0.785 ns), and the run was still in
+its ECO rounds when the session's records were written.
 mutants-1 is no flow run: sign-off's design, bench, coverage and mutant
 checks at commit db412d4, after the release, with the monitor run's new
 counter check (control mutants 85.0%, ``runs/mutants-1.rst``).

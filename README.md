@@ -18,6 +18,25 @@ the two lane buffers in the east, under the TopMetal1 and TopMetal2 grid.
 
 ## Status
 
+Release 1.1 (below) is the signed-off release, and `make signoff` on main
+builds it. Release 1.2, a designed clock network, is in progress: its flow
+is on main behind `CLOCK_PLAN=1` (`make signoff CLOCK_PLAN=1`), with the
+clock plan in the specification, section 9.5, its review in
+`doc/design_review.rst`, section 3, a `scan_en` tree built by the
+placement stage (specification, section 8.1.1) and decap cells ahead of
+the fill. Eight tree-stage attempts (`runs/clock-1.rst`) brought the tree
+to a register mean of 2.443 ns and a spread of 0.417 ns on placement
+parasitics with 338 delay cells, 16% less clock power than release 1.1's
+tree on the same estimate, and 1,087 hold cells after the tree stage
+(release 1.1: 1,760). The first full run, trial-23 at commit 5ae87eb
+(`runs/trial-23.rst`), routed with 0 markers and 181,054 decap cells, but
+its clock check on the routed extraction read a mean insertion of
+3.100 ns and a skew of 0.785 ns against the plan's 2.6 and 0.45 ns: the
+tree stage had estimated the branch nets at about half their routed
+capacitance. Its ECO rounds, sign-off, own checks and power had not run
+when these figures were written. Release 1.2 is therefore not made, and
+the plan's targets are open (listed below).
+
 Release 1.1 is one `make signoff SIGNOFF_ARGS=--record THREADS=12` from an
 empty build folder at commit 67d3db2 (`runs/release-1.1.rst`): **SIGNOFF
 PASS** with every own check passing in the same run, and `signoff run
@@ -147,10 +166,31 @@ Closed:
   corner and the SDC of each mode (each corner's Liberty written in a
   session of its own).
 
-Open (none of them fails a check; `tb/pending` is empty):
+Open (none of them fails a check of `make signoff` on main; `tb/pending`
+is empty):
 
-- Setup in the scan capture mode is below release 1.0's at the slow and
-  typical corners: +13.426 ns against +13.508 ns and +17.250 ns against
+- Main's default `make signoff` was not run again after the clock plan
+  went behind `CLOCK_PLAN=1`. Its tree stage and ECO clock procedures
+  (`flow/cts.tcl`, `flow/clocks.tcl`) equal release 1.1's byte for byte,
+  and the other flow changes act only under `CLOCK_PLAN=1` or add report
+  lines and the hold-cell report.
+
+- Release 1.2's clock plan (`CLOCK_PLAN=1`) misses its targets on its
+  first routed run, trial-23: `clk` insertion 3.100 ns (target 2.6),
+  skew 0.785 ns (0.45), `aclk` against `clk` -0.662 ns (0.1) and macro
+  advance 0.453 to 1.016 ns (0.45 to 0.75) on the extraction before the
+  ECO rounds, with 1,237 hold cells after the route stage against a
+  target of 1,200 in the final netlist. The causes are in
+  `runs/trial-23.rst`, section 3: branch nets estimated at the
+  platform's Metal4 and Metal5 values (0.17 and 0.09 fF/um) read
+  0.18 fF/um and 2.1 ohm/um once routed, two root delay buffers of the
+  tree builder take 0.43 ns, and the port buffer 0.25 ns. The clock
+  power at the workload, the final hold cells by cause, DRC and LVS
+  with the decap cells, the decaps' leakage and the capture setup with
+  the new `scan_en` tree are not yet measured on a routed run.
+
+- Setup in the scan capture mode (release 1.1) is below release 1.0's at
+  the slow and typical corners: +13.426 ns against +13.508 ns and +17.250 ns against
   +17.308 ns, so "no loss of setup or hold" holds in func and shift at
   every corner and for hold everywhere, but not in capture. The worst
   capture path in both runs is the `scan_en` input through the
@@ -164,13 +204,15 @@ Open (none of them fails a check; `tb/pending` is empty):
   sg13g2_buf_4 read +15.823 ns in capture and +0.185 / +0.035 ns in func
   on its own extraction (attempt 2, `runs/release-1.1.rst`, section 5);
   it is not in the flow or the release, so no `tb/pending` row was
-  added. The flow's fix belongs in the placement stage, where the tree
-  is built, and needs a release run of its own.
+  added. The placement stage of the clock plan now builds a `scan_en`
+  tree with every pin within 0.5 ns, which read +16.276 ns of capture
+  setup at the slow corner after the tree stage (run scan-en-1); it
+  comes with release 1.2.
 - The register skew is 0.854 ns against 0.631 ns in release 1.0 (limit
   0.97 ns), and the latest register 3.938 ns against 3.855 ns.
-- The clock layer change that takes the route-stage hold repair back to
-  about 210 cells on both earlier trees (clock nets on Metal4 and Metal5)
-  was tried to global route only and is not in the flow.
+- The clock layer change (clock nets above the leaves on Metal4 and
+  Metal5) is in the clock plan's flow; trial-23's route stage added 150
+  hold cells with it. It is not in release 1.1's flow.
 - Five mutants that survived release 1.0's sign-off draw change no
   behaviour that the specification defines at the ports, so no test can
   catch them; they stay as survivors with their reasons in
@@ -210,6 +252,8 @@ global placement, early sign-off on the placed database and the layout
 check. `make bench` runs the testbench alone, `make place` the flow through
 the trial global route. `make signoff` builds every stage and the views,
 runs sign-off in full and then the project's own checks (scan shift,
-four-state, layout, clock, macro probes and `make power`). `build/` is best made a link to a folder outside
+four-state, layout, clock, hold cells by stage and cause, macro probes and
+`make power`). `CLOCK_PLAN=1` on any of them builds release 1.2's clock
+plan in place of release 1.1's tree. `build/` is best made a link to a folder outside
 the checkout; every stage reruns only when the content of its inputs
 changes.
