@@ -12,7 +12,7 @@ clock-1: the clock network at the tree stage
 Every attempt ran the tree stage (``flow/cts.tcl``) alone on a placed
 database, at two to four threads, and read its figures on placement
 parasitics at the slow corner. Attempts 1 to 7 started from release 1.1's
-``5_detail_place.odb``, attempt 8 from the placement of run trial-23,
+``5_detail_place.odb``, attempts 8 and 9 from the placement of run trial-23,
 which carries the new ``scan_en`` tree and is otherwise alike. Attempt 4
 also ran the route stage up to its repair after global route
 (``ROUTE_STOP=repaired``). The probes before attempt 1 ran the tree
@@ -59,6 +59,9 @@ the macros left out, after the stage's repair.
            registers on mixed nets split off, margin
            0.10 ns
    8       As 7, margin 0.05 ns                          338        0.417   2.443  1,003   +0.051
+   9       As 8, clock wire at the platform's clock      3,106      0.417   3.488  1,955   -0.000
+           values, sg13g2_buf_16 branches, no root
+           delay buffers
    ======= ============================================= ========== ======= ====== ======= ======
 
 Attempt 1 padded leaves by an assumed 0.10 ns a cell without reading the
@@ -92,6 +95,14 @@ keep the clock power within reach of the target. On placement parasitics
 the clock group read 27.0 mW in attempt 7 and 25.7 mW in attempt 4, against
 30.8 mW for release 1.1's tree.
 
+Attempt 9 followed trial-23 (section 5). There the routed branch nets
+read about twice the capacitance that the tree stage had estimated on
+Metal4 and Metal5, close to the platform's clock values (2.49 ohm/um,
+0.145 fF/um). With those values, sg13g2_buf_16 branch buffers and no
+delay buffers at the root, the built tree read 3.03 to 3.83 ns before the
+balance, and padding to 0.40 ns took 3,106 cells. On a realistic estimate
+the present tree and trunk cannot meet the 2.6 ns insertion target.
+
 4. Global route
 ===============
 
@@ -111,4 +122,7 @@ hold cells (release 1.1: 280).
 ==========
 
 No attempt was routed in detail or extracted here. The routed figures of
-the flow are those of run trial-23.
+the flow are those of run trial-23, which routed attempt 8's tree and read
+a mean insertion of 3.100 ns and a skew of 0.785 ns on its extraction
+before the ECO rounds. Attempt 9 ran on trial-23's placement at two
+threads beside it.

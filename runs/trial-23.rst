@@ -118,10 +118,13 @@ run. The build folder is kept for the next session.
 5. Next attempt
 ===============
 
-The next attempt of the clock plan estimates the clock wire at the
-extraction's 0.18 fF/um and about 2 ohm/um (``set_wire_rc -clock``), so
-that the builder sizes and spaces the branches for their routed load,
-keeps the root free of the builder's delay buffers (gated branches
-balanced by the gate moves and leaf padding instead), and balances
-``aclk`` on the routed estimate. Each is to be judged at the tree stage
-and at global route before the next full run.
+Run clock-1, attempt 9, rebuilt the tree on trial-23's placement with the
+clock wire at the platform's clock values (2.49 ohm/um, 0.145 fF/um, close
+to the extraction), sg13g2_buf_16 branches and no delay buffers at the
+root. It read 3.03 to 3.83 ns before the balance, so on a realistic
+estimate the present trunk and branches cannot reach 2.6 ns. The wire's
+resistance has to come down: wider branch and trunk nets (a non-default
+rule at twice the width), or a trunk on TopMetal1 and TopMetal2 between
+the power straps, each judged at the tree stage on a matching estimate
+and at global route before the next full run. The ``aclk`` balance and the
+macro taps then follow the routed estimate.
