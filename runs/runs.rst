@@ -148,8 +148,8 @@ release 1.1's placement and attempt 8 on trial-23's; its row gives attempt
 layer. trial-23 is the first full run of the clock plan at twelve threads
 from an empty build folder; its row gives the route stage (repair after
 global route, 0 router markers). Its routed clock check missed the plan's
-insertion and skew targets (3.100 and 0.785 ns), and the run was still in
-its ECO rounds when the session's records were written.
+insertion and skew targets (3.100 and 0.785 ns), and the run was stopped
+in its first ECO round.
 mutants-1 is no flow run: sign-off's design, bench, coverage and mutant
 checks at commit db412d4, after the release, with the monitor run's new
 counter check (control mutants 85.0%, ``runs/mutants-1.rst``).

@@ -109,11 +109,13 @@ the tree's.
 4. State at the end of the session
 ==================================
 
-The first ECO round was running when the session's results were written
-down. Sign-off, the own checks and ``make power`` had not run, so the
-clock power, the final hold count, DRC and LVS with the decap cells and
-the capture-mode setup with the new ``scan_en`` tree are not known for this
-run. The build folder is kept for the next session.
+The run was stopped in its first ECO round, whose detailed route had
+reached 0 violations and which was in its third routing pass after two
+antenna rounds (29 antenna nets and 64 diodes, then one and one). Sign-off,
+the own checks and ``make power`` did not run, so the clock power, the
+final hold count, DRC and LVS with the decap cells and the capture-mode
+setup with the new ``scan_en`` tree are not known for this run. The build
+folder is kept for the next session.
 
 5. Next attempt
 ===============

@@ -33,8 +33,8 @@ tree on the same estimate, and 1,087 hold cells after the tree stage
 its clock check on the routed extraction read a mean insertion of
 3.100 ns and a skew of 0.785 ns against the plan's 2.6 and 0.45 ns: the
 tree stage had estimated the branch nets at about half their routed
-capacitance. Its ECO rounds, sign-off, own checks and power had not run
-when these figures were written. Release 1.2 is therefore not made, and
+capacitance. It was stopped in its first ECO round, before sign-off, the
+own checks and power. Release 1.2 is therefore not made, and
 the plan's targets are open (listed below).
 
 Release 1.1 is one `make signoff SIGNOFF_ARGS=--record THREADS=12` from an
