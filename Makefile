@@ -370,24 +370,31 @@ xstate_check:
 # Sign-off
 # ============================================================================
 
-# The whole run: every layout stage, the hand-off views, sign-off in every
-# mode and corner, and the project's own checks. Every part runs after an
-# earlier one fails, so that one run lists all misses. The own checks run
-# beside sign-off, which keeps its output in a log of its own and prints it
-# at the end. SIGNOFF_ARGS=--record writes the run's figures to
-# runs/signoff.csv.
+# The whole run: every layout stage, the hand-off views, the project's own
+# checks and sign-off in every mode and corner. Every part runs after an
+# earlier one fails, so that one run lists all misses. Sign-off runs after
+# the own checks, alone and at SIGNOFF_JOBS jobs: with the decap cells its
+# DRC decks take up to 8.3 GB each and its largest step 13 GB, so beside
+# the own checks at twelve jobs it ran out of the machine's 47 GB. The
+# machine's free memory is logged every minute while it runs.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
 SIGNOFF_LOG  := build/signoff-run.log
+MEMORY_LOG   := build/signoff-memory.log
 
 .PHONY: signoff own_checks
 signoff:
 	status=0
 	$(MAKE) views || status=1
-	signoff run signoff/rosella.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 &
-	run=$$!
 	$(MAKE) own_checks || status=1
-	wait $$run || status=1
+	while sleep 60; do echo "$$(date +%H:%M) $$(free -m | awk '/^Mem:/ {print $$3, $$7}')"; done > $(MEMORY_LOG) &
+	logger=$$!
+	signoff run signoff/rosella.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 || status=1
+	kill $$logger
 	cat $(SIGNOFF_LOG)
+	echo "least available memory (time, MB used, MB available), from $(MEMORY_LOG):"
+	sort -k3 -n $(MEMORY_LOG) | head -1
 	exit $$status
 
 own_checks:
