@@ -494,8 +494,13 @@ Reads go first. Each lane feed issues up to two reads a cycle into a small
 buffer, which keeps a lane at one byte a cycle when the two lanes meet in one
 bank. Writes wait in a two-chunk queue and take any bank that no read uses in
 that cycle. A full queue holds the write pipeline and, behind it,
-``din_ready``. The capacity run must show at least 205 MB/s over two lanes,
-that is under 0.5% of cycles lost to bank meetings and flag writes.
+``din_ready``.
+
+The capacity run offers a four-byte word on every cycle, in random line order
+under the sender rules, on eight lines with R = 16, N from 2R + 20 to 255 and
+any legal I and D, with ``dout_ready`` held high, and counts the bytes of whole
+codewords through the lanes once the interleavers have filled. It must show at
+least 205 MB/s over two lanes, that is under 0.5% of the lanes' cycles lost.
 
 A flag write goes to both copies with a one-bit mask and has priority over
 look-ups. A look-up that meets a flag write waits one cycle, and the lane's
