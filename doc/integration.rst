@@ -325,12 +325,10 @@ in a chain of TAPs.
 The memory BIST tests all 14 macros with March C- through the TAP. It is run
 as follows.
 
-#. Write 0 to ``LINE_ENABLE`` and let the framer take the remaining output. A
-   line held by the input flow control cannot drain under the BIST hold, so
-   lines must be disabled first.
+#. Write 0 to ``LINE_ENABLE`` and let the framer take the remaining output.
 #. Load MBIST_CONTROL and shift in a 1. Update-DR starts the request.
-#. Load MBIST_STATUS and poll it. Running rises at once, and done follows
-   about 20,500 ``clk`` cycles (0.2 ms) after the core has become idle.
+#. Load MBIST_STATUS and poll it. Running rises at once, and done is set
+   20,493 ``clk`` cycles (0.2 ms) after the engine first finds the core idle.
 #. Read fail and the per-macro fail bits from the same register.
 #. Assert ``rst_n`` for at least 16 ``clk`` cycles, then write the settings
    and enable the lines again.

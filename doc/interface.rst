@@ -122,7 +122,7 @@ Bits    Field      Meaning
 1:0     count      Valid bytes minus 1, from ``din_data[7:0]`` upward
 2       sos        The word's first byte holds the first bit of a DMT symbol
 5:3     sos_bit    Bit offset 0 to 7 of that first bit within the byte
-                   (0 when the byte starts the symbol)
+                   (0 when the byte starts the symbol), valid with ``sos``
 13:6    phase      Interleaved stream position of the word's first byte
                    modulo N, valid with ``sos``
 ======  =========  ===========================================================
@@ -130,8 +130,8 @@ Bits    Field      Meaning
 ``din_ready`` falls for any of the following.
 
 * The core is in reset or held for BIST.
-* The word queue is full. The block writes at most ``min(I, 4)`` bytes of a
-  line a cycle, and words of lines with I < 4 hold the port for more than one
+* The word queue is full. The block writes at most ``min(N, 4)`` bytes of a
+  line a cycle, and words of lines with N < 4 hold the port for more than one
   cycle.
 * The flow-control rule of the Rosella-INP specification, Section 4.5, holds
   back the word at the head of the queue. The port is shared, and all lines
@@ -213,8 +213,12 @@ following rules apply to all accesses.
   single ``aclk`` cycles, whether or not valid is high, and stay low while an
   address or data beat waits to be served. ``s_axi_bvalid`` and
   ``s_axi_rvalid`` stay high until their ready.
-* One access is served at a time. When a write and a read are both waiting in
-  the same cycle, the write is performed first and the read follows it.
+* One access is served at a time. An access waits from its last address or
+  data transfer until it is served. When a write and a read are both waiting
+  in the same cycle, the write is performed first and the read follows it.
+* A write acts in the core in one ``clk`` cycle after its address and data
+  transfers and before ``s_axi_bvalid`` rises. Tones and bytes transferred in
+  between may fall on either side of it.
 * A read with SLVERR returns 0. A write with SLVERR changes nothing.
 
 An access is answered with SLVERR in these cases and no others.
@@ -422,8 +426,8 @@ below. Where the table says the order is free, either outcome is correct.
 | Lines enabled in one write               | Checked in ascending order, each against the lines enabled |
 |                                          | before it, including those of the same write.              |
 +------------------------------------------+------------------------------------------------------------+
-| BIST start in mid traffic                | The core is held until idle, then the run starts. Lines    |
-|                                          | must be disabled first (specification, Section 8.2).       |
+| BIST start in mid traffic                | The core is held until it is idle, then the run starts     |
+|                                          | (specification, Section 8.2).                              |
 +------------------------------------------+------------------------------------------------------------+
 | BIST request while a run is in progress  | Ignored.                                                   |
 +------------------------------------------+------------------------------------------------------------+

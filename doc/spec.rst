@@ -162,6 +162,9 @@ in reset, ``tone_ready`` and ``din_ready`` are low, ``dout_valid`` is low, and
 each AXI4-Lite access is answered with SLVERR. The AXI4-Lite channels
 themselves keep running and lose no transfer.
 
+A BIST start request pending in the TAP is kept through ``rst_n`` and starts a
+run once the core leaves reset.
+
 The core leaves reset on the second ``clk`` rising edge that samples ``rst_n``
 high and takes register requests one cycle later. An access presented in the
 first ``aclk`` cycle after ``rst_n`` rises reaches the core after that point
@@ -175,7 +178,10 @@ Settings, counters and traffic are untouched. While it is asserted,
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low and
 ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A request already passed to the
 core completes there, including a line enable, and its response is dropped. A
-new request is issued only after the core has cleared its answer to the old
+request has been passed to the core when its last address or data transfer
+came two or more ``aclk`` edges before the first edge that samples
+``aresetn`` low. A later one is dropped, and one that waits behind another
+access may go either way. A new request is issued only after the core has cleared its answer to the old
 one, which keeps a late answer from reaching the wrong access. The readies
 rise again on the third ``aclk`` edge that samples ``aresetn`` high. An access
 presented in the first cycle after the reset waits for them and is then
@@ -777,8 +783,10 @@ parallel, at the ``clk`` rate.
 
 The background is all zeros or all ones. The engine makes one pass for port A
 and one for port B of the two-port buffers, and the single-port macros are
-tested in both. Smaller macros sit out the upper part of each element. A run
-takes about 20,500 ``clk`` cycles (0.2 ms) once the core is idle.
+tested in both. Smaller macros sit out the upper part of each element. Done
+is set 20,493 ``clk`` cycles (0.2 ms) after the engine first finds the core
+idle, that is one wait cycle, four entry cycles, 2 x 10,240 march cycles and
+eight exit cycles.
 
 A start request is set through the TAP and crosses to ``clk`` by ``sync_2ff``
 as a level, which the TAP clears once the engine reports it running. A
