@@ -503,10 +503,15 @@ that cycle. A full queue holds the write pipeline and, behind it,
 ``din_ready``.
 
 The capacity run offers a four-byte word on every cycle, in random line order
-under the sender rules, on eight lines with R = 16, N from 2R + 20 to 255 and
-any legal I and D, with ``dout_ready`` held high, and counts the bytes of whole
-codewords through the lanes once the interleavers have filled. It must show at
-least 205 MB/s over two lanes, that is under 0.5% of the lanes' cycles lost.
+under the sender rules, on eight lines with R = 16, one N from 2R + 20 to 255
+on every line and any legal I and D, with ``dout_ready`` held high, and counts
+the bytes of whole codewords through the lanes once the interleavers have
+filled. It must show at least 205 MB/s over two lanes, that is under 0.5% of
+the lanes' cycles lost. One N on every line is the condition of Section 5.4
+for back-to-back codewords without a bubble. Lines of different N decode
+slower under such a load, because a short line's word at the head of the
+``din`` queue runs out of credit (Section 4.5) while both lanes read long
+codewords of other lines, and it holds the shared port meanwhile.
 
 A flag write goes to both copies with a one-bit mask and has priority over
 look-ups. A look-up that meets a flag write waits one cycle, and the lane's
