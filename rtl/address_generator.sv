@@ -320,6 +320,7 @@ module address_generator
     logic [13:0] region_base;
     logic [9:0]  row_step;
     logic [13:0] span;                 // N + W
+    logic [14:0] reach;                // span and the credit beyond it
     logic [2:0]  limit;
     logic [4:0][10:0] block_times;     // k * I
     logic [4:0][7:0]  branch_step;     // k * D^-1 mod I
@@ -725,8 +726,7 @@ module address_generator
       work_after.count     = (word.sos_bit == 3'd0) ? 7'd0 : 7'h7F;
       work_after.capture   = 1'b1;
       work_after.remaining = 15'(first_codeword) + 15'(work_setup.span);
-      work_after.credit    = 16'(first_codeword) + 16'(work_setup.span) + 16'(work_setup.length) +
-                             work_return;
+      work_after.credit    = 16'(first_codeword) + 16'(work_setup.reach) + work_return;
     end else if (fire) begin
       work_after.residue  = byte_residue[step];
       work_after.branch   = byte_branch[step];
@@ -774,6 +774,8 @@ module address_generator
     result.region_base        = line_config[line].region_base;
     result.row_step           = constants[line].row_step;
     result.span               = 14'(result.length) + 14'(depth - 7'd1) * 14'(block - 8'd1);
+    result.reach              = 15'(result.span) + 15'(result.length) +
+                                (constants[line].extended ? 15'(result.length) : 15'd0);
     result.limit              = (result.length < 8'd4) ? 3'(result.length) : 3'd4;
     for (int k = 0; k < 5; k++) begin
       logic [10:0] branch_product;
@@ -927,6 +929,7 @@ module address_generator
   logic [9:0]       feed_read_row    [LANES][2];
   logic [1:0]       feed_read_lane   [LANES][2];
   logic [BANKS-1:0] feed_read_target [LANES][2];
+  logic             feed_read_share  [LANES];
   logic             feed_read_grant  [LANES][2];
   logic [7:0]       feed_return_byte [LANES][2];
 
@@ -939,6 +942,7 @@ module address_generator
     .read_row     (feed_read_row),
     .read_lane    (feed_read_lane),
     .read_target  (feed_read_target),
+    .read_share   (feed_read_share),
     .read_grant   (feed_read_grant),
     .return_byte  (feed_return_byte),
     .write_push   (stage3_valid),
@@ -1050,12 +1054,19 @@ module address_generator
     candidate.start_before_origin = start_before_origin[scan_line];
   end
 
+  // A codeword goes to the ready feed with the fewest bytes left to walk,
+  // which is the one that starts it first, and to the lower feed on a tie.
+  logic [8:0] feed_backlog [LANES];
+
   always_comb begin
+    logic [8:0] least;
     feed_take = '0;
-    for (int k = LANES - 1; k >= 0; k--)
-      if (feed_ready[k]) begin
+    least     = '1;
+    for (int k = 0; k < LANES; k++)
+      if (feed_ready[k] && (feed_take == '0 || feed_backlog[k] < least)) begin
         feed_take    = '0;
         feed_take[k] = 1'b1;
+        least        = feed_backlog[k];
       end
   end
 
@@ -1105,10 +1116,40 @@ module address_generator
     end
   end
 
+  // While every feed is full, an offer of a line with two codewords stored
+  // is kept in place of the next scanned one. Such a line is at or near its
+  // credit limit and may hold din_ready, so it gets the first free slot.
+  // The kept offer stays valid, because only its own hand-out, a start or a
+  // disable can change the line's hand-out state.
+  logic                 offer_urgent;
+  logic                 offer_keep;
+  logic                 handed_valid;
+  logic [LINE_BITS-1:0] handed_line;
+  logic                 scan_fresh;
+
+  assign offer_keep = offer_valid && offer_urgent && !handout && !hold &&
+                      enabled[offer.line] && !started[offer.line];
+
+  // A kept offer can be handed out in any cycle, also the one in which the
+  // probe forms the last symbol of its line for the next check. That check
+  // is dropped, because the probe read the start of the codeword that left.
+  assign scan_fresh = !(handed_valid && handed_line == scan_line);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      handed_valid <= 1'b0;
+      handed_line  <= '0;
+    end else begin
+      handed_valid <= handout;
+      handed_line  <= offer.line;
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       scan_line              <= '0;
       offer_valid            <= 1'b0;
+      offer_urgent           <= 1'b0;
       offer                  <= '0;
       offer_row_step         <= '0;
       offer_column_depth     <= '0;
@@ -1116,14 +1157,17 @@ module address_generator
       offer_codeword_bits    <= '0;
       offer_codeword_symbols <= '0;
     end else begin
-      scan_line              <= scan_line + LINE_BITS'(1);
-      offer_valid            <= scan_eligible && !drained && !(hold && storage_idle);
-      offer                  <= candidate;
-      offer_row_step         <= constants[scan_line].row_step;
-      offer_column_depth     <= constants[scan_line].column_depth;
-      offer_symbol_bits      <= line_config[scan_line].symbol_bits;
-      offer_codeword_bits    <= constants[scan_line].codeword_bits;
-      offer_codeword_symbols <= constants[scan_line].codeword_symbols;
+      scan_line <= scan_line + LINE_BITS'(1);
+      if (!offer_keep) begin
+        offer_valid            <= scan_eligible && scan_fresh && !drained && !(hold && storage_idle);
+        offer_urgent           <= stored[scan_line] >= 4'd2;
+        offer                  <= candidate;
+        offer_row_step         <= constants[scan_line].row_step;
+        offer_column_depth     <= constants[scan_line].column_depth;
+        offer_symbol_bits      <= line_config[scan_line].symbol_bits;
+        offer_codeword_bits    <= constants[scan_line].codeword_bits;
+        offer_codeword_symbols <= constants[scan_line].codeword_symbols;
+      end
     end
   end
 
@@ -1295,6 +1339,7 @@ module address_generator
       .read_row           (feed_read_row[k]),
       .read_lane          (feed_read_lane[k]),
       .read_target        (feed_read_target[k]),
+      .read_share         (feed_read_share[k]),
       .read_grant         (feed_read_grant[k]),
       .return_byte        (feed_return_byte[k]),
       .read_done_valid    (done_valid[k]),
@@ -1314,6 +1359,7 @@ module address_generator
       .lane_sequence      (lane_in_sequence[k]),
       .lane_n             (lane_in_n[k]),
       .lane_r             (lane_in_r[k]),
+      .backlog            (feed_backlog[k]),
       .idle               (feed_idle[k])
     );
   end

@@ -27,6 +27,7 @@ package ag_pkg;
     logic [15:0] codeword_bits;       // 8N mod L
     logic [11:0] last_symbols;        // (8(N + W) - 1) div L
     logic [15:0] last_bits;           // (8(N + W) - 1) mod L
+    logic        extended;            // region holds the extended reach
   } line_constants_t;
 
   // ==========================================================================

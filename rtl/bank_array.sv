@@ -17,6 +17,7 @@ module bank_array
   input  logic [9:0]            read_row    [LANES][2],
   input  logic [1:0]            read_lane   [LANES][2],
   input  logic [BANKS-1:0]      read_target [LANES][2],
+  input  logic                  read_share  [LANES],
   output logic                  read_grant  [LANES][2],
   output logic [7:0]            return_byte  [LANES][2],
 
@@ -47,13 +48,17 @@ module bank_array
 
   // Port 0 of every lane is ranked ahead of any port 1, and the first lane
   // alternates each cycle. Port 1 goes only behind its own port 0 to keep
-  // each lane's reads in order.
+  // each lane's reads in order. A port 1 in the word of its own port 0
+  // shares that access and returns a second byte of the word, so that a
+  // line with I = 1 can still read two bytes a cycle from one bank.
   logic                first_lane;
   logic [BANKS-1:0]    read_taken;
   logic [BANKS-1:0]    read_select;
   logic [9:0]          read_address [BANKS];
   logic [OWNER_BITS-1:0]  read_owner   [BANKS];
   logic [1:0]          read_byte    [BANKS];
+  logic [BANKS-1:0]    read_second;
+  logic [1:0]          read_second_byte [BANKS];
 
   // Both rankings are worked out in full and the alternating bit only picks
   // one at the end, so its fanout stays off the ranking logic.
@@ -61,15 +66,19 @@ module bank_array
   logic [9:0]             ranked_address [2][BANKS];
   logic [OWNER_BITS-1:0]  ranked_owner   [2][BANKS];
   logic [1:0]             ranked_byte    [2][BANKS];
+  logic [BANKS-1:0]       ranked_second  [2];
+  logic [1:0]             ranked_second_byte [2][BANKS];
   logic                   ranked_grant   [2][LANES][2];
 
   always_comb begin
     for (int order = 0; order < 2; order++) begin
-      ranked_taken[order] = '0;
+      ranked_taken[order]  = '0;
+      ranked_second[order] = '0;
       for (int b = 0; b < BANKS; b++) begin
-        ranked_address[order][b] = '0;
-        ranked_owner[order][b]   = '0;
-        ranked_byte[order][b]    = '0;
+        ranked_address[order][b]     = '0;
+        ranked_owner[order][b]       = '0;
+        ranked_byte[order][b]        = '0;
+        ranked_second_byte[order][b] = '0;
       end
       for (int k = 0; k < LANES; k++) begin
         ranked_grant[order][k][0] = 1'b0;
@@ -80,8 +89,12 @@ module bank_array
         int lane;
         port = rank / LANES;
         lane = (rank % LANES + order) % LANES;
-        if (read_valid[lane][port] && !ranked_taken[order][read_bank[lane][port]] &&
-            (port == 0 || ranked_grant[order][lane][0])) begin
+        if (port == 1 && read_valid[lane][1] && read_share[lane] && ranked_grant[order][lane][0]) begin
+          ranked_grant[order][lane][1]                    = 1'b1;
+          ranked_second[order][read_bank[lane][1]]        = 1'b1;
+          ranked_second_byte[order][read_bank[lane][1]]   = read_lane[lane][1];
+        end else if (read_valid[lane][port] && !ranked_taken[order][read_bank[lane][port]] &&
+                     (port == 0 || ranked_grant[order][lane][0])) begin
           ranked_grant[order][lane][port]              = 1'b1;
           ranked_taken[order][read_bank[lane][port]]   = 1'b1;
           ranked_address[order][read_bank[lane][port]] = read_row[lane][port];
@@ -93,11 +106,13 @@ module bank_array
   end
 
   always_comb begin
-    read_taken = first_lane ? ranked_taken[1] : ranked_taken[0];
+    read_taken  = first_lane ? ranked_taken[1] : ranked_taken[0];
+    read_second = first_lane ? ranked_second[1] : ranked_second[0];
     for (int b = 0; b < BANKS; b++) begin
-      read_address[b] = first_lane ? ranked_address[1][b] : ranked_address[0][b];
-      read_owner[b]   = first_lane ? ranked_owner[1][b] : ranked_owner[0][b];
-      read_byte[b]    = first_lane ? ranked_byte[1][b] : ranked_byte[0][b];
+      read_address[b]     = first_lane ? ranked_address[1][b] : ranked_address[0][b];
+      read_owner[b]       = first_lane ? ranked_owner[1][b] : ranked_owner[0][b];
+      read_byte[b]        = first_lane ? ranked_byte[1][b] : ranked_byte[0][b];
+      read_second_byte[b] = first_lane ? ranked_second_byte[1][b] : ranked_second_byte[0][b];
     end
     for (int k = 0; k < LANES; k++) begin
       read_grant[k][0] = first_lane ? ranked_grant[1][k][0] : ranked_grant[0][k][0];
@@ -294,6 +309,12 @@ module bank_array
   logic [BANKS-1:0]      held_valid;
   logic [OWNER_BITS-1:0] held_owner   [BANKS];
   logic [1:0]            held_byte    [BANKS];
+  logic [BANKS-1:0]      driven_second;
+  logic [BANKS-1:0]      issued_second;
+  logic [BANKS-1:0]      held_second;
+  logic [1:0]            driven_second_byte [BANKS];
+  logic [1:0]            issued_second_byte [BANKS];
+  logic [1:0]            held_second_byte   [BANKS];
 
   // The macro inputs come straight from registers, which leaves the whole
   // cycle for the wire from the arbiter to the bank strips.
@@ -350,28 +371,40 @@ module bank_array
   // Owner pipeline beside the read registers
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      driven_valid <= '0;
-      issued_valid <= '0;
-      held_valid   <= '0;
+      driven_valid  <= '0;
+      issued_valid  <= '0;
+      held_valid    <= '0;
+      driven_second <= '0;
+      issued_second <= '0;
+      held_second   <= '0;
       for (int b = 0; b < BANKS; b++) begin
-        driven_owner[b] <= '0;
-        driven_byte[b]  <= '0;
-        issued_owner[b] <= '0;
-        issued_byte[b]  <= '0;
-        held_owner[b]   <= '0;
-        held_byte[b]    <= '0;
+        driven_owner[b]       <= '0;
+        driven_byte[b]        <= '0;
+        issued_owner[b]       <= '0;
+        issued_byte[b]        <= '0;
+        held_owner[b]         <= '0;
+        held_byte[b]          <= '0;
+        driven_second_byte[b] <= '0;
+        issued_second_byte[b] <= '0;
+        held_second_byte[b]   <= '0;
       end
     end else begin
-      driven_valid <= read_select;
-      issued_valid <= driven_valid;
-      held_valid   <= issued_valid;
+      driven_valid  <= read_select;
+      issued_valid  <= driven_valid;
+      held_valid    <= issued_valid;
+      driven_second <= read_second;
+      issued_second <= driven_second;
+      held_second   <= issued_second;
       for (int b = 0; b < BANKS; b++) begin
-        driven_owner[b] <= read_owner[b];
-        driven_byte[b]  <= read_byte[b];
-        issued_owner[b] <= driven_owner[b];
-        issued_byte[b]  <= driven_byte[b];
-        held_owner[b]   <= issued_owner[b];
-        held_byte[b]    <= issued_byte[b];
+        driven_owner[b]       <= read_owner[b];
+        driven_byte[b]        <= read_byte[b];
+        issued_owner[b]       <= driven_owner[b];
+        issued_byte[b]        <= driven_byte[b];
+        held_owner[b]         <= issued_owner[b];
+        held_byte[b]          <= issued_byte[b];
+        driven_second_byte[b] <= read_second_byte[b];
+        issued_second_byte[b] <= driven_second_byte[b];
+        held_second_byte[b]   <= issued_second_byte[b];
       end
     end
   end
@@ -385,9 +418,10 @@ module bank_array
       for (int port = 0; port < 2; port++) begin
         return_byte[k][port]  = '0;
         for (int b = 0; b < BANKS; b++) begin
-          if (held_valid[b] && held_owner[b] == OWNER_BITS'(k * 2 + port)) begin
-            return_byte[k][port]  = return_byte[k][port] | bank_data[b][8*held_byte[b] +: 8];
-          end
+          if (held_valid[b] && held_owner[b] == OWNER_BITS'(k * 2 + port))
+            return_byte[k][port] = return_byte[k][port] | bank_data[b][8*held_byte[b] +: 8];
+          if (port == 1 && held_second[b] && held_owner[b] == OWNER_BITS'(k * 2))
+            return_byte[k][1] = return_byte[k][1] | bank_data[b][8*held_second_byte[b] +: 8];
         end
       end
     end

@@ -23,6 +23,7 @@ module lane_feed
   output logic [9:0]            read_row     [2],
   output logic [1:0]            read_lane    [2],
   output logic [BANKS-1:0]      read_target  [2],
+  output logic                  read_share,
   input  logic                  read_grant   [2],
   input  logic [7:0]            return_byte  [2],
   output logic                  read_done_valid,
@@ -47,6 +48,7 @@ module lane_feed
   output logic [7:0]            lane_n,
   output logic [4:0]            lane_r,
 
+  output logic [8:0]            backlog,
   output logic                  idle
 );
 
@@ -282,6 +284,18 @@ module lane_feed
     end
   end
 
+  // Bytes still to walk in both slots
+  logic descriptor_take;
+
+  assign descriptor_take = descriptor_valid && descriptor_ready;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      backlog <= '0;
+    else
+      backlog <= backlog + (descriptor_take ? 9'(line_length[descriptor.line]) : 9'd0) - 9'(emit);
+  end
+
   // ==========================================================================
   // Address stage
   // ==========================================================================
@@ -342,6 +356,7 @@ module lane_feed
   logic [1:0]       request_lane   [2];
   logic             request_last   [2];
   logic [BANKS-1:0] request_target [2];
+  logic             request_share;
 
   assign issue_next = issue + 3'd1;
 
@@ -353,6 +368,7 @@ module lane_feed
       read_lane[port]   = request_lane[port];
       read_target[port] = request_target[port];
     end
+    read_share = request_share;
   end
 
   // Fetch state after this cycle
@@ -403,6 +419,7 @@ module lane_feed
   logic [3:0] ahead_bank  [4];
   logic [9:0] ahead_row   [4];
   logic [1:0] ahead_lane  [4];
+  logic [2:0] ahead_pair;
   logic [1:0] advance;
 
   always_comb begin
@@ -417,6 +434,8 @@ module lane_feed
       ahead_row[a]   = row_next[e];
       ahead_lane[a]  = lane_next[e];
     end
+    for (int a = 0; a < 3; a++)
+      ahead_pair[a] = ahead_bank[a] == ahead_bank[a + 1] && ahead_row[a] == ahead_row[a + 1];
     if (read_valid[0] && read_grant[0])
       advance = (read_valid[1] && read_grant[1]) ? 2'd2 : 2'd1;
     else
@@ -433,6 +452,7 @@ module lane_feed
         request_last[port]   <= 1'b0;
         request_target[port] <= '0;
       end
+      request_share <= 1'b0;
     end else begin
       logic request [2];
       request[0] = ahead_ready[advance];
@@ -441,6 +461,7 @@ module lane_feed
         request_valid[port]  <= request[port];
         request_target[port] <= request[port] ? BANKS'(1) << ahead_bank[advance + 2'(port)] : '0;
       end
+      request_share <= request[1] && ahead_pair[advance];
       for (int port = 0; port < 2; port++) begin
         request_bank[port] <= ahead_bank[advance + 2'(port)];
         request_row[port]  <= ahead_row[advance + 2'(port)];

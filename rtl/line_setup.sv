@@ -43,6 +43,9 @@ module line_setup
   logic [6:0]           depth_quotient;
   logic [6:0]           depth_residue;
   logic [9:0]           column_depth;
+  logic [9:0]           minimum_depth;
+  logic [9:0]           extended_depth;
+  logic                 extended;
   logic [14:0]          end_quotient;
   logic [7:0]           end_residue;
   logic [9:0]           end_row;
@@ -90,6 +93,10 @@ module line_setup
   assign depth_d  = settings.depth;
   assign symbol_l = settings.symbol_bits;
 
+  logic [8:0]  columns;
+
+  assign columns = (9'(block_i) + 9'd1) >> 1;
+
   logic [16:0] next_dividend;
   logic [15:0] next_divisor;
 
@@ -99,25 +106,30 @@ module line_setup
     case (division)
       4'd0: next_dividend = 17'(depth_d);
       4'd1: next_dividend = 17'(product) + 17'(length_n) * 17'd4 - 17'd2;
-      4'd2: next_dividend = 17'(product) + 17'(length_n) * 17'd2 - 17'd1;
+      4'd2: next_dividend = 17'(product) + 17'(length_n) * 17'd6 - 17'd2;
       4'd3: begin
+        next_dividend = 17'(settings.region_size) * 17'd4;
+        next_divisor  = 16'(columns);
+      end
+      4'd4: next_dividend = 17'(product) + 17'(length_n) * (extended ? 17'd3 : 17'd2) - 17'd1;
+      4'd5: begin
         next_dividend = 17'(end_quotient);
         next_divisor  = 16'(column_depth);
       end
-      4'd4: next_dividend = 17'(length_n);
-      4'd5: begin
+      4'd6: next_dividend = 17'(length_n);
+      4'd7: begin
         next_dividend = 17'(rows_per_codeword);
         next_divisor  = 16'(column_depth);
       end
-      4'd6: begin
+      4'd8: begin
         next_dividend = 17'(depth_d) * 17'd8;
         next_divisor  = symbol_l;
       end
-      4'd7: begin
+      4'd9: begin
         next_dividend = (17'(product) - 17'd1) * 17'd8;
         next_divisor  = symbol_l;
       end
-      4'd8: begin
+      4'd10: begin
         next_dividend = 17'(length_n) * 17'd8;
         next_divisor  = symbol_l;
       end
@@ -144,18 +156,30 @@ module line_setup
   logic [13:0] minimum_region;
   logic [14:0] region_end;
   logic [17:0] span_bytes;
+  logic [17:0] extended_span_bytes;
+  logic        extended_over_span;
   logic [26:0] span_limit;
   logic [14:0] other_end;
   logic [14:0] own_end;
-  logic [8:0]  columns;
 
   assign minimum_region = 14'((columns_product + 18'd3) >> 2);
   assign region_end     = 15'(settings.region_base) + 15'(settings.region_size);
   assign span_bytes     = (18'(length_n) * 18'd2 + 18'(product)) * 18'd8;
   assign span_limit     = (27'(symbol_l) << 11) - (27'(symbol_l) << 3);
+
+  // The extended reach keeps a byte N input bytes longer, so its flags must
+  // stay in the history that much longer too.
+  assign extended_span_bytes = (18'(length_n) * 18'd3 + 18'(product)) * 18'd8;
+  assign extended_over_span  = 27'(extended_span_bytes) > span_limit;
+
+  // With I = 1 the one column holds 4N + 1 bytes for a life of 2N - 1, so
+  // the extended reach fits in it as it is. Its extended depth of 6N + 1
+  // would not fit the 10-bit depth either.
+  logic single_column;
+
+  assign single_column = block_i == 8'd1;
   assign other_end      = 15'(config_in[other].region_base) + 15'(config_in[other].region_size);
   assign own_end        = region_end;
-  assign columns        = (9'(block_i) + 9'd1) >> 1;
 
   // The checks on the settings alone are registered through the overlap
   // scan, whose cycles leave their operands unchanged. Only the overlap and
@@ -212,6 +236,9 @@ module line_setup
       depth_quotient    <= '0;
       depth_residue     <= '0;
       column_depth      <= '0;
+      minimum_depth     <= '0;
+      extended_depth    <= '0;
+      extended          <= 1'b0;
       end_quotient      <= '0;
       end_residue       <= '0;
       end_row           <= '0;
@@ -279,26 +306,32 @@ module line_setup
                 depth_quotient <= 7'(quotient);
                 depth_residue  <= 7'(remainder);
               end
-              4'd1: column_depth <= 10'(quotient + 17'd3);
-              4'd2: begin
+              4'd1: minimum_depth  <= 10'(quotient + 17'd3);
+              4'd2: extended_depth <= 10'(quotient + 17'd3);
+              4'd3: begin
+                extended     <= (single_column || quotient >= 17'(extended_depth)) && !extended_over_span;
+                column_depth <= (!single_column && quotient >= 17'(extended_depth) && !extended_over_span) ?
+                                extended_depth : minimum_depth;
+              end
+              4'd4: begin
                 end_quotient <= 15'(quotient);
                 end_residue  <= 8'(remainder);
               end
-              4'd3: end_row <= 10'(remainder);
-              4'd4: begin
+              4'd5: end_row <= 10'(remainder);
+              4'd6: begin
                 rows_per_codeword <= 8'(quotient);
                 length_residue    <= 8'(remainder);
               end
-              4'd5: row_step <= 10'(remainder);
-              4'd6: begin
+              4'd7: row_step <= 10'(remainder);
+              4'd8: begin
                 branch_symbols <= 4'(quotient);
                 branch_bits    <= 16'(remainder);
               end
-              4'd7: begin
+              4'd9: begin
                 wrap_quotient  <= 12'(quotient);
                 wrap_remainder <= 16'(remainder);
               end
-              4'd8: begin
+              4'd10: begin
                 codeword_symbols <= 5'(quotient);
                 codeword_bits    <= 16'(remainder);
               end
@@ -313,7 +346,7 @@ module line_setup
 
         SEARCH: begin
           if (!search_active) begin
-            columns_product <= 18'(columns) * 18'(column_depth);
+            columns_product <= 18'(columns) * 18'(minimum_depth);
             other           <= '0;
             overlap         <= 1'b0;
             state           <= OVERLAP;
@@ -443,6 +476,7 @@ module line_setup
           constants[x].codeword_bits      <= codeword_bits;
           constants[x].last_symbols       <= last_symbols;
           constants[x].last_bits          <= last_bits;
+          constants[x].extended           <= extended;
         end
       end
     end
