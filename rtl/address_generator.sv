@@ -92,8 +92,9 @@ module address_generator
   // The enables are registered once here and these copies are used inside,
   // which takes the wire from the register block off the write and swap
   // logic. Every effect of an enable comes one cycle later. The raw enable
-  // only feeds the head word's stale flag, as the next value of its register,
-  // and line busy, so that busy never drops early.
+  // and start feed only the head word's stale flag, as the next value of its
+  // register, and the raw enable also feeds line busy, so that busy never
+  // drops early.
   logic [LINES-1:0] enabled;
   logic [LINES-1:0] started;
 
@@ -244,12 +245,15 @@ module address_generator
   // A head word is stale when its line is off or was enabled again since the
   // word arrived. The flag is registered with the head word from the next
   // enables and epochs, and comes out of reset set because no line is on.
+  // The raw start marks the head stale in the internal start cycle too,
+  // while the epoch still holds its old value, so that no word of the last
+  // session is written in that cycle.
   always_comb begin
     logic [LINES-1:0] epoch_next;
     epoch_next      = epoch ^ started;
-    stale_kept      = !line_enable[word_kept.line] ||
+    stale_kept      = !line_enable[word_kept.line] || line_start[word_kept.line] ||
                       word_kept.epoch != epoch_next[word_kept.line];
-    stale_after_pop = !line_enable[word_after_pop.line] ||
+    stale_after_pop = !line_enable[word_after_pop.line] || line_start[word_after_pop.line] ||
                       word_after_pop.epoch != epoch_next[word_after_pop.line];
   end
 
@@ -813,7 +817,7 @@ module address_generator
     head_line    = queue_pop ? word_after_pop.line : word_kept.line;
     behind_line  = queue_pop ? line_after_pop : line_kept;
     working_line = swap ? load_line : work_line;
-    working      = swap || work_valid;
+    working      = swap || (work_valid && !started[work_line]);
     match_ahead  = working && working_line == head_line;
     load_line_ahead = (queue_count_next >= 3'd2 && match_ahead) ? behind_line : head_line;
   end
@@ -878,6 +882,8 @@ module address_generator
           line_state[l].credit <= line_state[l].credit + length;
         end
       end
+      // A start of the working line drops the copy, so that the line's next
+      // word swaps it in again with the settings of the new session.
       if (swap) begin
         work_valid <= 1'b1;
         work_line  <= load_line;
@@ -885,6 +891,8 @@ module address_generator
         work_setup <= load_setup;
       end else begin
         work <= work_after;
+        if (started[work_line])
+          work_valid <= 1'b0;
       end
     end
   end
@@ -992,7 +1000,10 @@ module address_generator
 
   // One line is examined a cycle and handed out in the next. The line's
   // state cannot change between its check and its hand-out, because the scan
-  // returns to it only after seven other lines.
+  // returns to it only after seven other lines. A line in its start cycle is
+  // passed over, since the start clears its counts only at the end of that
+  // cycle. A line with eight codewords between hand-out and output waits, so
+  // that the 3-bit sequence numbers in flight differ at the output arbiter.
   logic [LINE_BITS-1:0] scan_line;
   logic                 offer_valid;
   codeword_t            offer;
@@ -1025,8 +1036,9 @@ module address_generator
   assign last_symbol      = (last_sum >= 17'(line_config[probe_line].symbol_bits)) ?
                             last_symbol_high : last_symbol_low;
   assign flag_missing  = 1'((flags_written[scan_line] - 12'd1 - probe_last_symbol) >> 11);
-  assign scan_eligible = enabled[scan_line] && origin[scan_line] && probe_origin &&
-                         stored[scan_line] != 4'd0 && !flag_missing &&
+  assign scan_eligible = enabled[scan_line] && !started[scan_line] && origin[scan_line] &&
+                         probe_origin && stored[scan_line] != 4'd0 && !flag_missing &&
+                         outstanding[scan_line] < 5'd8 &&
                          !(offer_valid && handout && offer.line == scan_line);
 
   always_ff @(posedge clk or negedge reset_n) begin
