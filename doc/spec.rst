@@ -459,19 +459,24 @@ with other lines.
 4.6 Hand-out
 ============
 
-Codeword ``c`` may go to a lane only when two conditions hold.
+Codeword ``c`` may go to a lane only when three conditions hold.
 
 * All its bytes are stored, that is the input of the line has passed
   ``m_max(c)``.
 * The flags up to ``s_max(c)``, the ``s_hi`` of ``m_max(c)``, have been
   written.
+* Fewer than eight codewords of the line have been handed out and not yet
+  reported as sent by the output arbiter.
 
 The second condition is design review finding R1. A line with D = 1 and 1,020
 bytes a symbol completes a codeword about 19,000 cycles before the symbol's
 last tone, and a codeword handed over at once would read the flag slot of
 symbol ``s - 2048``. The address generator counts the written flags of each
 line to check it. Codewords of one line are handed out in order with a 3-bit
-sequence number, which travels with the codeword to the output arbiter.
+sequence number, which travels with the codeword to the output arbiter. The
+third condition keeps the sequence numbers of a line's codewords in flight
+distinct for every N, because the feeds and buffers of two lanes can hold
+more than eight short codewords of one line.
 
 4.7 Flag history span
 =====================
@@ -518,6 +523,12 @@ it is busy its settings cannot be written, it cannot be enabled again, and no
 other line can be enabled into a region that overlaps it. This settles case 4
 of the second review, in which a line re-enabled or a region reused while a
 lane still read the old codeword overwrote its bytes.
+
+Once the line is no longer busy it can be enabled again, with the same or new
+settings. The new session aligns afresh (Section 4.2) and runs on its own
+settings from its first byte. No codeword of the last session is handed out
+in it, and its sequence numbers start again from 0. The counters carry over,
+because an enable does not clear them (Rosella-INP interface, Section 4.7).
 
 =========================
 5 Reed-Solomon lane
