@@ -10,7 +10,7 @@ module rosella_tb;
   // Case file layout
   // ==========================================================================
 
-  localparam int CASE_DEPTH   = 1 << 18;
+  localparam int CASE_DEPTH   = 1 << 19;
   localparam int HEADER_WORDS = 16;
 
   localparam int DEP_NONE      = 0;
@@ -428,6 +428,8 @@ module rosella_tb;
   longint measure_start_held;
   longint measure_start_idle;
   longint measure_start_waiting;
+  bit     decode_measured;
+  real    decode_lowest;
 
   function automatic bit entry_optional(input int line, input int index);
     return case_memory[expect_base + expect_start[line] + index][51];
@@ -696,8 +698,12 @@ module rosella_tb;
     $display("din held by the block %0d cycles, din idle %0d cycles, dout held by the bench %0d cycles",
              din_held_cycles - measure_start_held, din_idle_cycles - measure_start_idle,
              dout_waiting_cycles - measure_start_waiting);
+    // The decode figure is the lowest of the run's windows, given at its end
     case (measure_kind)
-      1: $display("FIGURE decode_mbps %0.2f", decode_mbps);
+      1: begin
+        if (!decode_measured || decode_mbps < decode_lowest) decode_lowest = decode_mbps;
+        decode_measured = 1;
+      end
       2: $display("FIGURE line_mbps %0.2f", accepted_mbps < delivered_mbps ? accepted_mbps : delivered_mbps);
       3: $display("FIGURE bank_accesses_per_cycle %0.3f", accesses);
       default: ;
@@ -1226,6 +1232,7 @@ module rosella_tb;
     if (fault_bank >= 0) bist_fault_run();
     $display("%0d codewords, %0d words checked, %0d bytes accepted in %0d cycles",
              codewords_delivered, mandatory_received, din_bytes_accepted, cycle);
+    if (decode_measured) $display("FIGURE decode_mbps %0.2f", decode_lowest);
     if (flag_probe_bound)
       $display("%0d flag writes, at most %0d cycles after the last tone (limit %0d)",
                flag_writes, flag_latency_worst, FLAG_LATENCY_LIMIT);
@@ -1291,6 +1298,8 @@ module rosella_tb;
     codewords_delivered      = 0;
     measuring          = 0;
     measure_end_seen   = 0;
+    decode_measured    = 0;
+    decode_lowest      = 0;
     din_held_cycles    = 0;
     din_idle_cycles    = 0;
     dout_waiting_cycles = 0;

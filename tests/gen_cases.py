@@ -214,6 +214,11 @@ class Transmitter:
         self.tone_symbol += 1
 
     def emit_bytes(self, pace=None, before_last_word=None):
+        for _ in self.symbol_words(pace, before_last_word):
+            pass
+
+    def symbol_words(self, pace=None, before_last_word=None):
+        """Words of the next symbol, one at each step."""
         k = self.symbol
         first = self.symbol_start_bit(k)
         end_byte = self.symbol_start_bit(k + 1) // 8
@@ -239,8 +244,21 @@ class Transmitter:
                 self.sos_history.append(index)
             sos = False
             p += size
-        self.position = end_byte
-        self.symbol += 1
+            if p == end_byte:
+                self.position = end_byte
+                self.symbol += 1
+            yield index
+
+    def word_stream(self):
+        """Words of the following symbols, with the tones of each symbol
+        sent as soon as the symbol before it has begun."""
+        if self.tone_symbol == self.symbol:
+            self.emit_tones()
+        while True:
+            for number, index in enumerate(self.symbol_words()):
+                if number == 0:
+                    self.emit_tones()
+                yield index
 
     @property
     def tone_last_index(self):
@@ -466,6 +484,21 @@ class Case:
             sender.emit_symbol(pace=sender_pace, before_last=before_last)
             emitted[sender.line] += 1
 
+    def run_random_order(self, senders, until_bytes):
+        """Emit words of several lines in random line order. Returns the
+        number of words sent when the first line ran out."""
+        streams = {sender.line: sender.word_stream() for sender in senders}
+        active = list(senders)
+        first_done = None
+        while active:
+            sender = self.rng.choice(active)
+            next(streams[sender.line])
+            if sender.position >= until_bytes[sender.line]:
+                active.remove(sender)
+                if first_done is None:
+                    first_done = len(self.words)
+        return first_done
+
     def end(self, quiet=300):
         self.step(OP_END, data=quiet)
 
@@ -660,32 +693,87 @@ def run_workload():
     return case
 
 
-def run_capacity():
-    case = Case("capacity", 12)
-    case.watchdog = 150_000
-    flag_floor(case)
+def capacity_settings(rng, n, block_lengths=None, depths=range(1, 17)):
+    while True:
+        if block_lengths is None:
+            i = rng.choice([x for x in range(1, n + 1) if n % x == 0])
+        else:
+            i = rng.choice(block_lengths)
+        d = rng.choice([x for x in depths if gcd(x, i) == 1])
+        bits = 8 * n * rng.choice((1, 2)) + rng.randrange(-12, 13)
+        line_settings = line_settings_of(n, 16, i, d, bits, 0)
+        if model.enable_check(line_settings, []) == 0:
+            return n, 16, i, d, bits
 
-    # Lines with I of at least 4 take four bytes a cycle on din, so the input
-    # can outrun both lanes and the flow-control rule holds it back. Lines
-    # without interleaving would limit it to one byte a cycle.
-    configs = pack_regions([(255, 16, 5, 2, 8 * 96), (255, 16, 15, 2, 8 * 96),
-                            (255, 16, 17, 2, 8 * 96), (255, 16, 51, 2, 8 * 96),
-                            (255, 16, 85, 2, 8 * 96), (255, 16, 255, 2, 8 * 96),
-                            (255, 16, 5, 3, 8 * 96), (255, 16, 15, 4, 8 * 96)])
-    flagged = lambda k: k % 17 == 5
-    senders = start_lines(case, configs, flagged=flagged, impulse_rate=0.05, error_rate=0.01,
-                          tones_per_symbol=1)
-    case.set_enables(0xFF)
-    case.check("capacity")
-    case.run_streams(senders, until_bytes={line: 255 * 60 for line in range(8)})
-    count = case.history_counts()
-    case.step(OP_MEASURE, data=FIGURE_DECODE, argument=1,
-              wait=dependency(DEP_EXPECT, case.line_words(7, 3)(), 7))
-    case.step(OP_MEASURE, argument=2,
-              wait=dependency(DEP_EXPECT, case.line_words(7, count[7] - 2)(), 7))
+
+def capacity_phase(case, label, plans, window_bytes):
+    if case.transmitters:
+        case.core_reset(16)
+    flag_floor(case)
+    configs = pack_regions(plans)
+    for line, line_settings in enumerate(configs):
+        case.configure_line(line, line_settings)
+        if line in case.transmitters:
+            case.transmitters[line].configure(line_settings)
+        else:
+            case.transmitter(line, line_settings, flagged=lambda k: k % 17 == 5, impulse_rate=0.05,
+                             error_rate=0.01, tones_per_symbol=case.rng.choice((1, 2)))
+    senders = [case.transmitters[line] for line in range(8)]
+    before = case.history_counts()
+    case.barrier_din_any = case.set_enables(0xFF)
+    case.check(label)
+
+    # Alignment in line order. The word queue can hold a start of symbol
+    # long after it crossed the port, so every symbol end and every
+    # aligning word here waits until the words before it have been taken.
+    for sender in senders:
+        if sender.tone_symbol > sender.symbol:
+            sender.emit_bytes()
+    case.sync()
+    case.barrier_tone_any = case.wait(100)
+    for sender in senders:
+        sender.emit_tones()
+    case.sync(words=0)
+    case.barrier_din_any = case.wait(32)
+    for sender in senders:
+        sender.emit_bytes()
+    case.sync()
+    case.barrier_tone_any = case.wait(100)
+    fill = {line: line_settings.codeword_length * 3 + model.interleaver_span(line_settings.block_length,
+                                                                            line_settings.depth)
+            for line, line_settings in enumerate(configs)}
+    first_done = case.run_random_order(senders, {line: senders[line].position + fill[line] + window_bytes
+                                                 for line in range(8)})
+
+    # Window from the fourth codeword of every line to the end of full input
+    for line in range(8):
+        case.step(OP_WAIT, wait=dependency(DEP_EXPECT, case.line_words(line, before[line] + 4)(), line))
+    case.step(OP_MEASURE, data=FIGURE_DECODE, argument=1)
+    case.step(OP_MEASURE, argument=2, wait=dependency(DEP_DIN, first_done - 400))
+    case.sync()
     case.drain()
     for line in range(8):
         case.read(model.ADDRESS_LINE_FIRST + model.LINE_STRIDE * line + model.OFFSET_CODEWORD_COUNT)
+
+
+def run_capacity():
+    case = Case("capacity", 12)
+    case.watchdog = 500_000
+    rng = case.rng
+    window_bytes = 22_000
+
+    # Long codewords over every kind of interleaver
+    plans = [capacity_settings(rng, 255, [i]) for i in (5, 15, 17, 51, 85, 255, 15, 51)]
+    capacity_phase(case, "long", plans, window_bytes)
+
+    # Short codewords, half of them without interleaving
+    plans = [capacity_settings(rng, 52, [1], [1]) if line % 2 else capacity_settings(rng, 52, [13], [3])
+             for line in range(8)]
+    capacity_phase(case, "short", plans, window_bytes)
+    plans = [capacity_settings(rng, 52, [1], [1]) for _ in range(8)]
+    capacity_phase(case, "direct", plans, window_bytes)
+    plans = [capacity_settings(rng, 52, [13], [3]) for _ in range(8)]
+    capacity_phase(case, "block13", plans, window_bytes)
     case.end()
     return case
 
