@@ -340,6 +340,7 @@ module address_generator
   // Credit return
   logic [LINE_BITS-1:0] return_line;
   logic                 return_valid_line;
+  logic [7:0]           return_amount;
 
   // Hand-out state
   logic [LINES-1:0]  origin;
@@ -353,6 +354,8 @@ module address_generator
   logic [4:0]        outstanding     [LINES];
   logic [2:0]        oldest_sequence [LINES];
   logic [7:0]        read_finished   [LINES];
+  logic [3:0]        parts_read      [LINES];
+  logic [3:0]        parts_returned  [LINES];
 
   // ==========================================================================
   // Write stage 0: byte positions from the working line state
@@ -477,7 +480,7 @@ module address_generator
   logic [15:0] work_return;
 
   assign work_return = (return_valid_line && work_valid && return_line == work_line) ?
-                       16'(work_setup.length) : 16'd0;
+                       16'(return_amount) : 16'd0;
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
@@ -876,7 +879,7 @@ module address_generator
         logic [15:0] length;
         returned = return_valid_line && return_line == LINE_BITS'(l) &&
                    !(work_valid && work_line == LINE_BITS'(l));
-        length   = 16'(line_config[l].codeword_length);
+        length   = 16'(return_amount);
         if (parked_valid && parked_line == LINE_BITS'(l)) begin
           line_state[l]        <= parked;
           line_state[l].credit <= parked.credit + (returned ? length : 16'd0);
@@ -1002,9 +1005,9 @@ module address_generator
   // Hand-out
   // ==========================================================================
 
-  // One line is examined a cycle and handed out in the next. The line's
-  // state cannot change between its check and its hand-out, because the scan
-  // returns to it only after seven other lines. A line in its start cycle is
+  // One line is examined a cycle and offered in the next. The line's state
+  // cannot change between its check and its hand-out, because only its own
+  // hand-out, a start or a disable changes it. A line in its start cycle is
   // passed over, since the start clears its counts only at the end of that
   // cycle. A line with eight codewords between hand-out and output waits, so
   // that the 3-bit sequence numbers in flight differ at the output arbiter.
@@ -1068,18 +1071,39 @@ module address_generator
 
   // A codeword goes to the ready feed with the fewest bytes left to walk,
   // which is the one that starts it first, and to the lower feed on a tie.
-  logic [8:0] feed_backlog [LANES];
+  // A feed that holds a codeword of the same line takes it first, and no
+  // other feed takes it while that codeword waits in a second slot. The
+  // other lane would otherwise decode it alongside and then hold it at the
+  // output arbiter until the earlier one has left.
+  logic [8:0]           feed_backlog       [LANES];
+  logic                 feed_current_valid [LANES];
+  logic [LINE_BITS-1:0] feed_current_line  [LANES];
+  logic                 feed_queued_valid  [LANES];
+  logic [LINE_BITS-1:0] feed_queued_line   [LANES];
+  logic [LANES-1:0]     feed_allowed;
 
   always_comb begin
     logic [8:0] least;
+    logic       same;
+    for (int k = 0; k < LANES; k++) begin
+      feed_allowed[k] = feed_ready[k];
+      for (int j = 0; j < LANES; j++)
+        if (j != k && feed_queued_valid[j] && feed_queued_line[j] == offer.line)
+          feed_allowed[k] = 1'b0;
+    end
     feed_take = '0;
     least     = '1;
-    for (int k = 0; k < LANES; k++)
-      if (feed_ready[k] && (feed_take == '0 || feed_backlog[k] < least)) begin
+    same      = 1'b0;
+    for (int k = 0; k < LANES; k++) begin
+      logic mine;
+      mine = feed_current_valid[k] && feed_current_line[k] == offer.line;
+      if (feed_allowed[k] && !same && (mine || feed_take == '0 || feed_backlog[k] < least)) begin
         feed_take    = '0;
         feed_take[k] = 1'b1;
         least        = feed_backlog[k];
+        same         = mine;
       end
+    end
   end
 
   // Hold stops only new input. Hand-out goes on, so that a word waiting for
@@ -1098,7 +1122,7 @@ module address_generator
   end
 
   assign handout = offer_valid && !drained && enabled[offer.line] && !started[offer.line] &&
-                   feed_ready != '0;
+                   feed_allowed != '0;
 
   // Start of the line's following codeword, taken at the hand-out from the
   // offered codeword
@@ -1131,8 +1155,6 @@ module address_generator
   // While every feed is full, an offer of a line with two codewords stored
   // is kept in place of the next scanned one. Such a line is at or near its
   // credit limit and may hold din_ready, so it gets the first free slot.
-  // The kept offer stays valid, because only its own hand-out, a start or a
-  // disable can change the line's hand-out state.
   logic                 offer_urgent;
   logic                 offer_keep;
   logic                 handed_valid;
@@ -1140,7 +1162,8 @@ module address_generator
   logic                 scan_fresh;
 
   assign offer_keep = offer_valid && offer_urgent && !handout && !hold &&
-                      enabled[offer.line] && !started[offer.line];
+                      enabled[offer.line] && !started[offer.line] &&
+                      !(feed_ready != '0 && feed_allowed == '0);
 
   // A kept offer can be handed out in any cycle, also the one in which the
   // probe forms the last symbol of its line for the next check. That check
@@ -1265,21 +1288,42 @@ module address_generator
   // ==========================================================================
 
   logic                 done_valid    [LANES];
+  logic                 part_valid    [LANES];
   logic [LINE_BITS-1:0] done_line     [LANES];
   logic [2:0]           done_sequence [LANES];
 
-  // One line returns credit a cycle, the lowest whose oldest codeword is read.
-  // A line that the next swap may load waits unless it is the working line,
+  // A line's oldest codeword returns its credit in parts of 16 bytes as
+  // they are read, and the rest when it has been read whole. Reads run in
+  // byte order, so every unread byte then lies as far behind as the input
+  // has been let on. Parts read of a later codeword are not counted, and
+  // that codeword returns them with its rest.
+  logic       whole_ready [LINES];
+  logic       part_ready  [LINES];
+  logic [7:0] line_return [LINES];
+
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      whole_ready[l] = read_finished[l][oldest_sequence[l]];
+      part_ready[l]  = parts_read[l] != 4'd0;
+      line_return[l] = whole_ready[l] ? line_config[l].codeword_length - {parts_returned[l], 4'd0} :
+                                        8'd16;
+    end
+  end
+
+  // One line returns credit a cycle, the lowest with a part to return. A
+  // line that the next swap may load waits unless it is the working line,
   // so that a return never has to be added on the swap path.
   always_comb begin
     return_valid_line = 1'b0;
     return_line       = '0;
+    return_amount     = '0;
     for (int l = LINES - 1; l >= 0; l--)
-      if (read_finished[l][oldest_sequence[l]] &&
+      if ((whole_ready[l] || part_ready[l]) &&
           ((work_valid && work_line == LINE_BITS'(l)) ||
            (word.line != LINE_BITS'(l) && next_line != LINE_BITS'(l)))) begin
         return_valid_line = 1'b1;
         return_line       = LINE_BITS'(l);
+        return_amount     = line_return[l];
       end
   end
 
@@ -1288,23 +1332,40 @@ module address_generator
       for (int l = 0; l < LINES; l++) begin
         oldest_sequence[l] <= '0;
         read_finished[l]   <= '0;
+        parts_read[l]      <= '0;
+        parts_returned[l]  <= '0;
       end
     end else begin
       for (int l = 0; l < LINES; l++) begin
         logic [7:0] finished;
+        logic [3:0] parts;
         finished = read_finished[l];
+        parts    = parts_read[l];
+        for (int k = 0; k < LANES; k++)
+          if (part_valid[k] && done_line[k] == LINE_BITS'(l) && done_sequence[k] == oldest_sequence[l])
+            parts = parts + 4'd1;
         if (return_valid_line && return_line == LINE_BITS'(l)) begin
-          finished[oldest_sequence[l]] = 1'b0;
-          oldest_sequence[l] <= oldest_sequence[l] + 3'd1;
+          if (whole_ready[l]) begin
+            finished[oldest_sequence[l]] = 1'b0;
+            parts                        = '0;
+            oldest_sequence[l] <= oldest_sequence[l] + 3'd1;
+            parts_returned[l]  <= '0;
+          end else begin
+            parts             = parts - 4'd1;
+            parts_returned[l] <= parts_returned[l] + 4'd1;
+          end
         end
         for (int k = 0; k < LANES; k++)
           if (done_valid[k] && done_line[k] == LINE_BITS'(l))
             finished[done_sequence[k]] = 1'b1;
         if (started[l]) begin
           finished           = '0;
+          parts              = '0;
           oldest_sequence[l] <= '0;
+          parts_returned[l]  <= '0;
         end
         read_finished[l] <= finished;
+        parts_read[l]    <= parts;
       end
     end
   end
@@ -1357,6 +1418,7 @@ module address_generator
       .read_done_valid    (done_valid[k]),
       .read_done_line     (done_line[k]),
       .read_done_sequence (done_sequence[k]),
+      .read_part_valid    (part_valid[k]),
       .lookup_valid       (flag_lookup_valid[k]),
       .lookup_address     (flag_lookup_address[k]),
       .lookup_grant       (flag_lookup_grant[k]),
@@ -1372,6 +1434,10 @@ module address_generator
       .lane_n             (lane_in_n[k]),
       .lane_r             (lane_in_r[k]),
       .backlog            (feed_backlog[k]),
+      .current_valid      (feed_current_valid[k]),
+      .current_line       (feed_current_line[k]),
+      .queued_valid       (feed_queued_valid[k]),
+      .queued_line        (feed_queued_line[k]),
       .idle               (feed_idle[k])
     );
   end

@@ -29,6 +29,7 @@ module lane_feed
   output logic                  read_done_valid,
   output logic [LINE_BITS-1:0]  read_done_line,
   output logic [2:0]            read_done_sequence,
+  output logic                  read_part_valid,
 
   // Flag look-ups
   output logic                  lookup_valid,
@@ -49,6 +50,10 @@ module lane_feed
   output logic [4:0]            lane_r,
 
   output logic [8:0]            backlog,
+  output logic                  current_valid,
+  output logic [LINE_BITS-1:0]  current_line,
+  output logic                  queued_valid,
+  output logic [LINE_BITS-1:0]  queued_line,
   output logic                  idle
 );
 
@@ -63,6 +68,10 @@ module lane_feed
   logic       slot_full [2];
 
   assign descriptor_ready = !(slot_full[0] && slot_full[1]);
+  assign current_valid    = slot_full[0];
+  assign current_line     = slot[0].line;
+  assign queued_valid     = slot_full[1];
+  assign queued_line      = slot[1].line;
 
   // ==========================================================================
   // Walker
@@ -81,6 +90,7 @@ module lane_feed
   logic         before_origin;
   logic [9:0]   cached_word;
   logic         cached_valid;
+  logic [3:0]   part_count;
 
   logic [2:0]   tail;
   logic [3:0]   count;
@@ -197,6 +207,7 @@ module lane_feed
       before_origin   <= 1'b0;
       cached_word     <= '0;
       cached_valid    <= 1'b0;
+      part_count      <= '0;
     end else if (start_idle || start_next) begin
       walking         <= 1'b1;
       settings        <= starting;
@@ -214,10 +225,12 @@ module lane_feed
       first           <= 1'b1;
       before_origin   <= slot[walking].start_before_origin;
       cached_valid    <= 1'b0;
+      part_count      <= '0;
     end else if (emit) begin
       cached_valid <= 1'b1;
       cached_word  <= crosses ? high_word : low_word;
       first        <= 1'b0;
+      part_count   <= part_count + 4'd1;
       remaining    <= remaining - 8'd1;
       symbol       <= next_symbol;
       offset       <= next_offset;
@@ -335,6 +348,7 @@ module lane_feed
   logic [DEPTH-1:0] entry_erasure;
   logic [DEPTH-1:0] entry_first;
   logic [DEPTH-1:0] entry_last;
+  logic [DEPTH-1:0] entry_part;
   logic [DEPTH-1:0] entry_need;
   logic [DEPTH-1:0] entry_cross;
   logic [DEPTH-1:0] entry_straddle;
@@ -355,6 +369,7 @@ module lane_feed
   logic [9:0]       request_row    [2];
   logic [1:0]       request_lane   [2];
   logic             request_last   [2];
+  logic             request_part   [2];
   logic [BANKS-1:0] request_target [2];
   logic             request_share;
 
@@ -375,6 +390,7 @@ module lane_feed
   logic [DEPTH-1:0] present_next;
   logic [DEPTH-1:0] issued_next;
   logic [DEPTH-1:0] last_next;
+  logic [DEPTH-1:0] part_next;
   logic [3:0]       bank_next [DEPTH];
   logic [9:0]       row_next  [DEPTH];
   logic [1:0]       lane_next [DEPTH];
@@ -384,6 +400,7 @@ module lane_feed
     present_next = entry_address_valid;
     issued_next  = entry_issued;
     last_next    = entry_last;
+    part_next    = entry_part;
     bank_next    = entry_bank;
     row_next     = entry_row;
     lane_next    = entry_lane;
@@ -391,6 +408,7 @@ module lane_feed
     if (emit) begin
       issued_next[tail] = 1'b0;
       last_next[tail]   = remaining == 8'd0;
+      part_next[tail]   = part_count == 4'hF && remaining != 8'd0;
     end
     if (stage_valid) begin
       present_next[stage_index] = 1'b1;
@@ -416,6 +434,7 @@ module lane_feed
   // path, because it frees only entries that have already been read.
   logic       ahead_ready [4];
   logic       ahead_last  [4];
+  logic       ahead_part  [4];
   logic [3:0] ahead_bank  [4];
   logic [9:0] ahead_row   [4];
   logic [1:0] ahead_lane  [4];
@@ -430,6 +449,7 @@ module lane_feed
       issued = entry_issued[e] && !(emit && tail == e);
       ahead_ready[a] = present_next[e] && !issued;
       ahead_last[a]  = last_next[e];
+      ahead_part[a]  = part_next[e];
       ahead_bank[a]  = bank_next[e];
       ahead_row[a]   = row_next[e];
       ahead_lane[a]  = lane_next[e];
@@ -450,6 +470,7 @@ module lane_feed
         request_row[port]    <= '0;
         request_lane[port]   <= '0;
         request_last[port]   <= 1'b0;
+        request_part[port]   <= 1'b0;
         request_target[port] <= '0;
       end
       request_share <= 1'b0;
@@ -467,6 +488,7 @@ module lane_feed
         request_row[port]  <= ahead_row[advance + 2'(port)];
         request_lane[port] <= ahead_lane[advance + 2'(port)];
         request_last[port] <= ahead_last[advance + 2'(port)];
+        request_part[port] <= ahead_part[advance + 2'(port)];
       end
     end
   end
@@ -593,6 +615,7 @@ module lane_feed
       entry_erasure       <= '0;
       entry_first         <= '0;
       entry_last          <= '0;
+      entry_part          <= '0;
       entry_need          <= '0;
       entry_cross         <= '0;
       entry_straddle      <= '0;
@@ -615,6 +638,7 @@ module lane_feed
       // Fetch state
       entry_issued <= issued_next;
       entry_last   <= last_next;
+      entry_part   <= part_next;
       issue        <= issue_after;
       for (int e = 0; e < DEPTH; e++) begin
         entry_bank[e] <= bank_next[e];
@@ -679,18 +703,24 @@ module lane_feed
   // ==========================================================================
 
   logic issue_last;
+  logic issue_part;
 
   assign issue_last         = (read_valid[0] && read_grant[0] && request_last[0]) ||
                               (read_valid[1] && read_grant[1] && request_last[1]);
-  // The read-done event is registered, which returns the credit a cycle
-  // later but keeps the grant off the line counters.
+  assign issue_part         = (read_valid[0] && read_grant[0] && request_part[0]) ||
+                              (read_valid[1] && read_grant[1] && request_part[1]);
+  // The read events are registered, which returns the credit a cycle later
+  // but keeps the grant off the line counters. A part event marks the read
+  // of every sixteenth byte of a codeword short of its last.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       read_done_valid    <= 1'b0;
+      read_part_valid    <= 1'b0;
       read_done_line     <= '0;
       read_done_sequence <= '0;
     end else begin
       read_done_valid    <= issue_last;
+      read_part_valid    <= issue_part;
       read_done_line     <= info_line[info_issue];
       read_done_sequence <= info_sequence[info_issue];
     end
