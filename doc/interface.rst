@@ -135,7 +135,7 @@ Bits    Field      Meaning
   cycle.
 * The flow-control rule of the Rosella-INP specification, Section 4.5, holds
   back the word at the head of the queue. The port is shared, and all lines
-  waits.
+  wait.
 * The bank write queue is full.
 
 Words of lines that are not enabled, or not yet aligned, are accepted and
@@ -283,6 +283,12 @@ tone or decision that reads the setting, for all lines. The two
 ``*_AVERAGE_INIT`` registers are read only when a line is enabled. Line
 settings can be written only while the line is neither enabled nor busy, and
 they are checked when the line is enabled.
+
+A region larger than the minimum of reason 6 can give the line the extended
+reach of the specification, Section 4.4, in which its input may run N bytes
+further ahead of the lanes. It adds margin to the decode rate under a sender
+that offers a word on every cycle, is chosen at enable and changes nothing
+else at the ports.
 
 4.5 Enable procedure
 ====================

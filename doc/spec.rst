@@ -438,6 +438,22 @@ Minimum region                    1,184 words
 Eight lines                       9,472 of 10,240 words
 ================================  ==================
 
+A line can also take the extended reach of Section 4.5, in which its input
+runs N bytes further ahead. Its ``E`` then grows by N, the two lives of a
+column add to ``W + 6N - 2``, and the line is laid out with the extended
+column depth
+
+    ``C' = floor((W + 6N - 2) / I) + 3``.
+
+A line takes the extended reach at enable when its region holds at least
+``ceil(P C' / 4)`` words and its settings meet ``8 (3N + W) <= 2040 L``
+(Section 4.7). Otherwise it keeps ``C`` and the plain reach. A line with
+I = 1 takes the extended reach in the minimum region and keeps ``C``, because
+its one column holds ``4N + 1`` bytes against a life of ``2N - 1``. The choice
+is visible at the ports only in the decode rate. For the largest planned
+setting ``C'`` is 39 bytes, so the region needs 1,248 words and eight such
+lines take 9,984 of the 10,240 words.
+
 The plan allowed ``(I - 1)(D - 1)/2 + N`` bytes, 1,048 words a line, with only
 one codeword of slack. Case 5 of the second review showed that a codeword
 waiting for a lane is then overwritten by the next bytes of the line, because
@@ -447,14 +463,26 @@ nothing holds the input back. The rule of Section 4.5 and the 2N of slack in
 4.5 Flow control
 ================
 
-Byte ``m`` of a line may be written only when ``m <= m_max(RC) + N``, where
-``RC`` is the oldest codeword of the line that has not been fully read from
-the banks. The address generator keeps this as a per-line credit, which is
-returned one codeword at a time as reads finish. A word that cannot be written
-holds ``din_ready`` low, and because the ``din`` port is shared, all lines
-wait behind it. The lanes read at 206 MB/s against the combined 60 MB/s of the
-lines, and the hold appears only in input bursts or while both lanes are busy
-with other lines.
+Byte ``m`` of a line may be written only when ``m <= m_max(RC) + N + p``,
+where ``RC`` is the oldest codeword of the line that has not been fully read
+from the banks and ``p`` is the number of its leading bytes already read,
+counted in whole parts of 16. A line with the extended reach of Section 4.4
+may run N bytes further. Reads run in byte order, so every unread byte ``n``
+of ``RC`` still meets ``m <= n + E``, and the storage of Section 4.4 holds.
+The address generator keeps this as a per-line credit. The oldest codeword
+returns 16 bytes as each part is read and the rest when it has been read
+whole. A word that cannot be written holds ``din_ready`` low, and because the
+``din`` port is shared, all lines wait behind it.
+
+At the combined 60 MB/s of the lines the hold appears only in input bursts. A
+sender that offers a word on every cycle outruns the two lanes twice over, so
+every line soon sits at its credit limit and ``din_ready`` is low about half
+the time. The lanes then lose cycles whenever they run out of complete
+codewords while the held line waits for its oldest codeword to be read. With
+the plain reach and credit returned only for whole codewords, the lanes lost
+about 0.5% of their cycles this way with N = 52 in random line order. The
+credit parts bring that to about 0.1%, and with the extended reach the lanes
+no longer run out of work.
 
 4.6 Hand-out
 ============
@@ -478,15 +506,32 @@ third condition keeps the sequence numbers of a line's codewords in flight
 distinct for every N, because the feeds and buffers of two lanes can hold
 more than eight short codewords of one line.
 
+Each lane feed holds two codewords, the one being read and the next. A
+codeword goes to the feed with the fewest bytes left to read in both, which
+is the feed that starts it first, and to lane 0 on a tie. A codeword of 128
+bytes or more goes first to a feed that holds a codeword of its line, and no
+other feed takes it while that codeword waits in a second slot. Decoded
+alongside the earlier codeword, it would wait at the output arbiter until the
+earlier one had left (Section 6), and the lane's buffer would fill behind it.
+
+The lines are examined one a cycle in turn. While no feed has a free slot, an
+offer from a line with two complete codewords waiting is kept until a slot
+frees, in place of the lines examined after it, because that line is at or
+near its credit limit and may be holding ``din_ready``. The last symbol of a
+line's next codeword is formed a cycle ahead of its check, so a line is not
+offered from the check in the cycle after its own hand-out.
+
 4.7 Flag history span
 =====================
 
 Each flag-history copy holds 2048 symbols a line (word ``line * 128 + (s mod
 2048) / 16``, bit ``s mod 16``). A byte can stay in the banks for ``2N + W``
-input bytes, and the flags of its source symbols must still be in the window
-when the lane reads it. Line enable therefore refuses settings with ``8 (2N +
-W) > 2040 L``. The eight symbols short of 2048 cover the partial symbols at
-both ends of the span and the tones that may run ahead of the bytes.
+input bytes, or ``3N + W`` with the extended reach, and the flags of its
+source symbols must still be in the window when the lane reads it. Line
+enable therefore refuses settings with ``8 (2N + W) > 2040 L`` and gives the
+extended reach only where ``8 (3N + W) <= 2040 L``. The eight symbols short of
+2048 cover the partial symbols at both ends of the span and the tones that may
+run ahead of the bytes.
 
 4.8 Bank access
 ===============
@@ -495,17 +540,24 @@ Each bank takes one access a cycle. A byte is written once with a byte mask
 and read once, which makes two bank accesses per byte. Each read is registered
 at the macro before any bank select.
 
-Reads go first. Each lane feed issues up to two reads a cycle into a small
-buffer, which keeps a lane at one byte a cycle when the two lanes meet in one
-bank. Writes wait in a two-chunk queue and take any bank that no read uses in
-that cycle. A full queue holds the write pipeline and, behind it,
-``din_ready``.
+Reads go first. Each lane feed issues up to two reads a cycle, in byte order,
+into a buffer of eight bytes. Two reads of one feed in the same bank word
+share one access, which returns both bytes. A line with I = 1 has four
+consecutive bytes of a codeword in each word, so its feed still reads two
+bytes a cycle from one bank. After the two lanes meet in one bank, the feed
+that waited catches up at two bytes a cycle, and the bytes already in its
+buffer keep the lane at one byte a cycle. Writes wait in a two-chunk queue
+and take any bank that no read uses in that cycle. A full queue holds the
+write pipeline and, behind it, ``din_ready``.
 
 The capacity run offers a four-byte word on every cycle, in random line order
 under the sender rules, on eight lines with R = 16, N from 2R + 20 to 255 and
 any legal I and D, with ``dout_ready`` held high, and counts the bytes of whole
 codewords through the lanes once the interleavers have filled. It must show at
 least 205 MB/s over two lanes, that is under 0.5% of the lanes' cycles lost.
+With minimum regions the lanes lose 0.1 to 0.3% of their cycles on it, mostly
+to bank meetings, flag writes and the credit limit of lines with I > 1. With
+regions that hold the extended reach of Section 4.4 the loss is about 0.1%.
 
 A flag write goes to both copies with a one-bit mask and has priority over
 look-ups. A look-up that meets a flag write waits one cycle, and the lane's
@@ -594,6 +646,11 @@ search and Forney correction run at one byte a cycle reading the buffer, and
 corrections wait in a 16-entry store until the bytes leave. Back-to-back
 codewords of equal N pass without a bubble. The lane does not stall its input
 for a decoding reason when codewords are at least ``2R + 20`` bytes long.
+Codewords of unequal N can stall it. The lane holds four codewords, and a
+long codeword keeps its search and its output busy for about 2N cycles, so
+the short codewords behind it fill the buffer before it leaves. With N drawn
+from 52 to 255 on eight lines the lanes lose 7 to 25% of their cycles this
+way.
 
 The latency from the last byte of a codeword in to its first byte out is not
 an interface property and is not specified.
@@ -1482,7 +1539,8 @@ Figure                         Target                       Measured (run)
 =============================  ===========================  ===================================
 Die                            3,385.44 x 2,116.80 um       fixed, 52.01% utilization (release 1.1)
 Scan chain length spread       under 5%                     2,048 to 2,049 (release 1.1)
-``decode_mbps``                at least 205                 206.00 (``+test=capacity``)
+``decode_mbps``                at least 205                 205.34 (``+test=capacity``, minimum
+                                                            regions)
 ``line_mbps``                  at least 60                  67.41 (``+test=workload``)
 Virus to workload power        at least 1.2                 1.549 (release 1.1)
 Worst static drop, each rail   under 19.2 mV                9.21 mV VDD, 9.10 mV VSS (release 1.1)

@@ -1071,10 +1071,13 @@ module address_generator
 
   // A codeword goes to the ready feed with the fewest bytes left to walk,
   // which is the one that starts it first, and to the lower feed on a tie.
-  // A feed that holds a codeword of the same line takes it first, and no
-  // other feed takes it while that codeword waits in a second slot. The
-  // other lane would otherwise decode it alongside and then hold it at the
-  // output arbiter until the earlier one has left.
+  // A codeword of 128 bytes or more goes first to a feed that holds one of
+  // its line, and no other feed takes it while that one waits in a second
+  // slot. The other lane would decode it alongside and then hold it at the
+  // output arbiter until the earlier one has left, which backs its buffer
+  // up. A shorter codeword leaves soon enough, and a lane kept idle for it
+  // would cost more.
+  logic [7:0]           offer_length;
   logic [8:0]           feed_backlog       [LANES];
   logic                 feed_current_valid [LANES];
   logic [LINE_BITS-1:0] feed_current_line  [LANES];
@@ -1085,10 +1088,12 @@ module address_generator
   always_comb begin
     logic [8:0] least;
     logic       same;
+    logic       long_codeword;
+    long_codeword = offer_length[7];
     for (int k = 0; k < LANES; k++) begin
       feed_allowed[k] = feed_ready[k];
       for (int j = 0; j < LANES; j++)
-        if (j != k && feed_queued_valid[j] && feed_queued_line[j] == offer.line)
+        if (j != k && long_codeword && feed_queued_valid[j] && feed_queued_line[j] == offer.line)
           feed_allowed[k] = 1'b0;
     end
     feed_take = '0;
@@ -1096,7 +1101,7 @@ module address_generator
     same      = 1'b0;
     for (int k = 0; k < LANES; k++) begin
       logic mine;
-      mine = feed_current_valid[k] && feed_current_line[k] == offer.line;
+      mine = long_codeword && feed_current_valid[k] && feed_current_line[k] == offer.line;
       if (feed_allowed[k] && !same && (mine || feed_take == '0 || feed_backlog[k] < least)) begin
         feed_take    = '0;
         feed_take[k] = 1'b1;
@@ -1191,6 +1196,7 @@ module address_generator
       offer_symbol_bits      <= '0;
       offer_codeword_bits    <= '0;
       offer_codeword_symbols <= '0;
+      offer_length           <= '0;
     end else begin
       scan_line <= scan_line + LINE_BITS'(1);
       if (!offer_keep) begin
@@ -1202,6 +1208,7 @@ module address_generator
         offer_symbol_bits      <= line_config[scan_line].symbol_bits;
         offer_codeword_bits    <= constants[scan_line].codeword_bits;
         offer_codeword_symbols <= constants[scan_line].codeword_symbols;
+        offer_length           <= line_config[scan_line].codeword_length;
       end
     end
   end

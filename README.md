@@ -104,7 +104,7 @@ arrives earlier; it is listed under Open.
 | DRC | clean | clean in every deck (density not checked; the SRAMs are the kit's black boxes) | release 1.1 |
 | Equivalence to the RTL | proved | 52,826 of 52,843 compare points proved, 17 by random cycles | release 1.1 |
 | Cells | about 100,000, at most 200,000 | 112,902 synthesized; size check passes | release 1.1 |
-| Decode rate, two lanes | at least 205 MB/s | 206.00 MB/s | bench `capacity` |
+| Decode rate, two lanes | at least 205 MB/s | 205.34 MB/s, lowest of four mixes in random line order (minimum regions) | bench `capacity` |
 | Combined line rate | at least 60 MB/s | 67.41 MB/s | bench `workload` |
 | Virus power, typical | at least 1.2 x workload | 134.71 mW against 86.96 mW, 1.549 | make power, release 1.1 |
 | Bank accesses in the virus run | 10 a cycle (planned shortfall) | 3.78 a cycle, the rest added as 3.96 mW a bank | make power, release 1.1 |
