@@ -539,7 +539,8 @@ class Codeword:
     optional is set on codewords that a line disable or a core reset may
     have dropped. Of a line's optional codewords the block delivers a
     leading part, and after a core reset the last one delivered can be cut
-    short. epoch counts core resets.
+    short. released is set on optional codewords that the bench skips once
+    the line's busy bit has fallen. epoch counts core resets.
     """
     line:          int
     index:         int            # c, counted from the alignment
@@ -552,6 +553,7 @@ class Codeword:
     received:      list = field(default_factory=list)
     erasure_marks: list = field(default_factory=list)
     optional:      bool = False
+    released:      bool = False
     epoch:         int = 0
 
 
@@ -687,6 +689,7 @@ class LineState:
     corrected:      int = 0
     failed:         int = 0
     flagged:        int = 0
+    unknown:        set = field(default_factory=set)   # counter offsets
 
 
 class Rosella:
@@ -717,6 +720,9 @@ class Rosella:
     it busy, so its enable is refused (reason 8) and its region stays taken.
     Once the bench knows how many of them left dout it calls drained().
     Until then read_mask() names the register bits that depend on that count.
+    Where the count depends on timing, the bench polls the busy bit instead,
+    skips what has not left by then, and the caller calls released(). The
+    line's codeword counters then stay unknown until each is cleared.
     """
 
     def __init__(self, lanes=2, lines=8):
@@ -768,7 +774,8 @@ class Rosella:
         count=None keeps all of them.
         """
         optional = [word for word in self.history[line]
-                    if word.optional and word.epoch == self.epoch]
+                    if word.optional and not word.released
+                    and word.epoch == self.epoch]
         if count is None:
             count = len(optional)
         kept = optional[:count]
@@ -779,6 +786,16 @@ class Rosella:
         dropped_ids = {id(word) for word in dropped}
         self.history[line] = [word for word in self.history[line]
                               if id(word) not in dropped_ids]
+
+    def released(self, line):
+        """Settle a drain by the busy bit: optional codewords that have not
+        left dout by the time it falls never will."""
+        for word in self.history[line]:
+            if word.optional and word.epoch == self.epoch:
+                word.released = True
+        self.line[line].unknown = {OFFSET_CODEWORD_COUNT,
+                                   OFFSET_CORRECTED_COUNT,
+                                   OFFSET_FAILED_COUNT}
 
     def _in_flight_of(self, in_flight, line):
         if isinstance(in_flight, dict):
@@ -798,7 +815,8 @@ class Rosella:
             state.failed = max(state.failed - int(word.fail), 0)
 
     def _unsettled(self, line):
-        return any(word.optional and word.epoch == self.epoch
+        return any(word.optional and not word.released
+                   and word.epoch == self.epoch
                    for word in self.history[line])
 
     def _busy(self, line):
@@ -861,7 +879,7 @@ class Rosella:
         if kind == "line" and offset in (OFFSET_CODEWORD_COUNT,
                                          OFFSET_CORRECTED_COUNT,
                                          OFFSET_FAILED_COUNT):
-            if self._unsettled(line):
+            if self._unsettled(line) or offset in self.line[line].unknown:
                 return COUNTER_MASK
         return 0
 
@@ -907,6 +925,7 @@ class Rosella:
         # A counter clears on any write, whatever its strobes
         if offset in COUNTER_OFFSETS:
             setattr(state, COUNTER_OFFSETS[offset], 0)
+            state.unknown.discard(offset)
             return OKAY
 
         if self._busy(line):
@@ -979,7 +998,8 @@ class Rosella:
                           codewords=state.codewords,
                           corrected=state.corrected,
                           failed=state.failed,
-                          flagged=state.flagged)
+                          flagged=state.flagged,
+                          unknown=state.unknown)
         fresh.active = LineSettings(**vars(state.settings))
         self.line[line] = fresh
         self.monitor.enable(line)

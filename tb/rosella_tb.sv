@@ -39,6 +39,8 @@ module rosella_tb;
   localparam int OP_HOLD         = 8'h11;
   localparam int OP_SYNC         = 8'h13;
   localparam int OP_CORE_RELEASE = 8'h14;
+  localparam int OP_POLL         = 8'h15;
+  localparam int OP_SETTLE       = 8'h16;
 
   localparam int FLAG_ANY_RESPONSE = 1;
   localparam int FLAG_CONDITIONAL  = 2;
@@ -463,6 +465,15 @@ module rosella_tb;
         skip_codeword(line);
       end
     end
+  endtask
+
+  // Once a disabled line's busy bit has fallen, its optional codewords that
+  // have not left will never leave.
+  task automatic settle_line(input int line);
+    if (expect_pointer[line] < expect_count[line] && !codeword_start(line, expect_pointer[line]))
+      fail($sformatf("line %0d not busy inside codeword word %0d", line, expect_pointer[line]));
+    while (expect_pointer[line] < expect_count[line] && entry_optional(line, expect_pointer[line]))
+      skip_codeword(line);
   endtask
 
   task automatic check_output(input int line, input logic [31:0] data, input logic [15:0] status);
@@ -1120,6 +1131,13 @@ module rosella_tb;
           tap_shift_dr(0, address, 0, captured);
           last_captured = captured;
         end while ((captured & data) != (second & data));
+      end
+      OP_POLL: begin
+        do axi_read(address, read_data, response, completed);
+        while (!completed || response != OKAY || (read_data & data) != (second & data));
+      end
+      OP_SETTLE: begin
+        settle_line(data[2:0]);
       end
       OP_MEASURE: begin
         if (entry[83:80] == 1) measure_start(data);

@@ -66,6 +66,8 @@ OP_CHECK        = 0x10
 OP_HOLD         = 0x11
 OP_SYNC         = 0x13
 OP_CORE_RELEASE = 0x14
+OP_POLL         = 0x15
+OP_SETTLE       = 0x16
 
 FLAG_ANY_RESPONSE = 1
 FLAG_CONDITIONAL  = 2
@@ -401,6 +403,13 @@ class Case:
             return total
         return count
 
+    def wait_drained(self, line):
+        """Poll LINE_STATUS until the line is not busy, then drop what it
+        did not deliver."""
+        self.step(OP_POLL, model.ADDRESS_LINE_STATUS, 1 << (8 + line), 0)
+        self.model.released(line)
+        return self.step(OP_SETTLE, data=line)
+
     def drain(self, quiet=200):
         return self.step(OP_DRAIN, data=self.delivered_words(), second=quiet)
 
@@ -483,6 +492,25 @@ class Case:
             before_last = hooks.get((sender.line, emitted[sender.line])) if hooks else None
             sender.emit_symbol(pace=sender_pace, before_last=before_last)
             emitted[sender.line] += 1
+
+    def align(self, senders):
+        """First symbol of newly enabled lines in line order. The word queue
+        can hold a start of symbol long after it crossed the port, so each
+        symbol end and each aligning word waits until the words before it
+        have been taken."""
+        for sender in senders:
+            if sender.tone_symbol > sender.symbol:
+                sender.emit_bytes()
+        self.sync()
+        self.barrier_tone_any = self.wait(100)
+        for sender in senders:
+            sender.emit_tones()
+        self.sync(words=0)
+        self.barrier_din_any = self.wait(32)
+        for sender in senders:
+            sender.emit_bytes()
+        self.sync()
+        self.barrier_tone_any = self.wait(100)
 
     def run_random_order(self, senders, until_bytes):
         """Emit words of several lines in random line order. Returns the
@@ -722,23 +750,7 @@ def capacity_phase(case, label, plans, window_bytes):
     before = case.history_counts()
     case.barrier_din_any = case.set_enables(0xFF)
     case.check(label)
-
-    # Alignment in line order. The word queue can hold a start of symbol
-    # long after it crossed the port, so every symbol end and every
-    # aligning word here waits until the words before it have been taken.
-    for sender in senders:
-        if sender.tone_symbol > sender.symbol:
-            sender.emit_bytes()
-    case.sync()
-    case.barrier_tone_any = case.wait(100)
-    for sender in senders:
-        sender.emit_tones()
-    case.sync(words=0)
-    case.barrier_din_any = case.wait(32)
-    for sender in senders:
-        sender.emit_bytes()
-    case.sync()
-    case.barrier_tone_any = case.wait(100)
+    case.align(senders)
     fill = {line: line_settings.codeword_length * 3 + model.interleaver_span(line_settings.block_length,
                                                                             line_settings.depth)
             for line, line_settings in enumerate(configs)}
@@ -1024,7 +1036,7 @@ def run_interleave():
 
 def run_drain():
     case = Case("drain", 17)
-    case.watchdog = 80_000
+    case.watchdog = 150_000
     flag_floor(case)
     first = line_settings_of(255, 16, 1, 1, 8 * 128, 0)
     second = line_settings_of(200, 16, 5, 3, 8 * 100, 2000)
@@ -1090,13 +1102,44 @@ def run_drain():
     case.read(model.ADDRESS_LINE_STATUS)
     for line in (1, 2):
         case.read(model.ADDRESS_LINE_FIRST + model.LINE_STRIDE * line + model.OFFSET_CODEWORD_COUNT)
+
+    # Line 2 disabled in mid traffic and enabled again, many times, with
+    # line 1 running. A complete codeword waits a few cycles for the
+    # hand-out scan, so some of the disables find one waiting.
+    case.check("restart")
+    case.set_enables(0x02)
+    short = line_settings_of(16, 2, 1, 1, 64, 6000, 17)
+    case.configure_line(2, short)
+    third.configure(short)
+    for _ in range(32):
+        case.set_enables(0x06)
+        case.align([third])
+        case.run_streams([other, third], until_bytes={1: other.position + 300,
+                                                      2: third.position + case.rng.randrange(100, 300)})
+        case.drain()
+        confirmed = case.history_counts()
+        begin = len(case.words)
+        case.run_streams([other, third], until_bytes={1: other.position + 600,
+                                                      2: third.position + case.rng.randrange(100, 500)})
+        words = [index for index in range(begin, len(case.words)) if case.words[index]["line"] == 2]
+        case.sync(tones=0, words=case.rng.choice(words[len(words) // 2:]) + 1)
+        case.wait(case.rng.randrange(32))
+        case.set_enables(0x02, in_flight={2: case.in_flight_after(confirmed)[2]})
+        case.wait_drained(2)
+        case.read(model.ADDRESS_LINE_STATUS)
+    case.set_enables(0x06)
+    case.align([third])
+    case.run_streams([other, third], until_bytes={1: other.position + 1200, 2: third.position + 600})
+    case.drain()
+    case.read(model.ADDRESS_LINE_STATUS)
+    case.read(model.ADDRESS_LINE_FIRST + model.LINE_STRIDE * 1 + model.OFFSET_CODEWORD_COUNT)
     case.end()
     return case
 
 
 def run_monitor():
     case = Case("monitor", 18)
-    case.watchdog = 120_000
+    case.watchdog = 250_000
     values = dict(margin_limit=200, error_multiple=0x30, count_multiple=0x40, error_floor=1500,
                   count_floor=2, error_average_init=800, count_average_init=0, average_shift=2,
                   holdoff=3)
@@ -1224,6 +1267,30 @@ def run_monitor():
     ends = [end for end in case.symbol_ends if end.line == 5]
     assert all(end.error_threshold == 15 for end in ends)
     assert sum(end.flag for end in ends if end.error_energy == 16) >= 10
+
+    # Codewords of one and two bytes on both lanes, with the output held
+    # for long spells
+    case.check("tiny")
+    case.set_enables(0x00)
+    flag_floor(case)
+    one = line_settings_of(1, 0, 1, 1, 64, 0)
+    two = line_settings_of(2, 0, 1, 1, 64, one.region_size)
+    pair = senders[:2]
+    for sender, line_settings in zip(pair, (one, two)):
+        case.configure_line(sender.line, line_settings)
+        sender.configure(line_settings)
+        sender.tones = lambda k: [(True, 100 if k % 13 else 5000, 1000)]
+    case.set_enables(0x03)
+    case.align(pair)
+    case.run_random_order(pair, {0: pair[0].position + 4000, 1: pair[1].position + 4000})
+    for _ in range(24):
+        case.gaps(dout=0)
+        case.wait(case.rng.randrange(500, 3000))
+        case.gaps(dout=100)
+        case.wait(case.rng.randrange(500, 3000))
+    case.drain()
+    for line in range(2):
+        case.read(model.ADDRESS_LINE_FIRST + model.LINE_STRIDE * line + model.OFFSET_CODEWORD_COUNT)
     case.end()
     return case
 
@@ -1289,7 +1356,7 @@ def run_random(seed):
 
 def run_axi():
     case = Case("axi", 19)
-    case.watchdog = 60_000
+    case.watchdog = 100_000
     rng = case.rng
     case.check("access")
     case.read(model.ADDRESS_ID)
@@ -1399,6 +1466,29 @@ def run_axi():
     for address in (model.ADDRESS_LINE_ENABLE, model.ADDRESS_MARGIN_LIMIT, model.ADDRESS_LINE_FIRST + 0x44,
                     model.ADDRESS_ID, model.ADDRESS_LINE_STATUS):
         case.read(address)
+
+    # Line 3 alone, enabled again after traffic with other settings: N, R
+    # and region size, then L alone
+    case.check("settings")
+    flag_floor(case)
+    base = model.ADDRESS_LINE_FIRST + model.LINE_STRIDE * 3
+    sessions = [line_settings_of(255, 16, 1, 1, 600, 100, 256), line_settings_of(100, 8, 1, 1, 600, 100, 101),
+                line_settings_of(100, 8, 1, 1, 2045, 100, 101), line_settings_of(100, 8, 1, 1, 64, 100, 101),
+                line_settings_of(100, 8, 1, 1, 600, 100, 101)]
+    sender = case.transmitter(3, sessions[0], flagged=lambda k: k % 11 == 6, impulse_rate=0.05)
+    for line_settings in sessions:
+        case.configure_line(3, line_settings)
+        for offset in (model.OFFSET_FEC, model.OFFSET_DEPTH, model.OFFSET_SYMBOL, model.OFFSET_REGION):
+            case.read(base + offset)
+        sender.configure(line_settings)
+        case.set_enables(0x08)
+        case.align([sender])
+        case.run_streams([sender], until_bytes={3: sender.position + 16 * line_settings.codeword_length})
+        case.drain()
+        case.set_enables(0x00)
+        case.read(model.ADDRESS_LINE_STATUS)
+    for offset in (model.OFFSET_CODEWORD_COUNT, model.OFFSET_CORRECTED_COUNT, model.OFFSET_FAILED_COUNT):
+        case.read(base + offset)
     case.end()
     return case
 
