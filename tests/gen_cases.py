@@ -494,10 +494,9 @@ class Case:
             emitted[sender.line] += 1
 
     def align(self, senders):
-        """First symbol of newly enabled lines in line order. The word queue
-        can hold a start of symbol long after it crossed the port, so each
-        symbol end and each aligning word waits until the words before it
-        have been taken."""
+        """First symbol of newly enabled lines in line order. Each symbol
+        end and each aligning word waits until the words before it have
+        been taken, which gives the model the room it asks for there."""
         for sender in senders:
             if sender.tone_symbol > sender.symbol:
                 sender.emit_bytes()
