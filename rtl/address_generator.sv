@@ -92,8 +92,9 @@ module address_generator
   // The enables are registered once here and these copies are used inside,
   // which takes the wire from the register block off the write and swap
   // logic. Every effect of an enable comes one cycle later. The raw enable
-  // only feeds the head word's stale flag, as the next value of its register,
-  // and line busy, so that busy never drops early.
+  // and start feed only the head word's stale flag, as the next value of its
+  // register, and the raw enable also feeds line busy, so that busy never
+  // drops early.
   logic [LINES-1:0] enabled;
   logic [LINES-1:0] started;
 
@@ -244,12 +245,15 @@ module address_generator
   // A head word is stale when its line is off or was enabled again since the
   // word arrived. The flag is registered with the head word from the next
   // enables and epochs, and comes out of reset set because no line is on.
+  // The raw start marks the head stale in the internal start cycle too,
+  // while the epoch still holds its old value, so that no word of the last
+  // session is written in that cycle.
   always_comb begin
     logic [LINES-1:0] epoch_next;
     epoch_next      = epoch ^ started;
-    stale_kept      = !line_enable[word_kept.line] ||
+    stale_kept      = !line_enable[word_kept.line] || line_start[word_kept.line] ||
                       word_kept.epoch != epoch_next[word_kept.line];
-    stale_after_pop = !line_enable[word_after_pop.line] ||
+    stale_after_pop = !line_enable[word_after_pop.line] || line_start[word_after_pop.line] ||
                       word_after_pop.epoch != epoch_next[word_after_pop.line];
   end
 
@@ -320,6 +324,7 @@ module address_generator
     logic [13:0] region_base;
     logic [9:0]  row_step;
     logic [13:0] span;                 // N + W
+    logic [14:0] reach;                // span and the credit beyond it
     logic [2:0]  limit;
     logic [4:0][10:0] block_times;     // k * I
     logic [4:0][7:0]  branch_step;     // k * D^-1 mod I
@@ -335,6 +340,7 @@ module address_generator
   // Credit return
   logic [LINE_BITS-1:0] return_line;
   logic                 return_valid_line;
+  logic [7:0]           return_amount;
 
   // Hand-out state
   logic [LINES-1:0]  origin;
@@ -348,6 +354,8 @@ module address_generator
   logic [4:0]        outstanding     [LINES];
   logic [2:0]        oldest_sequence [LINES];
   logic [7:0]        read_finished   [LINES];
+  logic [3:0]        parts_read      [LINES];
+  logic [3:0]        parts_returned  [LINES];
 
   // ==========================================================================
   // Write stage 0: byte positions from the working line state
@@ -472,7 +480,7 @@ module address_generator
   logic [15:0] work_return;
 
   assign work_return = (return_valid_line && work_valid && return_line == work_line) ?
-                       16'(work_setup.length) : 16'd0;
+                       16'(return_amount) : 16'd0;
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
@@ -725,8 +733,7 @@ module address_generator
       work_after.count     = (word.sos_bit == 3'd0) ? 7'd0 : 7'h7F;
       work_after.capture   = 1'b1;
       work_after.remaining = 15'(first_codeword) + 15'(work_setup.span);
-      work_after.credit    = 16'(first_codeword) + 16'(work_setup.span) + 16'(work_setup.length) +
-                             work_return;
+      work_after.credit    = 16'(first_codeword) + 16'(work_setup.reach) + work_return;
     end else if (fire) begin
       work_after.residue  = byte_residue[step];
       work_after.branch   = byte_branch[step];
@@ -774,6 +781,8 @@ module address_generator
     result.region_base        = line_config[line].region_base;
     result.row_step           = constants[line].row_step;
     result.span               = 14'(result.length) + 14'(depth - 7'd1) * 14'(block - 8'd1);
+    result.reach              = 15'(result.span) + 15'(result.length) +
+                                (constants[line].extended ? 15'(result.length) : 15'd0);
     result.limit              = (result.length < 8'd4) ? 3'(result.length) : 3'd4;
     for (int k = 0; k < 5; k++) begin
       logic [10:0] branch_product;
@@ -813,7 +822,7 @@ module address_generator
     head_line    = queue_pop ? word_after_pop.line : word_kept.line;
     behind_line  = queue_pop ? line_after_pop : line_kept;
     working_line = swap ? load_line : work_line;
-    working      = swap || work_valid;
+    working      = swap || (work_valid && !started[work_line]);
     match_ahead  = working && working_line == head_line;
     load_line_ahead = (queue_count_next >= 3'd2 && match_ahead) ? behind_line : head_line;
   end
@@ -870,7 +879,7 @@ module address_generator
         logic [15:0] length;
         returned = return_valid_line && return_line == LINE_BITS'(l) &&
                    !(work_valid && work_line == LINE_BITS'(l));
-        length   = 16'(line_config[l].codeword_length);
+        length   = 16'(return_amount);
         if (parked_valid && parked_line == LINE_BITS'(l)) begin
           line_state[l]        <= parked;
           line_state[l].credit <= parked.credit + (returned ? length : 16'd0);
@@ -878,6 +887,8 @@ module address_generator
           line_state[l].credit <= line_state[l].credit + length;
         end
       end
+      // A start of the working line drops the copy, so that the line's next
+      // word swaps it in again with the settings of the new session.
       if (swap) begin
         work_valid <= 1'b1;
         work_line  <= load_line;
@@ -885,6 +896,8 @@ module address_generator
         work_setup <= load_setup;
       end else begin
         work <= work_after;
+        if (started[work_line])
+          work_valid <= 1'b0;
       end
     end
   end
@@ -927,6 +940,7 @@ module address_generator
   logic [9:0]       feed_read_row    [LANES][2];
   logic [1:0]       feed_read_lane   [LANES][2];
   logic [BANKS-1:0] feed_read_target [LANES][2];
+  logic             feed_read_share  [LANES];
   logic             feed_read_grant  [LANES][2];
   logic [7:0]       feed_return_byte [LANES][2];
 
@@ -939,6 +953,7 @@ module address_generator
     .read_row     (feed_read_row),
     .read_lane    (feed_read_lane),
     .read_target  (feed_read_target),
+    .read_share   (feed_read_share),
     .read_grant   (feed_read_grant),
     .return_byte  (feed_return_byte),
     .write_push   (stage3_valid),
@@ -990,9 +1005,12 @@ module address_generator
   // Hand-out
   // ==========================================================================
 
-  // One line is examined a cycle and handed out in the next. The line's
-  // state cannot change between its check and its hand-out, because the scan
-  // returns to it only after seven other lines.
+  // One line is examined a cycle and offered in the next. The line's state
+  // cannot change between its check and its hand-out, because only its own
+  // hand-out, a start or a disable changes it. A line in its start cycle is
+  // passed over, since the start clears its counts only at the end of that
+  // cycle. A line with eight codewords between hand-out and output waits, so
+  // that the 3-bit sequence numbers in flight differ at the output arbiter.
   logic [LINE_BITS-1:0] scan_line;
   logic                 offer_valid;
   codeword_t            offer;
@@ -1025,8 +1043,9 @@ module address_generator
   assign last_symbol      = (last_sum >= 17'(line_config[probe_line].symbol_bits)) ?
                             last_symbol_high : last_symbol_low;
   assign flag_missing  = 1'((flags_written[scan_line] - 12'd1 - probe_last_symbol) >> 11);
-  assign scan_eligible = enabled[scan_line] && origin[scan_line] && probe_origin &&
-                         stored[scan_line] != 4'd0 && !flag_missing &&
+  assign scan_eligible = enabled[scan_line] && !started[scan_line] && origin[scan_line] &&
+                         probe_origin && stored[scan_line] != 4'd0 && !flag_missing &&
+                         outstanding[scan_line] < 5'd8 &&
                          !(offer_valid && handout && offer.line == scan_line);
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -1050,13 +1069,46 @@ module address_generator
     candidate.start_before_origin = start_before_origin[scan_line];
   end
 
+  // A codeword goes to the ready feed with the fewest bytes left to walk,
+  // which is the one that starts it first, and to the lower feed on a tie.
+  // A codeword of 128 bytes or more goes first to a feed that holds one of
+  // its line, and no other feed takes it while that one waits in a second
+  // slot. The other lane would decode it alongside and then hold it at the
+  // output arbiter until the earlier one has left, which backs its buffer
+  // up. A shorter codeword leaves soon enough, and a lane kept idle for it
+  // would cost more.
+  logic [7:0]           offer_length;
+  logic [8:0]           feed_backlog       [LANES];
+  logic                 feed_current_valid [LANES];
+  logic [LINE_BITS-1:0] feed_current_line  [LANES];
+  logic                 feed_queued_valid  [LANES];
+  logic [LINE_BITS-1:0] feed_queued_line   [LANES];
+  logic [LANES-1:0]     feed_allowed;
+
   always_comb begin
+    logic [8:0] least;
+    logic       same;
+    logic       long_codeword;
+    long_codeword = offer_length[7];
+    for (int k = 0; k < LANES; k++) begin
+      feed_allowed[k] = feed_ready[k];
+      for (int j = 0; j < LANES; j++)
+        if (j != k && long_codeword && feed_queued_valid[j] && feed_queued_line[j] == offer.line)
+          feed_allowed[k] = 1'b0;
+    end
     feed_take = '0;
-    for (int k = LANES - 1; k >= 0; k--)
-      if (feed_ready[k]) begin
+    least     = '1;
+    same      = 1'b0;
+    for (int k = 0; k < LANES; k++) begin
+      logic mine;
+      mine = long_codeword && feed_current_valid[k] && feed_current_line[k] == offer.line;
+      if (feed_allowed[k] && !same && (mine || feed_take == '0 || feed_backlog[k] < least)) begin
         feed_take    = '0;
         feed_take[k] = 1'b1;
+        least        = feed_backlog[k];
+        same         = mine;
       end
+    end
   end
 
   // Hold stops only new input. Hand-out goes on, so that a word waiting for
@@ -1075,7 +1127,7 @@ module address_generator
   end
 
   assign handout = offer_valid && !drained && enabled[offer.line] && !started[offer.line] &&
-                   feed_ready != '0;
+                   feed_allowed != '0;
 
   // Start of the line's following codeword, taken at the hand-out from the
   // offered codeword
@@ -1105,25 +1157,59 @@ module address_generator
     end
   end
 
+  // While every feed is full, an offer of a line with two codewords stored
+  // is kept in place of the next scanned one. Such a line is at or near its
+  // credit limit and may hold din_ready, so it gets the first free slot.
+  logic                 offer_urgent;
+  logic                 offer_keep;
+  logic                 handed_valid;
+  logic [LINE_BITS-1:0] handed_line;
+  logic                 scan_fresh;
+
+  assign offer_keep = offer_valid && offer_urgent && !handout && !hold &&
+                      enabled[offer.line] && !started[offer.line] &&
+                      !(feed_ready != '0 && feed_allowed == '0);
+
+  // A kept offer can be handed out in any cycle, also the one in which the
+  // probe forms the last symbol of its line for the next check. That check
+  // is dropped, because the probe read the start of the codeword that left.
+  assign scan_fresh = !(handed_valid && handed_line == scan_line);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      handed_valid <= 1'b0;
+      handed_line  <= '0;
+    end else begin
+      handed_valid <= handout;
+      handed_line  <= offer.line;
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       scan_line              <= '0;
       offer_valid            <= 1'b0;
+      offer_urgent           <= 1'b0;
       offer                  <= '0;
       offer_row_step         <= '0;
       offer_column_depth     <= '0;
       offer_symbol_bits      <= '0;
       offer_codeword_bits    <= '0;
       offer_codeword_symbols <= '0;
+      offer_length           <= '0;
     end else begin
-      scan_line              <= scan_line + LINE_BITS'(1);
-      offer_valid            <= scan_eligible && !drained && !(hold && storage_idle);
-      offer                  <= candidate;
-      offer_row_step         <= constants[scan_line].row_step;
-      offer_column_depth     <= constants[scan_line].column_depth;
-      offer_symbol_bits      <= line_config[scan_line].symbol_bits;
-      offer_codeword_bits    <= constants[scan_line].codeword_bits;
-      offer_codeword_symbols <= constants[scan_line].codeword_symbols;
+      scan_line <= scan_line + LINE_BITS'(1);
+      if (!offer_keep) begin
+        offer_valid            <= scan_eligible && scan_fresh && !drained && !(hold && storage_idle);
+        offer_urgent           <= stored[scan_line] >= 4'd2;
+        offer                  <= candidate;
+        offer_row_step         <= constants[scan_line].row_step;
+        offer_column_depth     <= constants[scan_line].column_depth;
+        offer_symbol_bits      <= line_config[scan_line].symbol_bits;
+        offer_codeword_bits    <= constants[scan_line].codeword_bits;
+        offer_codeword_symbols <= constants[scan_line].codeword_symbols;
+        offer_length           <= line_config[scan_line].codeword_length;
+      end
     end
   end
 
@@ -1209,21 +1295,42 @@ module address_generator
   // ==========================================================================
 
   logic                 done_valid    [LANES];
+  logic                 part_valid    [LANES];
   logic [LINE_BITS-1:0] done_line     [LANES];
   logic [2:0]           done_sequence [LANES];
 
-  // One line returns credit a cycle, the lowest whose oldest codeword is read.
-  // A line that the next swap may load waits unless it is the working line,
+  // A line's oldest codeword returns its credit in parts of 16 bytes as
+  // they are read, and the rest when it has been read whole. Reads run in
+  // byte order, so every unread byte then lies as far behind as the input
+  // has been let on. Parts read of a later codeword are not counted, and
+  // that codeword returns them with its rest.
+  logic       whole_ready [LINES];
+  logic       part_ready  [LINES];
+  logic [7:0] line_return [LINES];
+
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      whole_ready[l] = read_finished[l][oldest_sequence[l]];
+      part_ready[l]  = parts_read[l] != 4'd0;
+      line_return[l] = whole_ready[l] ? line_config[l].codeword_length - {parts_returned[l], 4'd0} :
+                                        8'd16;
+    end
+  end
+
+  // One line returns credit a cycle, the lowest with a part to return. A
+  // line that the next swap may load waits unless it is the working line,
   // so that a return never has to be added on the swap path.
   always_comb begin
     return_valid_line = 1'b0;
     return_line       = '0;
+    return_amount     = '0;
     for (int l = LINES - 1; l >= 0; l--)
-      if (read_finished[l][oldest_sequence[l]] &&
+      if ((whole_ready[l] || part_ready[l]) &&
           ((work_valid && work_line == LINE_BITS'(l)) ||
            (word.line != LINE_BITS'(l) && next_line != LINE_BITS'(l)))) begin
         return_valid_line = 1'b1;
         return_line       = LINE_BITS'(l);
+        return_amount     = line_return[l];
       end
   end
 
@@ -1232,23 +1339,40 @@ module address_generator
       for (int l = 0; l < LINES; l++) begin
         oldest_sequence[l] <= '0;
         read_finished[l]   <= '0;
+        parts_read[l]      <= '0;
+        parts_returned[l]  <= '0;
       end
     end else begin
       for (int l = 0; l < LINES; l++) begin
         logic [7:0] finished;
+        logic [3:0] parts;
         finished = read_finished[l];
+        parts    = parts_read[l];
+        for (int k = 0; k < LANES; k++)
+          if (part_valid[k] && done_line[k] == LINE_BITS'(l) && done_sequence[k] == oldest_sequence[l])
+            parts = parts + 4'd1;
         if (return_valid_line && return_line == LINE_BITS'(l)) begin
-          finished[oldest_sequence[l]] = 1'b0;
-          oldest_sequence[l] <= oldest_sequence[l] + 3'd1;
+          if (whole_ready[l]) begin
+            finished[oldest_sequence[l]] = 1'b0;
+            parts                        = '0;
+            oldest_sequence[l] <= oldest_sequence[l] + 3'd1;
+            parts_returned[l]  <= '0;
+          end else begin
+            parts             = parts - 4'd1;
+            parts_returned[l] <= parts_returned[l] + 4'd1;
+          end
         end
         for (int k = 0; k < LANES; k++)
           if (done_valid[k] && done_line[k] == LINE_BITS'(l))
             finished[done_sequence[k]] = 1'b1;
         if (started[l]) begin
           finished           = '0;
+          parts              = '0;
           oldest_sequence[l] <= '0;
+          parts_returned[l]  <= '0;
         end
         read_finished[l] <= finished;
+        parts_read[l]    <= parts;
       end
     end
   end
@@ -1295,11 +1419,13 @@ module address_generator
       .read_row           (feed_read_row[k]),
       .read_lane          (feed_read_lane[k]),
       .read_target        (feed_read_target[k]),
+      .read_share         (feed_read_share[k]),
       .read_grant         (feed_read_grant[k]),
       .return_byte        (feed_return_byte[k]),
       .read_done_valid    (done_valid[k]),
       .read_done_line     (done_line[k]),
       .read_done_sequence (done_sequence[k]),
+      .read_part_valid    (part_valid[k]),
       .lookup_valid       (flag_lookup_valid[k]),
       .lookup_address     (flag_lookup_address[k]),
       .lookup_grant       (flag_lookup_grant[k]),
@@ -1314,6 +1440,11 @@ module address_generator
       .lane_sequence      (lane_in_sequence[k]),
       .lane_n             (lane_in_n[k]),
       .lane_r             (lane_in_r[k]),
+      .backlog            (feed_backlog[k]),
+      .current_valid      (feed_current_valid[k]),
+      .current_line       (feed_current_line[k]),
+      .queued_valid       (feed_queued_valid[k]),
+      .queued_line        (feed_queued_line[k]),
       .idle               (feed_idle[k])
     );
   end
