@@ -891,7 +891,9 @@ always drains.
 The outline is a 1.6:1 rectangle sized for 52% utilization on the frozen
 netlist and fixed at RTL freeze. From then on the die is set in the floorplan
 settings and no longer follows the synthesized area, and utilization is
-reported on it. Utilization here is standard-cell area plus macro area over
+reported on it. The layout check holds the die to 52% on the frozen
+netlist's 1,768,693 um2 of cells at the floorplan, and a later netlist to
+less than the placement density of 60%. Utilization here is standard-cell area plus macro area over
 the core area less the keep-out. The sign-off figure counts the keep-out as
 core, and the project measures this one with a script of its own. The die was
 derived from the synthesized cell area after the swap to scan flip-flops,

@@ -19,6 +19,7 @@ DIE_UM = (3385.44, 2116.80)
 DIE_AREA_UM2 = (7159000, 7173500)
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.005
+FROZEN_CELL_AREA_UM2 = 1768693
 KEEPOUT_WIDTH = 0.18
 KEEPOUT_HEIGHT = 0.22
 CHANNEL_UM = 40.0
@@ -137,14 +138,21 @@ for inst in block.getInsts():
         macro_area += size
     elif not master.isFiller() and not master.getName().startswith("sg13g2_decap"):
         cell_area += size
+# The outline was sized on the frozen netlist's cells at the floorplan. A
+# later netlist fills the same die further, up to the placer's density.
+frozen_util = (FROZEN_CELL_AREA_UM2 + macro_area) / free
+check("utilization at freeze", abs(frozen_util - UTILIZATION) <= UTILIZATION_TOLERANCE,
+      f"{100 * frozen_util:.2f} % on the frozen netlist's {FROZEN_CELL_AREA_UM2} um2 of cells")
+density = float(setting("place(density)"))
 sized = odb.dbDoubleProperty_find(block, "floorplan_cell_area")
 if sized is None:
     check("utilization at floorplan", False, "no floorplan_cell_area on the block")
 else:
     floorplan_util = (sized.getValue() + macro_area) / free
-    check("utilization at floorplan", abs(floorplan_util - UTILIZATION) <= UTILIZATION_TOLERANCE
+    check("utilization at floorplan", UTILIZATION - UTILIZATION_TOLERANCE <= floorplan_util < density
           and sized.getValue() <= cell_area + 1.0,
-          f"{100 * floorplan_util:.2f} % on {sized.getValue():.0f} um2 of netlist cells")
+          f"{100 * floorplan_util:.2f} % on {sized.getValue():.0f} um2 of netlist cells, "
+          f"placement density {100 * density:.0f} %")
 placed_util = (cell_area + macro_area) / free
 check("utilization placed", placed_util >= UTILIZATION - UTILIZATION_TOLERANCE,
       f"{100 * placed_util:.2f} % (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
