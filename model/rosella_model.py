@@ -335,6 +335,28 @@ def minimum_region_words(codeword_length, block_length, depth):
     return (columns * depth_bytes + 3) // 4
 
 
+def extended_column_depth(codeword_length, block_length, depth):
+    span = interleaver_span(block_length, depth)
+    return (span + 6 * codeword_length - 2) // block_length + 3
+
+
+def extended_region_words(codeword_length, block_length, depth):
+    columns = (block_length + 1) // 2
+    depth_bytes = extended_column_depth(codeword_length, block_length, depth)
+    return (columns * depth_bytes + 3) // 4
+
+
+def extended_reach(settings):
+    """Whether an enabled line runs N input bytes further ahead. A line with
+    I = 1 takes it in the minimum region, whose one column already holds it."""
+    n = settings.codeword_length
+    i = settings.block_length
+    d = settings.depth
+    if 8 * (3 * n + interleaver_span(i, d)) > 2040 * settings.symbol_bits:
+        return False
+    return i == 1 or settings.region_size >= extended_region_words(n, i, d)
+
+
 def regions_overlap(base_a, size_a, base_b, size_b):
     return base_a < base_b + size_b and base_b < base_a + size_a
 

@@ -864,6 +864,80 @@ def run_erasures():
         case.read(base + model.OFFSET_CODEWORD_COUNT)
         case.read(base + model.OFFSET_CORRECTED_COUNT)
         case.read(base + model.OFFSET_FAILED_COUNT)
+
+    # Lines with the extended reach of Section 4.4 beside lines without it,
+    # under a word offered every cycle and long output stalls. Each region
+    # that is one word short of the extended layout comes right before a
+    # busy neighbour, so a column laid out one word too deep would meet it.
+    case.check("reach")
+    case.set_enables(0x00)
+    plans = [
+        ((255, 16, 1, 1, 8 * 255), "minimum", True),
+        ((64, 8, 2, 63, 8 * 40), "extended", True),
+        ((96, 8, 3, 64, 8 * 48), "short", False),
+        ((255, 16, 15, 64, 8 * 100), "extended", True),
+        ((180, 12, 9, 50, 8 * 90), "short", False),
+        ((100, 10, 5, 33, 8 * 50), "larger", True),
+        ((200, 16, 4, 25, 8 * 100), "minimum", False),
+        ((120, 8, 8, 45, 8 * 60), "minimum", False),
+    ]
+    base = 0
+    for sender, ((n, r, i, d, bits), region, reach) in zip(senders, plans):
+        size = {"minimum": model.minimum_region_words(n, i, d),
+                "extended": model.extended_region_words(n, i, d),
+                "short": model.extended_region_words(n, i, d) - 1,
+                "larger": model.extended_region_words(n, i, d) + 7}[region]
+        line_settings = line_settings_of(n, r, i, d, bits, base, size)
+        assert model.enable_check(line_settings, []) == 0
+        assert model.extended_reach(line_settings) == reach, sender.line
+        base += size
+        case.configure_line(sender.line, line_settings)
+        sender.configure(line_settings)
+        sender.byte_hook = None
+        sender.flagged = lambda k: k % 13 == 4
+        sender.impulse_rate = 0.3
+        sender.error_rate = 0.002
+
+    # Words of all lines in random order with the output stalled now and
+    # then, which holds the lines at their credit limits in turn
+    case.barrier_din_any = case.set_enables(0xFF)
+    case.gaps()
+    case.align(senders)
+    case.run_random_order(senders, {sender.line: sender.position + 800 for sender in senders})
+    for _ in range(4):
+        case.gaps(dout=0)
+        case.wait(case.rng.randrange(300, 1200))
+        case.gaps(dout=100)
+        case.wait(case.rng.randrange(200, 800))
+
+    # Then each line alone behind a stalled output, with more words than
+    # eight codewords and its reach take, so that it stops at its credit
+    # limit while its oldest unread codeword waits. Its input passes the
+    # whole column layout (C' deep with the extended reach, else C) once.
+    for sender in senders:
+        line_settings = sender.settings
+        n = line_settings.codeword_length
+        i = line_settings.block_length
+        d = line_settings.depth
+        if model.extended_reach(line_settings) and i > 1:
+            layout_bytes = model.extended_column_depth(n, i, d) * i
+        else:
+            layout_bytes = model.column_depth(n, i, d) * i
+        amount = 11 * n + model.interleaver_span(i, d) + 64
+        assert amount > layout_bytes
+        case.sync()
+        case.barrier_din_any = case.gaps(dout=0)
+        stream = sender.word_stream()
+        end_position = sender.position + amount
+        while sender.position < end_position:
+            next(stream)
+        case.wait(amount // 8 + 200)
+        case.gaps(dout=100)
+    case.drain()
+    for line in range(8):
+        base = model.ADDRESS_LINE_FIRST + model.LINE_STRIDE * line
+        case.read(base + model.OFFSET_CODEWORD_COUNT)
+        case.read(base + model.OFFSET_FAILED_COUNT)
     case.end()
     return case
 

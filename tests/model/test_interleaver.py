@@ -107,6 +107,15 @@ class EnableCheckTest(unittest.TestCase):
         self.assertLessEqual(8 * 1184, rm.STORAGE_WORDS)
         self.assertEqual(rm.minimum_region_words(255, 1, 1), 256)
 
+    def test_extended_region(self):
+        self.assertEqual(rm.extended_column_depth(255, 255, 32), 39)
+        self.assertEqual(rm.extended_region_words(255, 255, 32), 1248)
+        self.assertLessEqual(8 * 1248, rm.STORAGE_WORDS)
+        self.assertTrue(rm.extended_reach(self.good(region_size=1248)))
+        self.assertFalse(rm.extended_reach(self.good(region_size=1247)))
+        self.assertTrue(rm.extended_reach(self.good(block_length=1, depth=1, region_size=256)))
+        self.assertFalse(rm.extended_reach(self.good(depth=64, symbol_bits=65, region_size=2272)))
+
     def test_reasons(self):
         check = rm.enable_check
         self.assertEqual(check(self.good(), []), 0)
