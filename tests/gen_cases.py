@@ -1761,12 +1761,13 @@ def run_mbist():
     case.step(OP_HOLD, data=0)
     case.core_reset(16)
 
-    # The same with the codeword on the second lane. Two short codewords fill
-    # the first lane's feed just before the long one is complete, and they
-    # are out well before the long one reaches its key-equation solver.
+    # The same with the codeword on the second lane. A short codeword goes
+    # to the first lane just before the long one is complete, so the long
+    # one goes to the feed with fewer bytes left to read. The short one is
+    # out well before the long one reaches its key-equation solver.
     case.check("pair")
     flag_floor(case)
-    short_settings = line_settings_of(32, 4, 4, 1, 8 * 64, 0)
+    short_settings = line_settings_of(64, 4, 4, 1, 8 * 64, 0)
     long_settings = line_settings_of(255, 16, 1, 1, 8 * 255, 100)
     case.configure_line(0, short_settings)
     case.configure_line(1, long_settings)
@@ -1778,11 +1779,11 @@ def run_mbist():
     case.barrier_din_any = case.drain()
     case.step(OP_SHIFT_IR, data=IR_MBIST_CONTROL, second=IR_CAPTURE)
 
-    def short_pair():
+    def short_first():
         short.emit_symbol()
         case.sync(tones=0, words=len(case.words))
         case.barrier_din_line[1] = case.wait(6)
-    long.emit_symbol(before_last_word=short_pair)
+    long.emit_symbol(before_last_word=short_first)
     case.sync(tones=0, words=len(case.words))
     case.wait(100)
     case.set_enables(0x00)
