@@ -324,25 +324,15 @@ def interleaver_span(block_length, depth):
     return (depth - 1) * (block_length - 1)
 
 
-def column_depth(codeword_length, block_length, depth):
+def column_depth(codeword_length, block_length, depth, extended=False):
     span = interleaver_span(block_length, depth)
-    return (span + 4 * codeword_length - 2) // block_length + 3
+    lives = 6 if extended else 4
+    return (span + lives * codeword_length - 2) // block_length + 3
 
 
-def minimum_region_words(codeword_length, block_length, depth):
+def minimum_region_words(codeword_length, block_length, depth, extended=False):
     columns = (block_length + 1) // 2
-    depth_bytes = column_depth(codeword_length, block_length, depth)
-    return (columns * depth_bytes + 3) // 4
-
-
-def extended_column_depth(codeword_length, block_length, depth):
-    span = interleaver_span(block_length, depth)
-    return (span + 6 * codeword_length - 2) // block_length + 3
-
-
-def extended_region_words(codeword_length, block_length, depth):
-    columns = (block_length + 1) // 2
-    depth_bytes = extended_column_depth(codeword_length, block_length, depth)
+    depth_bytes = column_depth(codeword_length, block_length, depth, extended)
     return (columns * depth_bytes + 3) // 4
 
 
@@ -354,7 +344,7 @@ def extended_reach(settings):
     d = settings.depth
     if 8 * (3 * n + interleaver_span(i, d)) > 2040 * settings.symbol_bits:
         return False
-    return i == 1 or settings.region_size >= extended_region_words(n, i, d)
+    return i == 1 or settings.region_size >= minimum_region_words(n, i, d, extended=True)
 
 
 def regions_overlap(base_a, size_a, base_b, size_b):

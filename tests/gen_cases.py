@@ -883,10 +883,9 @@ def run_erasures():
     ]
     base = 0
     for sender, ((n, r, i, d, bits), region, reach) in zip(senders, plans):
-        size = {"minimum": model.minimum_region_words(n, i, d),
-                "extended": model.extended_region_words(n, i, d),
-                "short": model.extended_region_words(n, i, d) - 1,
-                "larger": model.extended_region_words(n, i, d) + 7}[region]
+        extended = model.minimum_region_words(n, i, d, extended=True)
+        size = {"minimum": model.minimum_region_words(n, i, d), "extended": extended,
+                "short": extended - 1, "larger": extended + 7}[region]
         line_settings = line_settings_of(n, r, i, d, bits, base, size)
         assert model.enable_check(line_settings, []) == 0
         assert model.extended_reach(line_settings) == reach, sender.line
@@ -919,10 +918,8 @@ def run_erasures():
         n = line_settings.codeword_length
         i = line_settings.block_length
         d = line_settings.depth
-        if model.extended_reach(line_settings) and i > 1:
-            layout_bytes = model.extended_column_depth(n, i, d) * i
-        else:
-            layout_bytes = model.column_depth(n, i, d) * i
+        deeper = model.extended_reach(line_settings) and i > 1
+        layout_bytes = model.column_depth(n, i, d, extended=deeper) * i
         amount = 11 * n + model.interleaver_span(i, d) + 64
         assert amount > layout_bytes
         case.sync()

@@ -108,8 +108,8 @@ class EnableCheckTest(unittest.TestCase):
         self.assertEqual(rm.minimum_region_words(255, 1, 1), 256)
 
     def test_extended_region(self):
-        self.assertEqual(rm.extended_column_depth(255, 255, 32), 39)
-        self.assertEqual(rm.extended_region_words(255, 255, 32), 1248)
+        self.assertEqual(rm.column_depth(255, 255, 32, extended=True), 39)
+        self.assertEqual(rm.minimum_region_words(255, 255, 32, extended=True), 1248)
         self.assertLessEqual(8 * 1248, rm.STORAGE_WORDS)
         self.assertTrue(rm.extended_reach(self.good(region_size=1248)))
         self.assertFalse(rm.extended_reach(self.good(region_size=1247)))
