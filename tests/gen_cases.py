@@ -931,6 +931,28 @@ def run_erasures():
         case.wait(amount // 8 + 200)
         case.gaps(dout=100)
     case.drain()
+
+    # A region that holds the extended layout, with symbols too short for
+    # the longer flag span. The line keeps the plain reach, because its
+    # oldest bytes would otherwise outlive the flags of their symbols.
+    case.check("span")
+    sender = senders[7]
+    line_settings = line_settings_of(255, 16, 255, 64, 65, base)
+    line_settings.region_size = model.minimum_region_words(255, 255, 64, extended=True)
+    assert model.enable_check(line_settings, []) == 0
+    assert not model.extended_reach(line_settings)
+    case.set_enables(0x7F)
+    case.configure_line(7, line_settings)
+    sender.configure(line_settings)
+    case.set_enables(0xFF)
+    case.align([sender])
+    case.run_streams([sender], until_bytes={7: sender.position + 20_000})
+    for _ in range(4):
+        case.gaps(dout=0)
+        case.wait(case.rng.randrange(300, 800))
+        case.gaps(dout=100)
+        case.wait(case.rng.randrange(300, 800))
+    case.drain()
     for line in range(8):
         base = model.ADDRESS_LINE_FIRST + model.LINE_STRIDE * line
         case.read(base + model.OFFSET_CODEWORD_COUNT)
