@@ -403,6 +403,14 @@ class Case:
             return total
         return count
 
+    def output_stalls(self, count, stall, release):
+        """Spells of dout_ready low and high, lengths drawn from the ranges."""
+        for _ in range(count):
+            self.gaps(dout=0)
+            self.wait(self.rng.randrange(*stall))
+            self.gaps(dout=100)
+            self.wait(self.rng.randrange(*release))
+
     def wait_drained(self, line):
         """Poll LINE_STATUS until the line is not busy, then drop what it
         did not deliver."""
@@ -903,11 +911,7 @@ def run_erasures():
     case.gaps()
     case.align(senders)
     case.run_random_order(senders, {sender.line: sender.position + 800 for sender in senders})
-    for _ in range(4):
-        case.gaps(dout=0)
-        case.wait(case.rng.randrange(300, 1200))
-        case.gaps(dout=100)
-        case.wait(case.rng.randrange(200, 800))
+    case.output_stalls(4, (300, 1200), (200, 800))
 
     # Then each line alone behind a stalled output, with more words than
     # eight codewords and its reach take, so that it stops at its credit
@@ -947,11 +951,7 @@ def run_erasures():
     case.set_enables(0xFF)
     case.align([sender])
     case.run_streams([sender], until_bytes={7: sender.position + 20_000})
-    for _ in range(4):
-        case.gaps(dout=0)
-        case.wait(case.rng.randrange(300, 800))
-        case.gaps(dout=100)
-        case.wait(case.rng.randrange(300, 800))
+    case.output_stalls(4, (300, 800), (300, 800))
     case.drain()
     for line in range(8):
         base = model.ADDRESS_LINE_FIRST + model.LINE_STRIDE * line
@@ -1375,11 +1375,7 @@ def run_monitor():
     case.set_enables(0x03)
     case.align(pair)
     case.run_random_order(pair, {0: pair[0].position + 4000, 1: pair[1].position + 4000})
-    for _ in range(24):
-        case.gaps(dout=0)
-        case.wait(case.rng.randrange(500, 3000))
-        case.gaps(dout=100)
-        case.wait(case.rng.randrange(500, 3000))
+    case.output_stalls(24, (500, 3000), (500, 3000))
     case.drain()
     for line in range(2):
         case.read(model.ADDRESS_LINE_FIRST + model.LINE_STRIDE * line + model.OFFSET_CODEWORD_COUNT)
