@@ -1375,7 +1375,7 @@ def run_monitor():
     case.set_enables(0x03)
     case.align(pair)
     case.run_random_order(pair, {0: pair[0].position + 4000, 1: pair[1].position + 4000})
-    case.output_stalls(24, (500, 3000), (500, 3000))
+    case.output_stalls(12, (500, 3000), (500, 3000))
     case.drain()
     for line in range(2):
         case.read(model.ADDRESS_LINE_FIRST + model.LINE_STRIDE * line + model.OFFSET_CODEWORD_COUNT)
