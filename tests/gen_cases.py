@@ -403,6 +403,14 @@ class Case:
             return total
         return count
 
+    def output_stalls(self, count, stall, release):
+        """Spells of dout_ready low and high, lengths drawn from the ranges."""
+        for _ in range(count):
+            self.gaps(dout=0)
+            self.wait(self.rng.randrange(*stall))
+            self.gaps(dout=100)
+            self.wait(self.rng.randrange(*release))
+
     def wait_drained(self, line):
         """Poll LINE_STATUS until the line is not busy, then drop what it
         did not deliver."""
@@ -864,6 +872,91 @@ def run_erasures():
         case.read(base + model.OFFSET_CODEWORD_COUNT)
         case.read(base + model.OFFSET_CORRECTED_COUNT)
         case.read(base + model.OFFSET_FAILED_COUNT)
+
+    # Lines with the extended reach of Section 4.4 beside lines without it,
+    # under a word offered every cycle and long output stalls. Each region
+    # that is one word short of the extended layout comes right before a
+    # busy neighbour, so a column laid out one word too deep would meet it.
+    case.check("reach")
+    case.set_enables(0x00)
+    plans = [
+        ((255, 16, 1, 1, 8 * 255), "minimum", True),
+        ((64, 8, 2, 63, 8 * 40), "extended", True),
+        ((96, 8, 3, 64, 8 * 48), "short", False),
+        ((255, 16, 15, 64, 8 * 100), "extended", True),
+        ((180, 12, 9, 50, 8 * 90), "short", False),
+        ((100, 10, 5, 33, 8 * 50), "larger", True),
+        ((200, 16, 4, 25, 8 * 100), "minimum", False),
+        ((120, 8, 8, 45, 8 * 60), "minimum", False),
+    ]
+    base = 0
+    for sender, ((n, r, i, d, bits), region, reach) in zip(senders, plans):
+        extended = model.minimum_region_words(n, i, d, extended=True)
+        size = {"minimum": model.minimum_region_words(n, i, d), "extended": extended,
+                "short": extended - 1, "larger": extended + 7}[region]
+        line_settings = line_settings_of(n, r, i, d, bits, base, size)
+        assert model.enable_check(line_settings, []) == 0
+        assert model.extended_reach(line_settings) == reach, sender.line
+        base += size
+        case.configure_line(sender.line, line_settings)
+        sender.configure(line_settings)
+        sender.byte_hook = None
+        sender.flagged = lambda k: k % 13 == 4
+        sender.impulse_rate = 0.3
+        sender.error_rate = 0.002
+
+    # Words of all lines in random order with the output stalled now and
+    # then, which holds the lines at their credit limits in turn
+    case.barrier_din_any = case.set_enables(0xFF)
+    case.gaps()
+    case.align(senders)
+    case.run_random_order(senders, {sender.line: sender.position + 800 for sender in senders})
+    case.output_stalls(4, (300, 1200), (200, 800))
+
+    # Then each line alone behind a stalled output, with more words than
+    # eight codewords and its reach take, so that it stops at its credit
+    # limit while its oldest unread codeword waits. Its input passes the
+    # whole column layout (C' deep with the extended reach, else C) once.
+    for sender in senders:
+        line_settings = sender.settings
+        n = line_settings.codeword_length
+        i = line_settings.block_length
+        d = line_settings.depth
+        deeper = model.extended_reach(line_settings) and i > 1
+        layout_bytes = model.column_depth(n, i, d, extended=deeper) * i
+        amount = 11 * n + model.interleaver_span(i, d) + 64
+        assert amount > layout_bytes
+        case.sync()
+        case.barrier_din_any = case.gaps(dout=0)
+        stream = sender.word_stream()
+        end_position = sender.position + amount
+        while sender.position < end_position:
+            next(stream)
+        case.wait(amount // 8 + 200)
+        case.gaps(dout=100)
+    case.drain()
+
+    # A region that holds the extended layout, with symbols too short for
+    # the longer flag span. The line keeps the plain reach, because its
+    # oldest bytes would otherwise outlive the flags of their symbols.
+    case.check("span")
+    sender = senders[7]
+    line_settings = line_settings_of(255, 16, 255, 64, 65, base)
+    line_settings.region_size = model.minimum_region_words(255, 255, 64, extended=True)
+    assert model.enable_check(line_settings, []) == 0
+    assert not model.extended_reach(line_settings)
+    case.set_enables(0x7F)
+    case.configure_line(7, line_settings)
+    sender.configure(line_settings)
+    case.set_enables(0xFF)
+    case.align([sender])
+    case.run_streams([sender], until_bytes={7: sender.position + 20_000})
+    case.output_stalls(4, (300, 800), (300, 800))
+    case.drain()
+    for line in range(8):
+        base = model.ADDRESS_LINE_FIRST + model.LINE_STRIDE * line
+        case.read(base + model.OFFSET_CODEWORD_COUNT)
+        case.read(base + model.OFFSET_FAILED_COUNT)
     case.end()
     return case
 
@@ -1282,11 +1375,7 @@ def run_monitor():
     case.set_enables(0x03)
     case.align(pair)
     case.run_random_order(pair, {0: pair[0].position + 4000, 1: pair[1].position + 4000})
-    for _ in range(24):
-        case.gaps(dout=0)
-        case.wait(case.rng.randrange(500, 3000))
-        case.gaps(dout=100)
-        case.wait(case.rng.randrange(500, 3000))
+    case.output_stalls(12, (500, 3000), (500, 3000))
     case.drain()
     for line in range(2):
         case.read(model.ADDRESS_LINE_FIRST + model.LINE_STRIDE * line + model.OFFSET_CODEWORD_COUNT)
@@ -1687,12 +1776,13 @@ def run_mbist():
     case.step(OP_HOLD, data=0)
     case.core_reset(16)
 
-    # The same with the codeword on the second lane. Two short codewords fill
-    # the first lane's feed just before the long one is complete, and they
-    # are out well before the long one reaches its key-equation solver.
+    # The same with the codeword on the second lane. A short codeword goes
+    # to the first lane just before the long one is complete, so the long
+    # one goes to the feed with fewer bytes left to read. The short one is
+    # out well before the long one reaches its key-equation solver.
     case.check("pair")
     flag_floor(case)
-    short_settings = line_settings_of(32, 4, 4, 1, 8 * 64, 0)
+    short_settings = line_settings_of(64, 4, 4, 1, 8 * 64, 0)
     long_settings = line_settings_of(255, 16, 1, 1, 8 * 255, 100)
     case.configure_line(0, short_settings)
     case.configure_line(1, long_settings)
@@ -1704,11 +1794,11 @@ def run_mbist():
     case.barrier_din_any = case.drain()
     case.step(OP_SHIFT_IR, data=IR_MBIST_CONTROL, second=IR_CAPTURE)
 
-    def short_pair():
+    def short_first():
         short.emit_symbol()
         case.sync(tones=0, words=len(case.words))
         case.barrier_din_line[1] = case.wait(6)
-    long.emit_symbol(before_last_word=short_pair)
+    long.emit_symbol(before_last_word=short_first)
     case.sync(tones=0, words=len(case.words))
     case.wait(100)
     case.set_enables(0x00)
