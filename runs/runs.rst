@@ -56,6 +56,7 @@ keep-out).
    trial-23  5ae87eb  route         +0.002    0            +0.051 0          0     1.75 mm2, 52% trial-23.rst
    clock-10h a697d02  clock tree    +0.041    0            +0.080 n/r        n/r   1.75 mm2, 52% clock-1.rst
    trial-24  0aa9764  route         -0.005    -0.005       +0.050 0          0     1.75 mm2, 52% trial-24.rst
+   mend-1    6418800  global place  n/r       n/r          n/r    n/r        n/r   1.81 mm2, 53% mend-1.rst
    ========= ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -164,6 +165,15 @@ the release 1.2 run with attempt 10h's tree; its row gives the route
 stage (repair after global route, 0 router markers). Its routed clock
 check before the ECO rounds met the insertion and skew targets (2.402 and
 0.429 ns); the record says how far the run went.
+mend-1 is the RTL change after freeze that four failing tests of the
+bench called for (the axi run's settings section, the drain run's restart,
+the monitor run's tiny codewords and the capacity run at 200.58 MB/s on
+the frozen RTL): a line enabled again with other settings, a codeword of
+an old session handed out in the start cycle, a line's codewords leaving
+out of order with two lanes and codewords under 8 bytes, and the lanes
+under 205 MB/s. On the mended RTL every run passes and the capacity run
+reads 205.34 MB/s; its row gives the global placement of the mended RTL
+at two threads, which passed the layout check and sign-off's early run.
 mutants-1 is no flow run: sign-off's design, bench, coverage and mutant
 checks at commit db412d4, after the release, with the monitor run's new
 counter check (control mutants 85.0%, ``runs/mutants-1.rst``).
