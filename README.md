@@ -18,8 +18,21 @@ the two lane buffers in the east, under the TopMetal1 and TopMetal2 grid.
 
 ## Status
 
-Release 1.1 (below) is the signed-off release, and `make signoff` on main
-builds it. Release 1.2, a designed clock network, is in progress: its flow
+Release 1.1 (below) is the signed-off release. Its RTL and testbench are
+those frozen at commit a07e151, and so are those of the release 1.2 run
+below. Main's RTL has since been changed after freeze, from commit 6418800
+on, for four faults that failing tests of the bench showed (run mend-1,
+`runs/mend-1.rst`): a line enabled again with other settings now runs on
+them, a started line hands out only its own codewords, a line keeps at
+most eight codewords between hand-out and output, and the lanes decode
+205.34 MB/s on the capacity run of the specification, section 4.8, which
+the bench now runs (200.58 MB/s on the frozen RTL). Every bench run,
+coverage and mutants pass on it. No layout has been routed on the mended
+RTL, so `make signoff` on main builds release 1.1's flow on an RTL whose
+layout has not been judged; release 1.1 itself is rebuilt from commit
+67d3db2.
+
+Release 1.2, a designed clock network, is in progress: its flow
 is on main behind `CLOCK_PLAN=1` (`make signoff CLOCK_PLAN=1`), with the
 clock plan in the specification, section 9.5, its review in
 `doc/design_review.rst`, section 3, a `scan_en` tree built by the
@@ -52,12 +65,17 @@ took 117 minutes and the first ECO round 60, so the whole run takes some
 five and a half hours. trial-24's sign-off passed every check up to its
 SDC checks and then lost a 13 GB process to the out-of-memory killer
 while its DRC decks and the own checks ran beside it, so it gave no
-verdict (`runs/trial-24.rst`, section 8); the release run needs its
-sign-off memory planned. A rehearsal of the late stages on trial-23's routed database
-found the four-state check failing on a final netlist with decap cells
-(SDF files without a cell for tiles of decap and fill alone); the check's
-SDF preparation is fixed after trial-24's commit (`runs/trial-24.rst`,
-section 5), so the release run must be made at a later commit.
+verdict (`runs/trial-24.rst`, section 8). `make signoff` now runs the own
+checks first and then sign-off alone at eight jobs (`SIGNOFF_JOBS`),
+logging the machine's memory each minute. A rehearsal of the late stages
+on trial-23's routed database found the four-state check failing on a
+final netlist with decap cells (SDF files without a cell for tiles of
+decap and fill alone); the check's SDF preparation is fixed after
+trial-24's commit (`runs/trial-24.rst`, section 5). The release 1.2 run,
+`make signoff SIGNOFF_ARGS=--record THREADS=12 CLOCK_PLAN=1` from an empty
+build folder at commit 07b68e8, started at 23:38; its tree stage repeated
+trial-24's figures exactly (register mean 2.454 ns, spread 0.409 ns, 372
+delay cells, 1,158 hold cells), and it had not ended at this commit.
 
 Release 1.1 is one `make signoff SIGNOFF_ARGS=--record THREADS=12` from an
 empty build folder at commit 67d3db2 (`runs/release-1.1.rst`): **SIGNOFF
@@ -103,8 +121,8 @@ arrives earlier; it is listed under Open.
 | Routing, LVS | clean | clean, supply nets each in one piece | release 1.1 |
 | DRC | clean | clean in every deck (density not checked; the SRAMs are the kit's black boxes) | release 1.1 |
 | Equivalence to the RTL | proved | 52,826 of 52,843 compare points proved, 17 by random cycles | release 1.1 |
-| Cells | about 100,000, at most 200,000 | 112,902 synthesized; size check passes | release 1.1 |
-| Decode rate, two lanes | at least 205 MB/s | 205.34 MB/s, lowest of four mixes in random line order (minimum regions) | bench `capacity` |
+| Cells | about 100,000, at most 200,000 | 112,902 synthesized; size check passes (mended RTL: 115,632 synthesized, not laid out) | release 1.1; mend-1 |
+| Decode rate, two lanes | at least 205 MB/s | 205.34 MB/s on the mended RTL, lowest of four mixes in random line order (minimum regions); 200.58 MB/s on the frozen RTL | bench `capacity`, mend-1 |
 | Combined line rate | at least 60 MB/s | 67.41 MB/s | bench `workload` |
 | Virus power, typical | at least 1.2 x workload | 134.71 mW against 86.96 mW, 1.549 | make power, release 1.1 |
 | Bank accesses in the virus run | 10 a cycle (planned shortfall) | 3.78 a cycle, the rest added as 3.96 mW a bank | make power, release 1.1 |
@@ -188,9 +206,33 @@ Closed:
   corner and the SDC of each mode (each corner's Liberty written in a
   session of its own).
 
-Open (none of them fails a check of `make signoff` on main; `tb/pending`
-is empty):
+Open (`tb/pending` is empty, and no check run on main's RTL fails; the
+layout checks have not been run on it):
 
+- The mended RTL (run mend-1) has been placed globally but not routed:
+  its timing at 103 MHz, the layout checks after placement and sign-off
+  are open until its layout run, which also makes the release that
+  carries it. It fills the fixed die to 52.57% at the floorplan (frozen
+  RTL: 52.01%); the layout check holds the die to 52% on the frozen
+  netlist and the netlist at the floorplan under the placement density.
+- The capacity figure, 205.34 MB/s, is 0.17% over the goal, on minimum
+  regions; with regions that hold the extended reach the same traffic
+  read 205.68 MB/s at the lowest mix in a case outside the bench. Lines of
+  different N decode slower under the capacity run's load (129 to
+  158 MB/s with N = 255 beside N = 52 on the frozen RTL, 7 to 25% of the
+  lanes' cycles lost on the mended RTL, in cases outside the bench),
+  because short codewords wait in a lane behind a long one; the
+  specification promises no bubble only for equal N (section 5.4).
+- The mend that marks the head word of the input queue stale in its
+  line's start cycle has no test: no run of the bench reaches that cycle
+  (0 of 176 starts), and making one needs a credit hold that ends exactly
+  then. The tests of the restart and of tiny codewords depend on the cycle
+  in which a start meets the hand-out scan and on the draw of the stalls;
+  both fail on the frozen RTL with the committed seeds. Whether a line is
+  given the extended reach shows at the ports only in the decode rate.
+- The bench takes 34.2 s as sign-off builds it, against sign-off's advice
+  of 40 s for all runs together. Four mutants of the mended RTL's draw
+  survive, with the reasons in `runs/mend-1.rst`, section 4.
 - Main's default `make signoff` was not run again after the clock plan
   went behind `CLOCK_PLAN=1`. Its tree stage and ECO clock procedures
   (`flow/cts.tcl`, `flow/clocks.tcl`) equal release 1.1's byte for byte,
