@@ -159,7 +159,9 @@ exceptions, constrained and sdc checks (159,950 timed endpoints).
 ==============
 
 No layout was routed on the mended RTL, so timing at 103 MHz and every
-check after placement are open until its layout run. Lines of
+check after placement are open until its layout run. The same four
+mixes with regions that hold the extended reach, in a copy of the capacity
+case outside the bench, read 205.98, 205.74, 205.68 and 205.76 MB/s. Lines of
 different N under the capacity run's load, measured in cases that are not
 part of the bench, read 129 to 158 MB/s on the frozen RTL (N = 255 beside
 N = 52) and lose 7 to 25% of the lanes' cycles on the mended RTL, because

@@ -217,10 +217,10 @@ layout checks have not been run on it):
   netlist and the netlist at the floorplan under the placement density.
 - The capacity figure, 205.34 MB/s, is 0.17% over the goal, on minimum
   regions; with regions that hold the extended reach the same traffic
-  read 205.68 MB/s at the lowest mix in a case outside the bench. Lines of
+  read 205.68 MB/s at the lowest mix (run mend-1, a case outside the bench). Lines of
   different N decode slower under the capacity run's load (129 to
   158 MB/s with N = 255 beside N = 52 on the frozen RTL, 7 to 25% of the
-  lanes' cycles lost on the mended RTL, in cases outside the bench),
+  lanes' cycles lost on the mended RTL, run mend-1, cases outside the bench),
   because short codewords wait in a lane behind a long one; the
   specification promises no bubble only for equal N (section 5.4).
 - The mend that marks the head word of the input queue stale in its
