@@ -56,6 +56,7 @@ keep-out).
    trial-23  5ae87eb  route         +0.002    0            +0.051 0          0     1.75 mm2, 52% trial-23.rst
    clock-10h a697d02  clock tree    +0.041    0            +0.080 n/r        n/r   1.75 mm2, 52% clock-1.rst
    trial-24  0aa9764  route         -0.005    -0.005       +0.050 0          0     1.75 mm2, 52% trial-24.rst
+   trial-25  07b68e8  route         -0.005    -0.005       +0.050 0          0     1.75 mm2, 52% trial-25.rst
    mend-1    6418800  global place  n/r       n/r          n/r    n/r        n/r   1.81 mm2, 53% mend-1.rst
    ========= ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
@@ -165,6 +166,11 @@ the release 1.2 run with attempt 10h's tree; its row gives the route
 stage (repair after global route, 0 router markers). Its routed clock
 check before the ECO rounds met the insertion and skew targets (2.402 and
 0.429 ns); the record says how far the run went.
+trial-25 is the second release 1.2 run, ``make signoff
+SIGNOFF_ARGS=--record THREADS=12 CLOCK_PLAN=1`` from an empty build
+folder at commit 07b68e8; it repeated trial-24's figures through route
+and was stopped as its first ECO round began, since it could not end
+within the session (its route took 202 minutes with other work beside it).
 mend-1 is the RTL change after freeze that four failing tests of the
 bench called for (the axi run's settings section, the drain run's restart,
 the monitor run's tiny codewords and the capacity run at 200.58 MB/s on

@@ -75,7 +75,13 @@ trial-24's commit (`runs/trial-24.rst`, section 5). The release 1.2 run,
 `make signoff SIGNOFF_ARGS=--record THREADS=12 CLOCK_PLAN=1` from an empty
 build folder at commit 07b68e8, started at 23:38; its tree stage repeated
 trial-24's figures exactly (register mean 2.454 ns, spread 0.409 ns, 372
-delay cells, 1,158 hold cells), and it had not ended at this commit.
+delay cells, 1,158 hold cells), and so did its route stage (0 markers,
+180,506 decap cells, repaired setup -0.005 ns, hold +0.050 ns), but the
+route took 202 minutes with other work beside it (trial-24: 117), so the
+run was stopped as its first ECO round began, because its verdict could
+not come within the session (run trial-25, `runs/trial-25.rst`). A release
+run needs the machine to itself and takes about seven hours to its
+verdict.
 
 Release 1.1 is one `make signoff SIGNOFF_ARGS=--record THREADS=12` from an
 empty build folder at commit 67d3db2 (`runs/release-1.1.rst`): **SIGNOFF
