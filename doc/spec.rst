@@ -483,12 +483,10 @@ whole. A word that cannot be written holds ``din_ready`` low, and because the
 At the combined 60 MB/s of the lines the hold appears only in input bursts. A
 sender that offers a word on every cycle outruns the two lanes twice over, so
 every line soon sits at its credit limit and ``din_ready`` is low about half
-the time. The lanes then lose cycles whenever they run out of complete
-codewords while the held line waits for its oldest codeword to be read. With
-the plain reach and credit returned only for whole codewords, the lanes lost
-about 0.5% of their cycles this way with N = 52 in random line order. The
-credit parts bring that to about 0.1%, and with the extended reach the lanes
-no longer run out of work.
+the time. The lanes lose a cycle whenever they run out of complete codewords
+while the held line waits for its oldest codeword to be read. The credit
+parts keep that to about 0.1% of the lanes' cycles with N = 52 in random
+line order, and with the extended reach the lanes do not run out of work.
 
 4.6 Hand-out
 ============
