@@ -155,11 +155,36 @@ the layout check passed 66 of 66 items, with 52.57% utilization at the
 floorplan (52.01% for the frozen RTL), and sign-off's early run passed its
 exceptions, constrained and sdc checks (159,950 timed endpoints).
 
+The mended RTL then ran through the clock plan's placement and tree stages
+at twelve threads (``make cts THREADS=12 CLOCK_PLAN=1``, commit 7ca215d),
+against trial-25's tree stage on the frozen RTL:
+
+.. table:: Placement and tree stage, mended against frozen RTL
+
+   ================================ ============ ============
+   Figure                           Mended       Frozen
+   ================================ ============ ============
+   Instances after placement        128,209      124,268
+   Setup after placement, ns        -0.030       +0.038
+   Register mean, ns                2.467        2.454
+   Register spread, ns              0.411        0.409
+   Clock buffers                    4,756        3,719
+   Early leaf delay cells           1,342        372
+   Late gates fed                   6            19
+   Hold cells after the tree        1,104        1,158
+   Setup after the tree, ns         +0.012       +0.041
+   Hold after the tree, ns          +0.080       +0.080
+   ================================ ============ ============
+
+The tree meets the plan's mean and spread on the mended placement, but it
+needs 1,342 delay cells on early leaves to do so, against 372, which will
+add clock power; the cause was not traced.
+
 5. Not checked
 ==============
 
-No layout was routed on the mended RTL, so timing at 103 MHz and every
-check after placement are open until its layout run. The same four
+No layout was routed on the mended RTL, so routed timing at 103 MHz, clock
+power and every check after the tree stage are open until its layout run. The same four
 mixes with regions that hold the extended reach, in a copy of the capacity
 case outside the bench, read 205.98, 205.74, 205.68 and 205.76 MB/s. Lines of
 different N under the capacity run's load, measured in cases that are not

@@ -57,7 +57,7 @@ keep-out).
    clock-10h a697d02  clock tree    +0.041    0            +0.080 n/r        n/r   1.75 mm2, 52% clock-1.rst
    trial-24  0aa9764  route         -0.005    -0.005       +0.050 0          0     1.75 mm2, 52% trial-24.rst
    trial-25  07b68e8  route         -0.005    -0.005       +0.050 0          0     1.75 mm2, 52% trial-25.rst
-   mend-1    6418800  global place  n/r       n/r          n/r    n/r        n/r   1.81 mm2, 53% mend-1.rst
+   mend-1    7ca215d  clock tree    +0.012    0            +0.080 n/r        n/r   1.81 mm2, 53% mend-1.rst
    ========= ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -178,8 +178,9 @@ the frozen RTL): a line enabled again with other settings, a codeword of
 an old session handed out in the start cycle, a line's codewords leaving
 out of order with two lanes and codewords under 8 bytes, and the lanes
 under 205 MB/s. On the mended RTL every run passes and the capacity run
-reads 205.34 MB/s; its row gives the global placement of the mended RTL
-at two threads, which passed the layout check and sign-off's early run.
+reads 205.34 MB/s. Its global placement at two threads passed the layout
+check and sign-off's early run, and its row gives the clock plan's tree
+stage on the mended RTL at twelve threads.
 mutants-1 is no flow run: sign-off's design, bench, coverage and mutant
 checks at commit db412d4, after the release, with the monitor run's new
 counter check (control mutants 85.0%, ``runs/mutants-1.rst``).

@@ -215,10 +215,13 @@ Closed:
 Open (`tb/pending` is empty, and no check run on main's RTL fails; the
 layout checks have not been run on it):
 
-- The mended RTL (run mend-1) has been placed globally but not routed:
-  its timing at 103 MHz, the layout checks after placement and sign-off
-  are open until its layout run, which also makes the release that
-  carries it. It fills the fixed die to 52.57% at the floorplan (frozen
+- The mended RTL (run mend-1) has been taken through the clock plan's
+  tree stage (setup +0.012 ns, hold +0.080 ns, register spread 0.411 ns)
+  but not routed: routed timing, clock power, the later layout checks and
+  sign-off are open until its layout run, which also makes the release
+  that carries it. Its tree needs 1,342 delay cells on early leaves
+  against the frozen RTL's 372, which will add clock power; the cause was
+  not traced. It fills the fixed die to 52.57% at the floorplan (frozen
   RTL: 52.01%); the layout check holds the die to 52% on the frozen
   netlist and the netlist at the floorplan under the placement density.
 - The capacity figure, 205.34 MB/s, is 0.17% over the goal, on minimum
