@@ -328,9 +328,11 @@ It runs sign-off's lock, design, bench, coverage and mutant checks, the flow thr
 global placement, early sign-off on the placed database and the layout
 check. `make bench` runs the testbench alone, `make place` the flow through
 the trial global route. `make signoff` builds every stage and the views,
-runs sign-off in full and then the project's own checks (scan shift,
-four-state, layout, clock, hold cells by stage and cause, macro probes and
-`make power`). `CLOCK_PLAN=1` on any of them builds release 1.2's clock
+runs the project's own checks (scan shift, four-state, layout, clock,
+hold cells by stage and cause, macro probes and `make power`) and then
+sign-off in full, alone at `SIGNOFF_JOBS` jobs (8) with the machine's
+memory logged each minute. A release run takes about seven hours on this
+machine when nothing else runs beside it. `CLOCK_PLAN=1` on any of them builds release 1.2's clock
 plan in place of release 1.1's tree. `build/` is best made a link to a folder outside
 the checkout; every stage reruns only when the content of its inputs
 changes.
