@@ -240,7 +240,9 @@ layout checks have not been run on it):
   both fail on the frozen RTL with the committed seeds. Whether a line is
   given the extended reach shows at the ports only in the decode rate.
 - The bench takes 34.2 s as sign-off builds it, against sign-off's advice
-  of 40 s for all runs together. Four mutants of the mended RTL's draw
+  of 40 s for all runs together. `.ci/run` with an empty HOME passed at
+  commit 185f212 in 38.5 minutes (mutants 504 s, global placement about
+  15 minutes at eight threads), against CI's aim of 20 minutes. Four mutants of the mended RTL's draw
   survive, with the reasons in `runs/mend-1.rst`, section 4.
 - Main's default `make signoff` was not run again after the clock plan
   went behind `CLOCK_PLAN=1`. Its tree stage and ECO clock procedures
