@@ -170,7 +170,7 @@ trial-25 is the second release 1.2 run, ``make signoff
 SIGNOFF_ARGS=--record THREADS=12 CLOCK_PLAN=1`` from an empty build
 folder at commit 07b68e8; it repeated trial-24's figures through route
 and was stopped as its first ECO round began, since it could not end
-within the session (its route took 202 minutes with other work beside it).
+in the time left (its route took 202 minutes with other work beside it).
 mend-1 is the RTL change after freeze that four failing tests of the
 bench called for (the axi run's settings section, the drain run's restart,
 the monitor run's tiny codewords and the capacity run at 200.58 MB/s on

@@ -62,8 +62,8 @@ twelve threads (load 12.5 to 14.5).
 The run was stopped at 03:54 as ECO round 1 began. At trial-24's pace
 the three ECO rounds (105 minutes), final and views (about 20), the own
 checks (about 40) and sign-off at eight jobs (about 80) would have ended
-after the session's end, so no verdict could come from it. Sign-off's
+after the machine's time had run out, so no verdict could come from it. Sign-off's
 memory at eight jobs alone and the DRC, LVS and drop checks with the
 decap cells were therefore not judged. A release run needs the machine to
-itself from the start of a session: with trial-24's stage times it takes
+itself for its whole length: with trial-24's stage times it takes
 about seven hours to the verdict.

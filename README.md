@@ -79,7 +79,7 @@ delay cells, 1,158 hold cells), and so did its route stage (0 markers,
 180,506 decap cells, repaired setup -0.005 ns, hold +0.050 ns), but the
 route took 202 minutes with other work beside it (trial-24: 117), so the
 run was stopped as its first ECO round began, because its verdict could
-not come within the session (run trial-25, `runs/trial-25.rst`). A release
+not come in the time left (run trial-25, `runs/trial-25.rst`). A release
 run needs the machine to itself and takes about seven hours to its
 verdict.
 
