@@ -1267,11 +1267,11 @@ The drop of the chip grid up to the block pins adds to this, and the 2% is the
 share of the chip budget that belongs to the block.
 
 The drop is judged at the activity of the virus run on the final netlist at
-the typical corner. The virus keeps only 3.78 of the ten banks busy a cycle
+the typical corner. The virus keeps only 3.82 of the ten banks busy a cycle
 (Section 11), so each bank's current is raised by the access power of the
-cycles it cannot fill, (10 - 3.782) / 10 x 6.37 mW = 3.96 mW a bank, so that
-the drop is that of every bank busy. With this, trial-11 drew 177 mW in the
-IR analysis.
+cycles it cannot fill, (10 - 3.819) / 10 x 6.37 mW = 3.94 mW a bank, so that
+the drop is that of every bank busy. With this, the IR analysis draws about
+179 mW (run trial-26: 179.3 mW with 3.96 mW a bank).
 
 10.4 Hot spots
 ==============
