@@ -58,6 +58,7 @@ keep-out).
    trial-24  0aa9764  route         -0.005    -0.005       +0.050 0          0     1.75 mm2, 52% trial-24.rst
    trial-25  07b68e8  route         -0.005    -0.005       +0.050 0          0     1.75 mm2, 52% trial-25.rst
    mend-1    7ca215d  clock tree    +0.012    0            +0.080 n/r        n/r   1.81 mm2, 53% mend-1.rst
+   trial-26  7830257  sign-off      +0.096    0            +0.047 0          0     1.81 mm2, 53% trial-26.rst
    ========= ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -181,6 +182,14 @@ under 205 MB/s. On the mended RTL every run passes and the capacity run
 reads 205.34 MB/s. Its global placement at two threads passed the layout
 check and sign-off's early run, and its row gives the clock plan's tree
 stage on the mended RTL at twelve threads.
+trial-26 is ``make signoff SIGNOFF_ARGS=--record THREADS=12`` from an
+empty build folder at commit 7830257: the mended RTL laid out with main's
+default flow (release 1.1's). Its row gives sign-off's figures; sign-off
+passed (29 checks), but ``make power`` failed on the configured added
+bank power (3.96 mW against 3.937 mW derived from the mended RTL's virus
+run), so ``make signoff`` exited 1 and it is no release.
+Runs trial-23 to trial-25 are the clock plan (``CLOCK_PLAN=1``), which
+their records call release 1.2 as it was then meant to be; it is deferred.
 mutants-1 is no flow run: sign-off's design, bench, coverage and mutant
 checks at commit db412d4, after the release, with the monitor run's new
 counter check (control mutants 85.0%, ``runs/mutants-1.rst``).

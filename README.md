@@ -18,70 +18,38 @@ the two lane buffers in the east, under the TopMetal1 and TopMetal2 grid.
 
 ## Status
 
-Release 1.1 (below) is the signed-off release. Its RTL and testbench are
-those frozen at commit a07e151, and so are those of the release 1.2 run
-below. Main's RTL has since been changed after freeze, from commit 6418800
-on, for four faults that failing tests of the bench showed (run mend-1,
+Main's RTL carries four mends made after freeze, from commit 6418800 on,
+for faults that failing tests of the bench showed (run mend-1,
 `runs/mend-1.rst`): a line enabled again with other settings now runs on
 them, a started line hands out only its own codewords, a line keeps at
 most eight codewords between hand-out and output, and the lanes decode
-205.34 MB/s on the capacity run of the specification, section 4.8, which
-the bench now runs (200.58 MB/s on the frozen RTL). Every bench run,
-coverage and mutants pass on it. No layout has been routed on the mended
-RTL, so `make signoff` on main builds release 1.1's flow on an RTL whose
-layout has not been judged; release 1.1 itself is rebuilt from commit
-67d3db2.
+205.34 MB/s on the capacity run of the specification, section 4.8 (200.58
+MB/s on the frozen RTL). Every bench run, coverage and mutants pass on it.
 
-Release 1.2, a designed clock network, is in progress: its flow
-is on main behind `CLOCK_PLAN=1` (`make signoff CLOCK_PLAN=1`), with the
-clock plan in the specification, section 9.5, its review in
-`doc/design_review.rst`, section 3, a `scan_en` tree built by the
-placement stage (specification, section 8.1.1) and decap cells ahead of
-the fill. The first full run, trial-23 (`runs/trial-23.rst`), read a
-routed insertion of 3.100 ns and a skew of 0.785 ns against the plan's
-2.6 and 0.45 ns, because the tree stage had estimated the clock wire at
-about half its routed capacitance. The tree stage now estimates clock
-wire at values calibrated on trial-23's extraction, and attempt 10 of run
-clock-1 (`runs/clock-1.rst`, section 6) rebuilt the tree on them:
-sg13g2_buf_16 branches every 800 um, the tree builder's delay-buffer
-chains taken out, a repeated trunk from the pin to the roots, and feeders
-for late gated branches. On trial-23's placement it reads a register
-mean of 2.454 ns and a spread of 0.409 ns with 372 delay cells, 12% less
-clock power than release 1.1's tree on the same estimate, and 1,158 hold
-cells after the tree stage (release 1.1: 1,760). The ECO rounds now give
-each early leaf the delay cells its routed gap needs. The run of that
-flow, trial-24 (commit 0aa9764, twelve threads, from an empty build
-folder, `runs/trial-24.rst`), routed with 0 markers, 180,506 decap cells
-and 8 route-stage hold cells (1,166 in all), and its clock check on the
-routed extraction before the ECO rounds read a `clk` insertion of
-2.402 ns and a skew of 0.429 ns, within the plan's 2.6 and 0.45 ns, with
-`aclk` 0.034 ns after `clk`; four macros were then over the advance
-window, which the ECO rounds retune. On its final database the clock
-check passed every item: insertion 2.398 ns, skew 0.400 ns, `aclk`
-0.037 ns after `clk`, macro advance 0.506 to 0.682 ns; the final netlist
-holds 1,261 hold cells (release 1.1: 2,390; target 1,200), 502 of them
-on scan paths (release 1.1: 1,410). With the decap cells the route stage
-took 117 minutes and the first ECO round 60, so the whole run takes some
-five and a half hours. trial-24's sign-off passed every check up to its
-SDC checks and then lost a 13 GB process to the out-of-memory killer
-while its DRC decks and the own checks ran beside it, so it gave no
-verdict (`runs/trial-24.rst`, section 8). `make signoff` now runs the own
-checks first and then sign-off alone at eight jobs (`SIGNOFF_JOBS`),
-logging the machine's memory each minute. A rehearsal of the late stages
-on trial-23's routed database found the four-state check failing on a
-final netlist with decap cells (SDF files without a cell for tiles of
-decap and fill alone); the check's SDF preparation is fixed after
-trial-24's commit (`runs/trial-24.rst`, section 5). The release 1.2 run,
-`make signoff SIGNOFF_ARGS=--record THREADS=12 CLOCK_PLAN=1` from an empty
-build folder at commit 07b68e8, started at 23:38; its tree stage repeated
-trial-24's figures exactly (register mean 2.454 ns, spread 0.409 ns, 372
-delay cells, 1,158 hold cells), and so did its route stage (0 markers,
-180,506 decap cells, repaired setup -0.005 ns, hold +0.050 ns), but the
-route took 202 minutes with other work beside it (trial-24: 117), so the
-run was stopped as its first ECO round began, because its verdict could
-not come in the time left (run trial-25, `runs/trial-25.rst`). A release
-run needs the machine to itself and takes about seven hours to its
-verdict.
+Run trial-26 (`runs/trial-26.rst`) laid the mended RTL out with main's
+default flow, release 1.1's, in one `make signoff SIGNOFF_ARGS=--record
+THREADS=12` from an empty build folder at commit 7830257. Die, core and
+all 286 pins equal release 1.1's. Sign-off gave **SIGNOFF PASS** (29
+checks; setup +0.096 ns, hold +0.047 ns, drop 9.43 mV VDD and 9.26 mV
+VSS), and every own check passed but `make power`, which failed on the
+configured added power a bank: 3.96 mW, derived from the frozen RTL's
+virus run, where the mended RTL's gives 3.94 mW. So that run exited 1
+and is no release. The setting is 3.94 mW from commit f3f5006. The
+release 1.2 run, the same command at f3f5006 from an empty build folder
+(trial-27), has started; until it gives its verdict release 1.1 is the
+signed-off release, and the figures below are release 1.1's unless
+another run is named.
+
+The clock plan (a designed clock network, a `scan_en` tree built by the
+placement stage and decap cells ahead of the fill; specification, section
+9.5, reviewed in `doc/design_review.rst`, section 3) is deferred and not
+released. Its flow stays on main behind `CLOCK_PLAN=1`; without that
+variable every stage builds release 1.1's flow. Runs trial-23 to trial-25
+took it to route on the frozen RTL (trial-24 to its end, with no sign-off
+verdict), and run mend-1 to the tree stage on the mended RTL; their
+figures are in those records and in the runs table, and none of them is a
+release. Those records call the clock plan "release 1.2", as it was meant
+to be when they ran; release 1.2 is now the layout of the mended RTL.
 
 Release 1.1 is one `make signoff SIGNOFF_ARGS=--record THREADS=12` from an
 empty build folder at commit 67d3db2 (`runs/release-1.1.rst`): **SIGNOFF
@@ -212,18 +180,15 @@ Closed:
   corner and the SDC of each mode (each corner's Liberty written in a
   session of its own).
 
-Open (`tb/pending` is empty, and no check run on main's RTL fails; the
-layout checks have not been run on it):
+Open (`tb/pending` is empty):
 
-- The mended RTL (run mend-1) has been taken through the clock plan's
-  tree stage (setup +0.012 ns, hold +0.080 ns, register spread 0.411 ns)
-  but not routed: routed timing, clock power, the later layout checks and
-  sign-off are open until its layout run, which also makes the release
-  that carries it. Its tree needs 1,342 delay cells on early leaves
-  against the frozen RTL's 372, which will add clock power; the cause was
-  not traced. It fills the fixed die to 52.57% at the floorplan (frozen
-  RTL: 52.01%); the layout check holds the die to 52% on the frozen
-  netlist and the netlist at the floorplan under the placement density.
+- Release 1.2, the mended RTL's layout, is not yet made: run trial-26
+  passed sign-off but failed `make power` on a configuration figure now
+  corrected (above). The mended RTL fills the fixed die to 52.57% at the
+  floorplan (frozen RTL: 52.01%); the layout check holds the die to 52%
+  on the frozen netlist and the netlist at the floorplan under the
+  placement density. trial-26's final netlist holds 3,013 hold cells
+  (release 1.1: 2,390), 1,567 of them on scan paths.
 - The capacity figure, 205.34 MB/s, is 0.17% over the goal, on minimum
   regions; with regions that hold the extended reach the same traffic
   read 205.68 MB/s at the lowest mix (run mend-1, a case outside the bench). Lines of
@@ -244,30 +209,17 @@ layout checks have not been run on it):
   commit 185f212 in 38.5 minutes (mutants 504 s, global placement about
   15 minutes at eight threads), against CI's aim of 20 minutes. Four mutants of the mended RTL's draw
   survive, with the reasons in `runs/mend-1.rst`, section 4.
-- Main's default `make signoff` was not run again after the clock plan
-  went behind `CLOCK_PLAN=1`. Its tree stage and ECO clock procedures
-  (`flow/cts.tcl`, `flow/clocks.tcl`) equal release 1.1's byte for byte,
-  and the other flow changes act only under `CLOCK_PLAN=1` or add report
-  lines and the hold-cell report.
-
-- Release 1.2's clock plan (`CLOCK_PLAN=1`) is not yet released.
-  trial-23, its first routed run, read on the
-  extraction before the ECO rounds a `clk` insertion of 3.100 ns (target
-  2.6), a skew of 0.785 ns (0.45), `aclk` against `clk` -0.662 ns (0.1)
-  and a macro advance of 0.453 to 1.016 ns (0.45 to 0.75); the causes are
-  in `runs/trial-23.rst`, section 3. trial-24, with the rebuilt tree (run
-  clock-1, attempt 10h), met insertion, skew and the `aclk` gap at the
-  same point, and every item of the clock check on its final database;
-  its 1,261 final hold cells miss the target of 1,200. `make power` read
-  its clock group at 27.942 mW at the workload (release 1.1: 32.801 mW,
-  -14.8%, target 27.9 mW); that group appears to include the decap
-  cells' 0.133 mW of leakage, without which it would read about
-  27.81 mW (`runs/trial-24.rst`, section 7). The final hold cells by
-  cause are in section 6 of that record. DRC, LVS and sign-off's drop
-  with the decap cells and the routed capture setup with the new
-  `scan_en` tree were not judged: trial-24's sign-off was stopped by the
-  machine's memory (section 8 of that record).
-
+- The clock plan (`CLOCK_PLAN=1`) is deferred. On the frozen RTL,
+  trial-24 met its insertion and skew targets and every item of the clock
+  check on its final database (insertion 2.398 ns, skew 0.400 ns), but its
+  1,261 final hold cells miss the target of 1,200 and `make power` read
+  its clock group at 27.942 mW at the workload against a target of
+  27.9 mW, a group that appears to include the decap cells' 0.133 mW of
+  leakage (`runs/trial-24.rst`, sections 6 and 7). Sign-off, DRC, LVS and
+  the drop with the decap cells, and the routed capture setup with its
+  `scan_en` tree, were never judged. On the mended RTL its tree stage
+  needs 1,342 delay cells on early leaves against 372 on the frozen RTL
+  (run mend-1), for a cause not traced.
 - Setup in the scan capture mode (release 1.1) is below release 1.0's at
   the slow and typical corners: +13.426 ns against +13.508 ns and +17.250 ns against
   +17.308 ns, so "no loss of setup or hold" holds in func and shift at
@@ -286,7 +238,7 @@ layout checks have not been run on it):
   added. The placement stage of the clock plan now builds a `scan_en`
   tree with every pin within 0.5 ns, which read +16.276 ns of capture
   setup at the slow corner after the tree stage (run scan-en-1); it
-  comes with release 1.2.
+  comes with the clock plan.
 - The register skew is 0.854 ns against 0.631 ns in release 1.0 (limit
   0.97 ns), and the latest register 3.938 ns against 3.855 ns.
 - The clock layer change (clock nets above the leaves on Metal4 and
@@ -316,6 +268,25 @@ layout checks have not been run on it):
 | `doc/` | Specification, interface, integration notes, review table |
 | `runs/` | Runs table and run records |
 
+The scripts in the folders of `runs/` are those of runs whose records
+name them: trials and ECO rounds on copies of a build folder that the
+flow does not take up. Neither `make` nor CI runs them. Each runs from
+the checkout of the commit given, on a build folder made by that commit's
+`make signoff` (or the run named):
+
+| Folder | Reads | Commit |
+|---|---|---|
+| `runs/trial-17/` | trial-17's build; a third ECO round with extra leaf delay | 1909dd9 |
+| `runs/ir-1/` | trial-13's build (grid rebuilt with the grid script of 52fc9c1); trial-16 | 52fc9c1, d95ed26 |
+| `runs/det-1/` | trial-19's routed database, ECO round 1 twice; then trial-21's | 9c6a061, 59e8c32 |
+| `runs/hold-1/` | trial-19's route stage | 9c6a061 |
+| `runs/spread-1/` | trial-19's databases | 9c6a061 |
+| `runs/trial-21/` | trial-21's last ECO round, a fourth round with a higher margin | 9e87a1d |
+| `runs/setup-1/` | trial-21's and trial-22's builds; tree and ECO attempts (`spread_wire.patch` applies to that commit's flow) | 1971206 |
+| `runs/release-1.1/` | release 1.1's build; fourth ECO rounds sizing the `scan_en` buffers | c88f3f3 (flow of 67d3db2) |
+| `runs/clock-1/` | a final build's clock tree levels, cells and trunk delay | ffe315b or later |
+| `runs/trial-26/` | trial-26's build: pins against release 1.1's, routed lengths, layer values fitted to the extraction | 7830257 |
+
 ## Building and testing
 
 The project needs the installed `signoff` command (sign-off), OpenROAD,
@@ -333,8 +304,9 @@ the trial global route. `make signoff` builds every stage and the views,
 runs the project's own checks (scan shift, four-state, layout, clock,
 hold cells by stage and cause, macro probes and `make power`) and then
 sign-off in full, alone at `SIGNOFF_JOBS` jobs (8) with the machine's
-memory logged each minute. A release run takes about seven hours on this
-machine when nothing else runs beside it. `CLOCK_PLAN=1` on any of them builds release 1.2's clock
+memory logged each minute. Run trial-26 of the default flow took 6 hours
+40 minutes to its verdict, with side runs beside its ECO rounds and
+sign-off; the clock plan's run takes about seven hours. `CLOCK_PLAN=1` on any of them builds the deferred clock
 plan in place of release 1.1's tree. `build/` is best made a link to a folder outside
 the checkout; every stage reruns only when the content of its inputs
 changes.
