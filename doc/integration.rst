@@ -26,8 +26,8 @@ Section 9.1.
 The views below are handed to the chip team. ``make views`` writes them into
 ``build/rosella`` from the database of the final stage, which streams the
 block after its ECO, and ``make signoff`` builds them before it runs
-sign-off. No view is committed. The present set comes from release 1.1
-(commit 67d3db2, the database of its third ECO round; Section 9).
+sign-off. No view is committed. The present set comes from release 1.2
+(commit f3f5006, the database of its third ECO round; Section 9).
 
 ================  ==============================  ===========================================  ==========================
 View              File in ``build/rosella``       Content                                      Corners or modes
@@ -61,9 +61,10 @@ cell and macro libraries of its corner loaded, on the SPEF of that corner.
 With several corners loaded in one session, the fast model took the slow
 corner's clock-to-output delays and hid hold misses at the top. The fast
 view uses the macros' fast models, which the kit gives at -55 C. Each view is
-to be read for its own chip corner only. In release 1.1's views the clock
-to ``dout_valid`` reads 4.43 ns slow, 2.78 ns typical and 1.85 ns fast at
-the smallest load (release 1.0: 4.51, 2.83 and 1.87 ns).
+to be read for its own chip corner only. In release 1.2's views the clock
+to ``dout_valid`` reads 4.53 ns slow, 2.85 ns typical and 1.90 ns fast at
+the smallest load (release 1.1: 4.43, 2.78 and 1.85 ns), since its clock
+tree's mean insertion is 3.655 ns against 3.492 ns.
 
 The model is written from the ``func`` constraints with their driving cells
 removed and with a clock source latency of 0. The chip therefore applies its
@@ -258,29 +259,29 @@ activity. The virus cannot keep all
 ten banks busy, so the unfilled bank accesses are added as power on the ten
 1024x32 banks (specification, Section 11). The results are written to
 ``build/rosella/power``. The figures below were measured on the database
-of release 1.1.
+of release 1.2.
 
 ==================================  =========================  ==========================================
-Figure                              Value (release 1.1)        Written by ``make power`` to
+Figure                              Value (release 1.2)        Written by ``make power`` to
 ==================================  =========================  ==========================================
-Workload power, typical             86.96 mW                   ``power_workload.rpt``
-Virus power, typical                134.71 mW                  ``power_virus.rpt``
-Virus to workload power             1.549                      ``summary.rpt``
-Bank power added to the virus       3.96 mW a bank             ``analysis.rpt``
-Worst static drop, VDD              8.23 mV (0.69%)            ``ir_VDD.rpt``
-Worst static drop, VSS              8.60 mV (0.72%)            ``ir_VSS.rpt``
-Drop map, VDD                       runs/release-1.1-ir-VDD    ``ir_VDD.png``, ``ir_VDD_map.csv``
-Drop map, VSS                       runs/release-1.1-ir-VSS    ``ir_VSS.png``, ``ir_VSS_map.csv``
+Workload power, typical             90.14 mW                   ``power_workload.rpt``
+Virus power, typical                139.72 mW                  ``power_virus.rpt``
+Virus to workload power             1.550                      ``summary.rpt``
+Bank power added to the virus       3.94 mW a bank             ``analysis.rpt``
+Worst static drop, VDD              8.88 mV (0.74%)            ``ir_VDD.rpt``
+Worst static drop, VSS              8.28 mV (0.69%)            ``ir_VSS.rpt``
+Drop map, VDD                       runs/release-1.2-ir-VDD    ``ir_VDD.png``, ``ir_VDD_map.csv``
+Drop map, VSS                       runs/release-1.2-ir-VSS    ``ir_VSS.png``, ``ir_VSS_map.csv``
 ==================================  =========================  ==========================================
 
 The drop above is the project's own analysis, fed at the six taps of each
-rail, at 174.3 mW (the virus power with every bank busy). Sign-off's IR
-check, with ideal supplies at the six TopMetal2 pin shapes, read 9.21 mV on
-VDD and 9.10 mV on VSS (0.77% and 0.76%) in the same run. TopMetal1 straps
+rail, at 179.1 mW (the virus power with every bank busy). Sign-off's IR
+check, with ideal supplies at the six TopMetal2 pin shapes, read 9.43 mV on
+VDD and 9.25 mV on VSS (0.79% and 0.77%) in the same run. TopMetal1 straps
 at the rail ends took the clusters there to the median (run ir-1), and
 strong clock cells keep apart along the rails they share (specification,
 Section 10.4), which took the clusters on lane 0's logic from 9.37 and
-9.50 mV in release 1.0 to 8.23 and 8.60 mV in the own analysis.
+9.50 mV in release 1.0 to 8.23 and 8.60 mV in release 1.1's own analysis.
 
 ==================
 7 Test access
@@ -341,8 +342,8 @@ run, and the core stays held after it until ``rst_n``.
 9 Open items
 =================
 
-Release 1.1 is one ``make signoff`` from an empty build folder at commit
-67d3db2, after its third ECO round, and the views in build/rosella/views
+Release 1.2 is one ``make signoff`` from an empty build folder at commit
+f3f5006, after its third ECO round, and the views in build/rosella/views
 come from it. Sign-off passed in every mode and corner on that database (setup, hold, slew and
 capacitance, routing, DRC, LVS, equivalence to the RTL and static IR
 drop), and the project's own checks passed in the same run (scan shift,
@@ -353,7 +354,7 @@ The following items remain for the chip team.
 
 * The paths between ``clk`` and ``aclk`` meet timing with the 0.1 ns
   reserve (setup +2.961 ns, hold +0.210 ns worst, propagated clocks, in
-  release 1.0), and in release 1.1 the aclk register mean lies 0.004 ns
+  release 1.0), and in release 1.2 the aclk register mean lies 0.029 ns
   before the clk register mean.
 * DRC ran without the deck's density rules, and the kit's SRAMs are black
   boxes to DRC and LVS.

@@ -1412,14 +1412,16 @@ delay, mean                                     the tree that launch and capture
                                                 a path can lose a tenth of the latency, in setup
                                                 and in hold. 2.6 ns keeps that loss within
                                                 0.26 ns, and the clock plan (Section 9.5) expects
-                                                2.4 to 2.6 ns. Release 1.1 is held to 4.0 ns.
+                                                2.4 to 2.6 ns. Release 1.1's tree (releases 1.1 and
+                                                1.2) is held to 4.0 ns.
 Register skew, each clock      at most 0.45 ns  A path from the latest to the earliest register
 (latest less earliest pin)                      loses the skew from its setup, and a path the
                                                 other way needs it as hold. At the fast corner
                                                 0.45 ns becomes about 0.25 ns, which a scan hop
                                                 (0.15 ns clock to Q, -0.06 ns hold at SCD) covers
                                                 with the hold uncertainty, so most hops need no
-                                                delay cell. Release 1.1 is held to 0.97 ns.
+                                                delay cell. Release 1.1's tree (releases 1.1 and
+                                                1.2) is held to 0.97 ns.
 ``aclk`` less ``clk``          within 0.1 ns    The two are timed as synchronous clocks. The
 register means                                  ``aclk`` root delay comes in steps of about
                                                 0.08 ns.
@@ -1462,7 +1464,9 @@ sg13g2_buf_1 out, because it judges the nets it changes on wire-load
 models and a weak buffer on a long routed net reads far slower once
 extracted (commit 4c5119a). Each round repairs setup to 0.2 ns and hold to
 0.05 ns: rerouted and extracted, a round's changes moved setup by -0.12
-to +0.03 ns and hold by -0.09 to 0 ns against its repaired figures, and
+to +0.03 ns and hold by -0.09 to 0 ns against its repaired figures in
+release 1.1, and setup by up to +0.33 ns in release 1.2, whose second and
+third rounds ended their repair below 0 ns on the mended RTL; and
 with margins of 0.05 and 0.03 ns trial-21 ended at +0.062 and +0.031 ns,
 where the same routed database ended at +0.236 and +0.050 ns with the
 larger margins (run setup-1).
@@ -1549,21 +1553,21 @@ them. The figures below have been measured in the runs named.
 =============================  ===========================  ===================================
 Figure                         Target                       Measured (run)
 =============================  ===========================  ===================================
-Die                            3,385.44 x 2,116.80 um       fixed, 52.01% utilization (release 1.1)
-Scan chain length spread       under 5%                     2,048 to 2,049 (release 1.1)
+Die                            3,385.44 x 2,116.80 um       fixed, 52.57% at the floorplan (release 1.2)
+Scan chain length spread       under 5%                     2,080 to 2,081 (release 1.2)
 ``decode_mbps``                at least 205                 205.34 (``+test=capacity``, minimum
                                                             regions)
 ``line_mbps``                  at least 60                  67.41 (``+test=workload``)
-Virus to workload power        at least 1.2                 1.549 (release 1.1)
-Worst static drop, each rail   under 19.2 mV                9.21 mV VDD, 9.10 mV VSS (release 1.1)
-Read register distance         under 150 um                 34.6 to 50.2 um, every macro
-                                                            (release 1.1)
-Read pin load                  at most 64 fF                one buffer a pin, within 62.6 um
-                                                            (release 1.1)
-Strong clock cell spacing      51 um and 21 um on a rail    no close pair of 3,856 (release 1.1)
-Setup and hold, every mode     at least 0                   +0.199 ns, +0.035 ns (release 1.1)
-Macro clock advance            0.45 to 0.75 ns              0.516 to 0.676 ns (release 1.1)
-Register skew, ``clk``         at most 0.97 ns              0.854 ns (release 1.1)
-``aclk`` less ``clk`` means    within 0.1 ns                -0.004 ns (release 1.1)
-Clock pin slew, typical        at most 150 ps               met on every pin, 105.2 ps (release 1.1)
+Virus to workload power        at least 1.2                 1.550 (release 1.2)
+Worst static drop, each rail   under 19.2 mV                9.43 mV VDD, 9.25 mV VSS (release 1.2)
+Read register distance         under 150 um                 34.6 to 42.5 um, every macro
+                                                            (release 1.2)
+Read pin load                  at most 64 fF                one buffer a pin, within 66.5 um
+                                                            (release 1.2)
+Strong clock cell spacing      51 um and 21 um on a rail    no close pair of 3,934 (release 1.2)
+Setup and hold, every mode     at least 0                   +0.096 ns, +0.047 ns (release 1.2)
+Macro clock advance            0.45 to 0.75 ns              0.543 to 0.675 ns (release 1.2)
+Register skew, ``clk``         at most 0.97 ns              0.773 ns (release 1.2)
+``aclk`` less ``clk`` means    within 0.1 ns                -0.029 ns (release 1.2)
+Clock pin slew, typical        at most 150 ps               met on every pin, 105.8 ps (release 1.2)
 =============================  ===========================  ===================================

@@ -8,9 +8,9 @@
 
 set design_name   rosella
 
-# The clock plan of release 1.2 (designed clock network, scan enable tree,
-# decap cells) runs with CLOCK_PLAN=1. Without it the flow is release
-# 1.1's, which main keeps buildable until the plan meets its targets.
+# The clock plan (designed clock network, scan enable tree, decap cells)
+# runs with CLOCK_PLAN=1; it is deferred and in no release. Without it the
+# flow is that of releases 1.1 and 1.2.
 set clock_plan    [expr {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) eq "1"}]
 set design_dir    [expr {[info exists ::env(DESIGN_DIR)] ? $::env(DESIGN_DIR) : "build/rosella"}]
 set threads       [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]

@@ -59,6 +59,7 @@ keep-out).
    trial-25  07b68e8  route         -0.005    -0.005       +0.050 0          0     1.75 mm2, 52% trial-25.rst
    mend-1    7ca215d  clock tree    +0.012    0            +0.080 n/r        n/r   1.81 mm2, 53% mend-1.rst
    trial-26  7830257  sign-off      +0.096    0            +0.047 0          0     1.81 mm2, 53% trial-26.rst
+   rel-1.2   f3f5006  sign-off      +0.096    0            +0.047 0          0     1.81 mm2, 53% release-1.2.rst
    ========= ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -188,6 +189,9 @@ default flow (release 1.1's). Its row gives sign-off's figures; sign-off
 passed (29 checks), but ``make power`` failed on the configured added
 bank power (3.96 mW against 3.937 mW derived from the mended RTL's virus
 run), so ``make signoff`` exited 1 and it is no release.
+rel-1.2 is release 1.2, the same command at commit f3f5006 (the added
+bank power set to 3.94 mW) with nothing beside it; every database from
+synthesis to the final one equals trial-26's byte for byte.
 Runs trial-23 to trial-25 are the clock plan (``CLOCK_PLAN=1``), which
 their records call release 1.2 as it was then meant to be; it is deferred.
 mutants-1 is no flow run: sign-off's design, bench, coverage and mutant

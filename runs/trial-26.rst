@@ -186,4 +186,6 @@ the flow.
 ==========
 
 ``signoff run --release`` was not run, as trial-26 is not a release.
-Release 1.1 stays the signed-off release.
+Release 1.2 (``runs/release-1.2.rst``), run at commit f3f5006 with the
+setting corrected, gave the same databases byte for byte and is signed
+off.

@@ -9,36 +9,39 @@ bytes from flagged symbols are marked as erasures, and two Reed-Solomon lanes
 correct errors and erasures together at one byte a cycle each. The block is
 `rosella`, built in IHP SG13G2 at 103 MHz with 14 of the kit's SRAM macros.
 
-![Routed block (release 1.1)](runs/release-1.1-routed.png)
+![Routed block (release 1.2)](runs/release-1.2-routed.png)
 
-The picture is the GDS of release 1.1 after its third ECO round: banks
+The picture is the GDS of release 1.2 after its third ECO round: banks
 along the north and south edges, bank 9 above the laser-fuse keep-out in
 the southwest corner, the two flag-history macros in the middle band and
 the two lane buffers in the east, under the TopMetal1 and TopMetal2 grid.
 
 ## Status
 
-Main's RTL carries four mends made after freeze, from commit 6418800 on,
-for faults that failing tests of the bench showed (run mend-1,
+Release 1.2 is the signed-off release: the RTL changed after freeze laid
+out with release 1.1's flow, in one `make signoff SIGNOFF_ARGS=--record
+THREADS=12` from an empty build folder at commit f3f5006
+(`runs/release-1.2.rst`): **SIGNOFF PASS** with every own check passing in
+the same run, and `signoff run --release` on that build folder at commit
+c446e8a (the recorded figures only) gave **SIGNOFF PASS** under the
+release bars. Every figure below is release 1.2's unless another run is
+named.
+
+Its RTL carries four mends made after freeze, from commit 6418800 on, for
+faults that failing tests of the bench showed (run mend-1,
 `runs/mend-1.rst`): a line enabled again with other settings now runs on
 them, a started line hands out only its own codewords, a line keeps at
 most eight codewords between hand-out and output, and the lanes decode
 205.34 MB/s on the capacity run of the specification, section 4.8 (200.58
-MB/s on the frozen RTL). Every bench run, coverage and mutants pass on it.
-
-Run trial-26 (`runs/trial-26.rst`) laid the mended RTL out with main's
-default flow, release 1.1's, in one `make signoff SIGNOFF_ARGS=--record
-THREADS=12` from an empty build folder at commit 7830257. Die, core and
-all 286 pins equal release 1.1's. Sign-off gave **SIGNOFF PASS** (29
-checks; setup +0.096 ns, hold +0.047 ns, drop 9.43 mV VDD and 9.26 mV
-VSS), and every own check passed but `make power`, which failed on the
-configured added power a bank: 3.96 mW, derived from the frozen RTL's
-virus run, where the mended RTL's gives 3.94 mW. So that run exited 1
-and is no release. The setting is 3.94 mW from commit f3f5006. The
-release 1.2 run, the same command at f3f5006 from an empty build folder
-(trial-27), has started; until it gives its verdict release 1.1 is the
-signed-off release, and the figures below are release 1.1's unless
-another run is named.
+MB/s on the frozen RTL). Die, core and all 286 pins equal release 1.1's.
+Against release 1.1, setup fell from +0.199 to +0.096 ns and hold rose
+from +0.035 to +0.047 ns; the final netlist holds 3,013 hold cells
+against 2,390. Run trial-26, the same flow at commit 7830257, gave the
+same sign-off verdict but failed `make power` on the configured added
+power a bank (3.96 mW, from the frozen RTL's virus run, against 3.94 mW
+from the mended one), which commit f3f5006 corrected
+(`runs/trial-26.rst`); release 1.2's databases equal trial-26's
+byte for byte from synthesis to the final database.
 
 The clock plan (a designed clock network, a `scan_en` tree built by the
 placement stage and decap cells ahead of the fill; specification, section
@@ -49,14 +52,13 @@ took it to route on the frozen RTL (trial-24 to its end, with no sign-off
 verdict), and run mend-1 to the tree stage on the mended RTL; their
 figures are in those records and in the runs table, and none of them is a
 release. Those records call the clock plan "release 1.2", as it was meant
-to be when they ran; release 1.2 is now the layout of the mended RTL.
+to be when they ran; release 1.2 is the layout of the mended RTL.
 
 Release 1.1 is one `make signoff SIGNOFF_ARGS=--record THREADS=12` from an
 empty build folder at commit 67d3db2 (`runs/release-1.1.rst`): **SIGNOFF
 PASS** with every own check passing in the same run, and `signoff run
---release` on that build folder at commit c88f3f3 (the recorded figures
-only) gave **SIGNOFF PASS** under the release bars. Every figure below
-is release 1.1's unless another run is named.
+--release` on that build folder at commit c88f3f3 gave **SIGNOFF PASS**
+under the release bars. It carries the frozen RTL.
 
 Release 1.0 (run trial-19, commit 9c6a061, signed off at 92090bf;
 `runs/release-1.0.rst`) did not repeat: `make signoff THREADS=12` from a
@@ -79,49 +81,56 @@ ECO rounds and final, and release 1.1's tree and routed databases equal
 those of a run at two and eight threads, and its three ECO rounds run
 again at four threads gave the same databases.
 
-Against release 1.0, worst setup rose from +0.123 to +0.199 ns and worst
-hold from +0.033 to +0.035 ns, and sign-off's worst drop fell from 9.31 to
-9.21 mV (VDD) and stayed at 9.10 mV (VSS). Setup in the scan capture mode
-is lower at the slow and typical corners (+13.426 and +17.250 ns against
-+13.508 and +17.308 ns), on a `scan_en` path whose capture clock now
-arrives earlier; it is listed under Open.
+In release 1.1, against release 1.0, worst setup rose from +0.123 to
++0.199 ns and worst hold from +0.033 to +0.035 ns, and sign-off's worst
+drop fell from 9.31 to 9.21 mV (VDD) and stayed at 9.10 mV (VSS); setup
+in the scan capture mode was lower at the slow and typical corners
+(+13.426 and +17.250 ns against +13.508 and +17.308 ns). Release 1.2 reads
++13.578 and +17.355 ns in capture, above both, and +0.096 ns in func,
+below both (`runs/release-1.2.rst`, section 4).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed, slow corner | 9.708 ns | setup WNS +0.199 ns in func (release 1.0: +0.123), met in every mode | release 1.1 |
-| Core clock, typical and fast; hold | 9.708 ns; met | setup met; hold met in every mode and corner, worst +0.035 ns (release 1.0: +0.033) | release 1.1 |
+| Core clock, routed, slow corner | 9.708 ns | setup WNS +0.096 ns in func (release 1.1: +0.199), met in every mode | release 1.2 |
+| Core clock, typical and fast; hold | 9.708 ns; met | setup met; hold met in every mode and corner, worst +0.047 ns (release 1.1: +0.035) | release 1.2 |
 | clk to aclk paths with the 0.1 ns reserve | met | setup +2.961 ns, hold +0.210 ns worst (propagated clocks) | trial-19 |
-| Router markers, antenna nets | none | 0, 0 after each ECO round | release 1.1 |
-| Routing, LVS | clean | clean, supply nets each in one piece | release 1.1 |
-| DRC | clean | clean in every deck (density not checked; the SRAMs are the kit's black boxes) | release 1.1 |
-| Equivalence to the RTL | proved | 52,826 of 52,843 compare points proved, 17 by random cycles | release 1.1 |
-| Cells | about 100,000, at most 200,000 | 112,902 synthesized; size check passes (mended RTL: 115,632 synthesized, not laid out) | release 1.1; mend-1 |
-| Decode rate, two lanes | at least 205 MB/s | 205.34 MB/s on the mended RTL, lowest of four mixes in random line order (minimum regions); 200.58 MB/s on the frozen RTL | bench `capacity`, mend-1 |
+| Router markers, antenna nets | none | 0, 0 after each ECO round | release 1.2 |
+| Routing, LVS | clean | clean, supply nets each in one piece | release 1.2 |
+| DRC | clean | clean in every deck (density not checked; the SRAMs are the kit's black boxes) | release 1.2 |
+| Equivalence to the RTL | proved | 53,583 of 53,611 compare points proved, 28 by random cycles | release 1.2 |
+| Cells | about 100,000, at most 200,000 | 115,618 synthesized; size check passes (frozen RTL: 112,902) | release 1.2 |
+| Decode rate, two lanes | at least 205 MB/s | 205.34 MB/s, lowest of four mixes in random line order (minimum regions); 200.58 MB/s on the frozen RTL | bench `capacity`, mend-1 |
 | Combined line rate | at least 60 MB/s | 67.41 MB/s | bench `workload` |
-| Virus power, typical | at least 1.2 x workload | 134.71 mW against 86.96 mW, 1.549 | make power, release 1.1 |
-| Bank accesses in the virus run | 10 a cycle (planned shortfall) | 3.78 a cycle, the rest added as 3.96 mW a bank | make power, release 1.1 |
-| Static IR drop at virus power | 1.6% each rail | sign-off 9.21 mV VDD, 9.10 mV VSS (0.77%, 0.76%); own taps-only run 8.23 mV VDD, 8.60 mV VSS (0.69%, 0.72%) | release 1.1 |
-| Clock pin slew, typical | at most 150 ps | met on every pin, worst clock slew 105.2 ps | release 1.1 |
-| Strong clock cells on a shared rail | apart by 51 um (sg13g2_buf_16), 21 um (sg13g2_buf_8); gates exempt | 0 close pairs of 3,856 cells (release 1.0: 1,963) | release 1.1 |
-| Macro pin slew and capacitance | Liberty limits | met on every pin; every read pin drives one buffer, at most 62.6 um away; the last ECO round's own extraction checked in every mode at both corners | release 1.1 |
-| A buffer at each switching port | every port | met (269 port buffers) | release 1.1 |
-| Macro clock advance | 0.45 to 0.75 ns | 0.516 to 0.676 ns, all 14 macros | release 1.1 |
-| clk register skew, insertion | at most 0.97 ns, 4.0 ns | 0.854 ns, mean 3.492 ns (max 3.938) | release 1.1 |
-| aclk against clk, register means | within 0.1 ns | -0.004 ns | release 1.1 |
-| Read register within 150 um of the macro pins | every macro | 34.6 to 50.2 um, all 14 macros | release 1.1 |
-| Outline at RTL freeze | 3385.44 x 2116.80 um | fixed in the settings, 52.01% utilization | release 1.1 |
-| Keep-out, southwest | 18% x 22% | 18.0% x 22.1%, no cells or supply metal | release 1.1 |
-| Taps per rail | 3 north, 3 south | 3 and 3, each on its own strap with one TopVia2 array | release 1.1 |
-| Scan chains | 8, lengths within 5% | 8 of 2,048-2,049 flip-flops, shift passes on the final netlist | release 1.1 |
-| Four-state, no control output unknown after reset | RTL and netlists | pass on RTL, synthesized netlist and final netlist with the typical SDF (0 unknown, ID read back) | release 1.1 |
-| Flag write latency | at most 8 cycles | at most 5 in the workload run on RTL and both netlists, 8 in the BIST run (probe check) | release 1.1 |
-| BIST failure report | failing macro named | bank 6 named alone with a stuck bit, RTL and both netlists | release 1.1 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.1% of branches | release 1.1 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 85.0% (the survivors are listed below) | release 1.1 |
+| Virus power, typical | at least 1.2 x workload | 139.72 mW against 90.14 mW, 1.550 | make power, release 1.2 |
+| Bank accesses in the virus run | 10 a cycle (planned shortfall) | 3.819 a cycle, the rest added as 3.94 mW a bank | make power, release 1.2 |
+| Static IR drop at virus power | 1.6% each rail | sign-off 9.43 mV VDD, 9.25 mV VSS (0.79%, 0.77%); own taps-only run 8.88 mV VDD, 8.28 mV VSS (0.74%, 0.69%) | release 1.2 |
+| Clock pin slew, typical | at most 150 ps | met on every pin, worst clock slew 105.8 ps | release 1.2 |
+| Strong clock cells on a shared rail | apart by 51 um (sg13g2_buf_16), 21 um (sg13g2_buf_8); gates exempt | 0 close pairs of 3,934 cells (release 1.0: 1,963) | release 1.2 |
+| Macro pin slew and capacitance | Liberty limits | met on every pin; every read pin drives one buffer, at most 66.5 um away; the last ECO round's own extraction checked in every mode at both corners | release 1.2 |
+| A buffer at each switching port | every port | met (268 port buffers) | release 1.2 |
+| Macro clock advance | 0.45 to 0.75 ns | 0.543 to 0.675 ns, all 14 macros | release 1.2 |
+| clk register skew, insertion | at most 0.97 ns; mean at most 4.0 ns | 0.773 ns, mean 3.655 ns (max 4.189) | release 1.2 |
+| aclk against clk, register means | within 0.1 ns | -0.029 ns | release 1.2 |
+| Read register within 150 um of the macro pins | every macro | 34.6 to 42.5 um, all 14 macros | release 1.2 |
+| Outline at RTL freeze | 3385.44 x 2116.80 um | fixed in the settings; 52.01% utilization on the frozen netlist, 52.57% on the mended one | release 1.2 |
+| Keep-out, southwest | 18% x 22% | 18.0% x 22.1%, no cells or supply metal | release 1.2 |
+| Taps per rail | 3 north, 3 south | 3 and 3, each on its own strap with one TopVia2 array | release 1.2 |
+| Scan chains | 8, lengths within 5% | 8 of 2,080-2,081 flip-flops, shift passes on the final netlist | release 1.2 |
+| Four-state, no control output unknown after reset | RTL and netlists | pass on RTL, synthesized netlist and final netlist with the typical SDF (0 unknown, ID read back) | release 1.2 |
+| Flag write latency | at most 8 cycles | at most 5 in the workload run on RTL and both netlists, 8 in the BIST run (probe check) | release 1.2 |
+| BIST failure report | failing macro named | bank 6 named alone with a stuck bit, RTL and both netlists | release 1.2 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.1% of branches | release 1.2 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% (the survivors are listed below) | release 1.2 |
 
 Closed:
 
-- Full-size RTL of every unit, frozen at a07e151.
+- Full-size RTL of every unit, frozen at a07e151, and changed after freeze
+  for four faults that failing tests showed (run mend-1), each mend with
+  its test.
+- Release 1.2: the mended RTL laid out in one `make signoff` from an empty
+  build folder, SIGNOFF PASS in every mode and corner with every own check
+  passing in the same run, then SIGNOFF PASS under the release bars
+  (`runs/release-1.2.rst`).
 - The self-checking testbench: all runs pass on the RTL, the synthesized
   netlist and the routed netlist (gatesim, MBIST included). Coverage and
   mutants pass.
@@ -182,13 +191,20 @@ Closed:
 
 Open (`tb/pending` is empty):
 
-- Release 1.2, the mended RTL's layout, is not yet made: run trial-26
-  passed sign-off but failed `make power` on a configuration figure now
-  corrected (above). The mended RTL fills the fixed die to 52.57% at the
-  floorplan (frozen RTL: 52.01%); the layout check holds the die to 52%
-  on the frozen netlist and the netlist at the floorplan under the
-  placement density. trial-26's final netlist holds 3,013 hold cells
-  (release 1.1: 2,390), 1,567 of them on scan paths.
+- Setup margin: release 1.2 ends at +0.096 ns in func at the slow
+  corner (release 1.1: +0.199 ns). Its second and third ECO rounds ended
+  their repair below 0 ns (-0.096 and -0.233 ns before their reroutes),
+  and the last reroute moved setup by +0.33 ns; the verdict repeats
+  because the flow repeats byte for byte at twelve threads, not because
+  of margin. The worst path, from `u_storage.oldest_sequence[1]` to
+  `u_storage.work[14]`, starts with a 0.66 ns hold cell that the hold
+  repair put on a branch of the register's output
+  (`runs/release-1.2.rst`, section 4).
+- Hold cells: the final netlist holds 3,013 (release 1.1: 2,390), 1,567
+  on scan paths; the clock plan that would cut them is deferred.
+- The mended RTL fills the fixed die to 52.57% at the floorplan (frozen
+  RTL: 52.01%); the layout check holds the die to 52% on the frozen
+  netlist and the netlist at the floorplan under the placement density.
 - The capacity figure, 205.34 MB/s, is 0.17% over the goal, on minimum
   regions; with regions that hold the extended reach the same traffic
   read 205.68 MB/s at the lowest mix (run mend-1, a case outside the bench). Lines of
@@ -220,27 +236,16 @@ Open (`tb/pending` is empty):
   `scan_en` tree, were never judged. On the mended RTL its tree stage
   needs 1,342 delay cells on early leaves against 372 on the frozen RTL
   (run mend-1), for a cause not traced.
-- Setup in the scan capture mode (release 1.1) is below release 1.0's at
-  the slow and typical corners: +13.426 ns against +13.508 ns and +17.250 ns against
-  +17.308 ns, so "no loss of setup or hold" holds in func and shift at
-  every corner and for hold everywhere, but not in capture. The worst
-  capture path in both runs is the `scan_en` input through the
-  placement repair's sg13g2_buf_1 fanout tree (up to 1.5 ns of
-  transition) to the `SCE` pin of lane 1's solver update gate; in
-  release 1.1 the gate's clock arrives 0.074 ns earlier and the setup
-  time is 0.030 ns longer (`runs/release-1.1.rst`, section 5). The spread
-  did not lengthen it, and no stage repairs it, since the ECO times func,
-  where `scan_en` is held. A fourth ECO round on a copy that sized the
-  183 buffers on the paths from `scan_en` to the clock gates to
-  sg13g2_buf_4 read +15.823 ns in capture and +0.185 / +0.035 ns in func
-  on its own extraction (attempt 2, `runs/release-1.1.rst`, section 5);
-  it is not in the flow or the release, so no `tb/pending` row was
-  added. The placement stage of the clock plan now builds a `scan_en`
-  tree with every pin within 0.5 ns, which read +16.276 ns of capture
-  setup at the slow corner after the tree stage (run scan-en-1); it
-  comes with the clock plan.
-- The register skew is 0.854 ns against 0.631 ns in release 1.0 (limit
-  0.97 ns), and the latest register 3.938 ns against 3.855 ns.
+- The `scan_en` fanout built by the placement repair (sg13g2_buf_1 trees,
+  up to 1.5 ns of transition) sets the worst capture path; release 1.1's
+  capture setup fell below release 1.0's on it (`runs/release-1.1.rst`,
+  section 5), release 1.2's is above both. No stage times capture, since
+  the ECO times func, where `scan_en` is held. The placement stage of the
+  clock plan builds a `scan_en` tree with every pin within 0.5 ns (run
+  scan-en-1); it comes with the clock plan.
+- The `clk` register skew is 0.773 ns (release 1.1: 0.854, release 1.0:
+  0.631; limit 0.97 ns), and the latest register 4.189 ns against 3.938
+  and 3.855 ns; the mean, 3.655 ns, is under its 4.0 ns limit.
 - The clock layer change (clock nets above the leaves on Metal4 and
   Metal5) is in the clock plan's flow; trial-23's route stage added 150
   hold cells with it. It is not in release 1.1's flow.
@@ -248,7 +253,10 @@ Open (`tb/pending` is empty):
   behaviour that the specification defines at the ports, so no test can
   catch them; they stay as survivors with their reasons in
   `runs/mutants-1.rst`. Release 1.1's draw caught 93.3% of all and 85.0%
-  in control; its survivors were not read one by one.
+  in control; its survivors were not read one by one. Release 1.2's draw
+  caught 93.3% and 90.0%; its four survivors (survivors 9, 19, 100 and
+  104 of sign-off's draw) are the four of run mend-1, with their reasons
+  in `runs/mend-1.rst`, section 4.
 - The project's own IR analysis takes Metal1 from the platform's RC
   settings, ten times the kit's resistance, so its figures are
   pessimistic; sign-off's are the kit's.
@@ -304,9 +312,9 @@ the trial global route. `make signoff` builds every stage and the views,
 runs the project's own checks (scan shift, four-state, layout, clock,
 hold cells by stage and cause, macro probes and `make power`) and then
 sign-off in full, alone at `SIGNOFF_JOBS` jobs (8) with the machine's
-memory logged each minute. Run trial-26 of the default flow took 6 hours
-40 minutes to its verdict, with side runs beside its ECO rounds and
-sign-off; the clock plan's run takes about seven hours. `CLOCK_PLAN=1` on any of them builds the deferred clock
+memory logged each minute. Release 1.2's run took 5 hours 27 minutes to its
+verdict with nothing beside it; the clock plan's run takes about seven
+hours. `CLOCK_PLAN=1` on any of them builds the deferred clock
 plan in place of release 1.1's tree. `build/` is best made a link to a folder outside
 the checkout; every stage reruns only when the content of its inputs
 changes.
