@@ -559,13 +559,10 @@ under the sender rules, on eight lines with R = 16, one N from 2R + 20 to 255
 on every line and any legal I and D, with ``dout_ready`` held high, and counts
 the bytes of whole codewords through the lanes once the interleavers have
 filled. It must show at least 205 MB/s over two lanes, that is under 0.5% of
-the lanes' cycles lost. One N on every line is the condition of Section 5.4
-for back-to-back codewords without a bubble, and lines of different N decode
-slower under such a load because short codewords wait in a lane behind a
-long one. With minimum regions the lanes lose 0.1 to 0.3% of their cycles on
-the capacity run, mostly to bank meetings, flag writes and the credit limit
-of lines with I > 1. With regions that hold the extended reach of Section
-4.4 the loss is about 0.1%.
+the lanes' cycles lost. With minimum regions the lanes lose 0.1 to 0.3% of
+their cycles on the capacity run, mostly to bank meetings, flag writes and the
+credit limit of lines with I > 1. With regions that hold the extended reach of
+Section 4.4 the loss is about 0.1%.
 
 A flag write goes to both copies with a one-bit mask and has priority over
 look-ups. A look-up that meets a flag write waits one cycle, and the lane's
@@ -645,20 +642,55 @@ at 63, also when ``errors_only`` is set.
 5.4 Timing
 ==========
 
-Syndromes and the erasure locator are formed at one byte a cycle while the
-codeword is written into the lane buffer, which holds four 256-byte slots. The
-key-equation solver does one iteration a cycle, each a GF(256) multiply, add
-and select. It then rotates its evaluator array two places a cycle until it is
-aligned again, which takes it about 16 cycles a codeword at most. The Chien
-search and Forney correction run at one byte a cycle reading the buffer, and
-corrections wait in a 16-entry store until the bytes leave. Back-to-back
-codewords of equal N pass without a bubble. The lane does not stall its input
-for a decoding reason when codewords are at least ``2R + 20`` bytes long.
-Codewords of unequal N can stall it. The lane holds four codewords, and a
-long codeword keeps its search and its output busy for about 2N cycles, so
-the short codewords behind it fill the buffer before it leaves. With N drawn
-from 52 to 255 on eight lines the lanes lose 7 to 25% of their cycles this
-way.
+Syndromes and the erasure locator are formed at one byte a cycle as the
+codeword arrives, and its K data bytes are written into the lane buffer. The
+buffer is a ring of 256 words in which the codewords lie back to back, each
+in ``ceil(K / 4)`` words from the next free word on. A word is taken when its
+first byte arrives and given back when the output stage has read it. Each
+codeword starts on a word of its own, so that the output stage never reads a
+word in the cycle in which the intake writes it, because the macro does not
+handle a read and a write of one word in the same cycle.
+
+The finished set of a codeword (its syndromes, erasure locators, locator
+scale, erasure count and line, sequence number, N and R) waits in a queue
+for the key-equation solver, so that the intake does not wait for the solver.
+The solver does one iteration a cycle, each a GF(256) multiply, add and
+select. It then rotates its evaluator array two places a cycle until it is
+aligned again, which takes it about 16 cycles a codeword at most. Its result
+waits until the Chien search is at its last position and an outcome context
+is free. The Chien search and Forney correction test two byte positions a
+cycle, and up to two corrections a cycle go to the 16-entry error store of
+the context. A context holds the corrections and status of its codeword until
+the last byte has left the lane. The output stage reads the buffer in ring
+order and sends two corrected data bytes a cycle, bytes ``2q`` and ``2q + 1``
+of the codeword, to the output arbiter. The last pair of an odd K holds one
+byte.
+
+The stages of a lane have the following depths and rates.
+
+===============================  ==========================================
+Stage                            Depth or rate
+===============================  ==========================================
+Lane buffer                      256 words of 4 bytes
+Syndrome sets                    1 being formed and 2 queued
+Key-equation solver              1 codeword
+Outcome contexts                 3, each with a 16-entry error store
+Chien search and Forney          2 byte positions a cycle
+Output                           2 data bytes a cycle
+===============================  ==========================================
+
+A lane takes one byte a cycle, without a bubble between codewords, for every
+order and mix of codewords of 52 bytes or more (``2R + 20`` at R = 16),
+whatever their R, while the output arbiter takes its bytes. A long codeword
+keeps its search busy for about N/2 cycles and its output for about K/2
+cycles. The queued syndrome sets and the other two contexts hold the shorter
+codewords that arrive behind it in that time, and the search and output at two
+bytes a cycle clear them before the next long codeword. Codewords of
+``2R + 20`` bytes or more also pass without a bubble when they all have one
+length. Codewords shorter than 52 bytes, which only lines with R below 16 can
+have, may stall the input when they follow long codewords, by up to a quarter
+of the lane's cycles for N = 24 at R = 2 behind N = 255. Below ``2R + 20``
+bytes the solver can stall the input in any mix.
 
 The latency from the last byte of a codeword in to its first byte out is not
 an interface property and is not specified.
@@ -669,11 +701,14 @@ an interface property and is not specified.
 
 The output arbiter packs the corrected data bytes of both lanes into words and
 sends them in the order and format given in the Rosella-INP interface, Section
-2.4. It keeps the codewords of each line in order by the sequence number that
-travels with each codeword, because the two lanes can finish codewords of one
-line in either order. The codeword that leaves second waits in its lane. The
-arbiter reports the last word of each codeword to the counters and to the busy
-logic two cycles after it leaves.
+2.4. It takes up to two bytes a cycle from each lane. A lane sends the bytes
+of a codeword in pairs from its first byte, so that each pair fills the low or
+the high half of a word, and ``dout`` carries the one word a cycle that two
+lanes at two bytes a cycle fill. It keeps the codewords of each line in order
+by the sequence number that travels with each codeword, because the two lanes
+can finish codewords of one line in either order. The codeword that leaves
+second waits in its lane. The arbiter reports the last word of each codeword
+to the counters and to the busy logic two cycles after it leaves.
 
 =============
 7 Memories

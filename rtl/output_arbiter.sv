@@ -15,7 +15,8 @@ module output_arbiter
 
   input  logic                     lane_out_valid       [LANES],
   output logic                     lane_out_ready       [LANES],
-  input  logic [7:0]               lane_out_byte        [LANES],
+  input  logic [15:0]              lane_out_data        [LANES],
+  input  logic                     lane_out_two         [LANES],
   input  logic                     lane_out_first       [LANES],
   input  logic                     lane_out_last        [LANES],
   input  logic [LINE_BITS-1:0]     lane_out_line        [LANES],
@@ -65,8 +66,8 @@ module output_arbiter
   // Per-lane packing
   // ==========================================================================
 
-  logic [23:0]              gather_data     [LANES];
-  logic [1:0]               gather_count    [LANES];
+  logic [15:0]              gather_data     [LANES];
+  logic                     gather_half     [LANES];
   logic                     gather_open     [LANES];
   logic [LINE_BITS-1:0]     gather_line     [LANES];
   logic [SEQUENCE_BITS-1:0] gather_sequence [LANES];
@@ -85,7 +86,7 @@ module output_arbiter
   for (genvar k = 0; k < LANES; k++) begin : g_pack
 
     logic                     accept;
-    logic [1:0]               position;
+    logic                     position;
     logic                     complete;
     logic [LINE_BITS-1:0]     byte_line;
     logic [LINES-1:0]         byte_select;
@@ -93,12 +94,14 @@ module output_arbiter
     logic [31:0]              word_data;
     logic [15:0]              word_status;
 
-    // A byte that leaves the word open never waits for the held word
+    // Lanes send the bytes of a codeword in pairs from its first byte, so
+    // a pair fills either the low or the high half of a word. A pair that
+    // leaves the word open never waits for the held word.
     assign lane_out_ready[k] = !hold_valid[k] || grant[k] || !complete;
     assign accept            = lane_out_valid[k] && lane_out_ready[k];
 
-    assign position      = lane_out_first[k] ? 2'd0 : gather_count[k];
-    assign complete      = lane_out_last[k] || (position == 2'd3);
+    assign position      = lane_out_first[k] ? 1'b0 : gather_half[k];
+    assign complete      = lane_out_last[k] || position;
     assign byte_line     = lane_out_first[k] ? lane_out_line[k] : gather_line[k];
     assign byte_sequence = lane_out_first[k] ? lane_out_sequence[k] : gather_sequence[k];
     assign byte_select   = LINES'(1) << byte_line;
@@ -132,19 +135,13 @@ module output_arbiter
       end
     end
 
-    // Bytes above the last one stay zero
-    always_comb begin
-      case (position)
-        2'd0:    word_data = {24'h000000, lane_out_byte[k]};
-        2'd1:    word_data = {16'h0000, lane_out_byte[k], gather_data[k][7:0]};
-        2'd2:    word_data = {8'h00, lane_out_byte[k], gather_data[k][15:0]};
-        default: word_data = {lane_out_byte[k], gather_data[k][23:0]};
-      endcase
-    end
+    // Bytes above the last one stay zero, and a lane sends the high byte
+    // of a single-byte pair as zero
+    assign word_data = position ? {lane_out_data[k], gather_data[k]} : {16'h0000, lane_out_data[k]};
 
     always_comb begin
       word_status      = '0;
-      word_status[1:0] = position;
+      word_status[1:0] = {position, lane_out_two[k]};
       if (lane_out_last[k]) begin
         word_status[2]     = 1'b1;
         word_status[3]     = lane_out_fail[k];
@@ -157,7 +154,7 @@ module output_arbiter
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         gather_data[k]     <= '0;
-        gather_count[k]    <= '0;
+        gather_half[k]     <= 1'b0;
         gather_open[k]     <= 1'b0;
         gather_line[k]     <= '0;
         gather_sequence[k] <= '0;
@@ -180,7 +177,7 @@ module output_arbiter
           gather_sequence[k] <= byte_sequence;
           gather_open[k]     <= !lane_out_last[k];
           if (complete) begin
-            gather_count[k]              <= 2'd0;
+            gather_half[k]   <= 1'b0;
             hold_valid[k]    <= 1'b1;
             hold_data[k]     <= word_data;
             hold_line[k]     <= byte_line;
@@ -188,8 +185,8 @@ module output_arbiter
             hold_sequence[k] <= byte_sequence;
             hold_status[k]   <= word_status;
           end else begin
-            gather_count[k] <= position + 2'd1;
-            gather_data[k]  <= word_data[23:0];
+            gather_half[k] <= 1'b1;
+            gather_data[k] <= lane_out_data[k];
           end
         end
       end

@@ -224,7 +224,8 @@ module rosella
 
   logic                     lane_out_valid       [LANES];
   logic                     lane_out_ready       [LANES];
-  logic [7:0]               lane_out_byte        [LANES];
+  logic [15:0]              lane_out_data        [LANES];
+  logic                     lane_out_two         [LANES];
   logic                     lane_out_first       [LANES];
   logic                     lane_out_last        [LANES];
   logic [LINE_BITS-1:0]     lane_out_line        [LANES];
@@ -252,7 +253,8 @@ module rosella
       .in_r            (lane_in_r[k]),
       .out_valid       (lane_out_valid[k]),
       .out_ready       (lane_out_ready[k]),
-      .out_byte        (lane_out_byte[k]),
+      .out_data        (lane_out_data[k]),
+      .out_two         (lane_out_two[k]),
       .out_first       (lane_out_first[k]),
       .out_last        (lane_out_last[k]),
       .out_line        (lane_out_line[k]),
@@ -279,7 +281,8 @@ module rosella
     .line_start              (line_start),
     .lane_out_valid          (lane_out_valid),
     .lane_out_ready          (lane_out_ready),
-    .lane_out_byte           (lane_out_byte),
+    .lane_out_data           (lane_out_data),
+    .lane_out_two            (lane_out_two),
     .lane_out_first          (lane_out_first),
     .lane_out_last           (lane_out_last),
     .lane_out_line           (lane_out_line),

@@ -23,10 +23,11 @@ module rs_lane
   input  logic [7:0]    in_n,
   input  logic [4:0]    in_r,
 
-  // Corrected data bytes to the output arbiter
+  // Corrected data bytes to the output arbiter, two a cycle
   output logic          out_valid,
   input  logic          out_ready,
-  output logic [7:0]    out_byte,
+  output logic [15:0]   out_data,
+  output logic          out_two,
   output logic          out_first,
   output logic          out_last,
   output logic [2:0]    out_line,
@@ -111,53 +112,63 @@ module rs_lane
   logic                      solver_ready;
   logic                      solver_start;
   logic                      syndrome_full;
-  logic                      slot_free;
-  logic                      slot_release;
-  logic [2:0]                slots_used;
-  logic [1:0]                write_slot;
+  logic                      set_move;
+  logic [1:0]                set_count;
   logic [7:0]                write_position;
+  logic [7:0]                data_length;
   logic                      receiving;
   codeword_info_t            intake_info;
-  codeword_info_t            solver_info;
   logic [5:0]                erasure_count;
-  logic [1:0]                byte_slot;
   logic [7:0]                byte_position;
+  logic                      data_byte;
+  logic                      word_start;
+  logic [8:0]                free_words;
+  logic [7:0]                ring_word;
+  logic [7:0]                byte_word;
+  logic                      word_release;
   logic [SYNDROMES-1:0][7:0] syndrome;
   logic [SYNDROMES-1:0][7:0] erasure_list;
   logic [7:0]                locator_scale;
 
-  // A first byte waits for a free buffer slot and for the solver to take
-  // the syndromes of the codeword before it
-  assign slot_free    = slots_used != 3'(SLOTS);
-  assign solver_start = syndrome_full && solver_ready;
-  assign accept       = input_count != 2'd0
-                        && (!head.first || (slot_free && (!syndrome_full || solver_ready)));
-
-  assign byte_slot     = head.first ? write_slot : intake_info.slot;
+  // Only the K data bytes go to the buffer, packed as a ring of words. Each
+  // codeword starts on a word of its own, so the output stage never reads a
+  // word that is being written, since the macro has no collision handling.
+  // A word is taken at its first byte and given back when it has been read.
   assign byte_position = head.first ? 8'd0 : write_position;
+  assign data_byte     = head.first || write_position < data_length;
+  assign word_start    = data_byte && byte_position[1:0] == 2'd0;
+  assign byte_word     = word_start ? ring_word + 8'd1 : ring_word;
+
+  // A finished set leaves the syndrome registers for the queue in the
+  // cycle after the last byte, and a first byte may follow in that cycle.
+  assign set_move = syndrome_full && set_count != 2'(SET_QUEUE);
+  assign accept   = input_count != 2'd0
+                    && (!head.first || !syndrome_full || set_move)
+                    && (!word_start || free_words != 9'd0);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       syndrome_full  <= 1'b0;
-      slots_used     <= '0;
-      write_slot     <= '0;
       write_position <= '0;
+      data_length    <= '0;
       receiving      <= 1'b0;
       intake_info    <= '0;
+      free_words     <= 9'(RING_WORDS);
+      ring_word      <= 8'(RING_WORDS - 1);
     end else begin
-      syndrome_full <= (syndrome_full && !solver_start) || (accept && head.last);
-      slots_used    <= slots_used + 3'(accept && head.first) - 3'(slot_release);
+      syndrome_full <= (syndrome_full && !set_move) || (accept && head.last);
+      free_words    <= free_words - 9'(accept && word_start) + 9'(word_release);
 
       if (accept) begin
         write_position <= byte_position + 8'd1;
         receiving      <= !head.last;
+        ring_word      <= byte_word;
         if (head.first) begin
-          write_slot                  <= write_slot + 2'd1;
+          data_length                 <= head.length - 8'(head.check_bytes);
           intake_info.line            <= head.line;
           intake_info.sequence_number <= head.sequence_number;
           intake_info.length          <= head.length;
           intake_info.check_bytes     <= head.check_bytes;
-          intake_info.slot            <= write_slot;
         end
       end
     end
@@ -177,9 +188,57 @@ module rs_lane
     .erasure_count (erasure_count)
   );
 
+  // ==========================================================================
+  // Syndrome set queue
+  // ==========================================================================
+
+  syndrome_set_t finished_set;
+  syndrome_set_t solver_set;
+  syndrome_set_t set_entry [SET_QUEUE];
+  logic          set_write_pointer;
+  logic          set_read_pointer;
+
   always_comb begin
-    solver_info          = intake_info;
-    solver_info.erasures = erasure_count;
+    finished_set.syndrome      = syndrome;
+    finished_set.erasure_list  = erasure_list;
+    finished_set.locator_scale = locator_scale;
+    finished_set.info          = intake_info;
+    finished_set.info.erasures = erasure_count;
+  end
+
+  // Entries are written once a codeword, so each has its own clock gate
+  for (genvar e = 0; e < SET_QUEUE; e++) begin : g_set
+    logic          entry_clk;
+    syndrome_set_t stored;
+
+    clock_gate u_set_gate (
+      .clk         (clk),
+      .enable      (set_move && set_write_pointer == 1'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      stored <= finished_set;
+
+    assign set_entry[e] = stored;
+  end
+
+  assign solver_set   = set_entry[set_read_pointer];
+  assign solver_start = set_count != 2'd0 && solver_ready;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      set_count         <= '0;
+      set_write_pointer <= 1'b0;
+      set_read_pointer  <= 1'b0;
+    end else begin
+      set_count <= set_count + 2'(set_move) - 2'(solver_start);
+      if (set_move)
+        set_write_pointer <= !set_write_pointer;
+      if (solver_start)
+        set_read_pointer <= !set_read_pointer;
+    end
   end
 
   // ==========================================================================
@@ -201,9 +260,9 @@ module rs_lane
       write_data    <= '0;
       write_mask    <= '0;
     end else begin
-      write_enable <= accept;
-      if (accept) begin
-        write_address <= {byte_slot, byte_position[7:2]};
+      write_enable <= accept && data_byte;
+      if (accept && data_byte) begin
+        write_address <= byte_word;
         write_data    <= {4{head.data}};
         for (int lane = 0; lane < 4; lane++)
           write_mask[8*lane +: 8] <= {8{byte_position[1:0] == 2'(lane)}};
@@ -244,10 +303,10 @@ module rs_lane
     .scan_en        (scan_en),
     .ready          (solver_ready),
     .start          (solver_start),
-    .syndrome       (syndrome),
-    .erasure_list   (erasure_list),
-    .locator_scale  (locator_scale),
-    .info_in        (solver_info),
+    .syndrome       (solver_set.syndrome),
+    .erasure_list   (solver_set.erasure_list),
+    .locator_scale  (solver_set.locator_scale),
+    .info_in        (solver_set.info),
     .result_valid   (result_valid),
     .result_take    (result_take),
     .locator        (locator),
@@ -262,24 +321,28 @@ module rs_lane
   // Chien search, Forney and error store
   // ==========================================================================
 
-  logic                 store_write;
-  logic                 store_write_bank;
-  logic [3:0]           store_write_index;
-  logic [7:0]           store_write_position;
-  logic [7:0]           store_write_value;
-  logic                 store_read_bank;
-  logic [15:0]          store_read_select;
-  logic [7:0]           store_read_position;
-  logic [7:0]           store_read_value;
-  logic [1:0]           outcome_valid;
-  codeword_info_t [1:0] outcome_info;
-  logic [1:0]           outcome_fail;
-  logic [1:0]           outcome_errors_only;
-  logic [1:0][4:0]      outcome_corrected;
-  logic [1:0][4:0]      outcome_count;
-  logic [1:0]           outcome_release;
-  logic                 search_empty;
-  logic                 output_empty;
+  logic                          store_write_even;
+  logic                          store_write_odd;
+  logic [CONTEXT_BITS-1:0]       store_write_bank;
+  logic [2:0]                    store_row_even;
+  logic [2:0]                    store_row_odd;
+  logic [15:0]                   store_word_even;
+  logic [15:0]                   store_word_odd;
+  logic [CONTEXT_BITS-1:0]       store_read_bank;
+  logic [STORE_ENTRIES-1:0]      store_read_select;
+  logic [7:0]                    store_next_position;
+  logic [7:0]                    store_next_value;
+  logic [7:0]                    store_second_position;
+  logic [7:0]                    store_second_value;
+  logic [CONTEXTS-1:0]           outcome_valid;
+  codeword_info_t [CONTEXTS-1:0] outcome_info;
+  logic [CONTEXTS-1:0]           outcome_fail;
+  logic [CONTEXTS-1:0]           outcome_errors_only;
+  logic [CONTEXTS-1:0][4:0]      outcome_corrected;
+  logic [CONTEXTS-1:0][4:0]      outcome_count;
+  logic [CONTEXTS-1:0]           outcome_release;
+  logic                          search_empty;
+  logic                          output_empty;
 
   rs_chien_forney u_search (
     .clk                 (clk),
@@ -293,11 +356,13 @@ module rs_lane
     .locator_ok          (locator_ok),
     .errors_only         (errors_only),
     .info_in             (result_info),
-    .store_write         (store_write),
+    .store_write_even    (store_write_even),
+    .store_write_odd     (store_write_odd),
     .store_bank          (store_write_bank),
-    .store_index         (store_write_index),
-    .store_position      (store_write_position),
-    .store_value         (store_write_value),
+    .store_row_even      (store_row_even),
+    .store_row_odd       (store_row_odd),
+    .store_word_even     (store_word_even),
+    .store_word_odd      (store_word_odd),
     .outcome_valid       (outcome_valid),
     .outcome_info        (outcome_info),
     .outcome_fail        (outcome_fail),
@@ -309,18 +374,22 @@ module rs_lane
   );
 
   rs_error_store u_store (
-    .clk            (clk),
-    .reset_n        (reset_n),
-    .scan_en        (scan_en),
-    .write          (store_write),
-    .write_bank     (store_write_bank),
-    .write_index    (store_write_index),
-    .write_position (store_write_position),
-    .write_value    (store_write_value),
-    .read_bank      (store_read_bank),
-    .read_select    (store_read_select),
-    .read_position  (store_read_position),
-    .read_value     (store_read_value)
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .scan_en         (scan_en),
+    .write_even      (store_write_even),
+    .write_odd       (store_write_odd),
+    .write_bank      (store_write_bank),
+    .write_row_even  (store_row_even),
+    .write_row_odd   (store_row_odd),
+    .write_word_even (store_word_even),
+    .write_word_odd  (store_word_odd),
+    .read_bank       (store_read_bank),
+    .read_select     (store_read_select),
+    .next_position   (store_next_position),
+    .next_value      (store_next_value),
+    .second_position (store_second_position),
+    .second_value    (store_second_value)
   );
 
   // ==========================================================================
@@ -337,17 +406,20 @@ module rs_lane
     .outcome_corrected   (outcome_corrected),
     .outcome_count       (outcome_count),
     .outcome_release     (outcome_release),
-    .slot_release        (slot_release),
+    .word_release        (word_release),
     .store_bank          (store_read_bank),
     .store_select        (store_read_select),
-    .store_position      (store_read_position),
-    .store_value         (store_read_value),
+    .next_position       (store_next_position),
+    .next_value          (store_next_value),
+    .second_position     (store_second_position),
+    .second_value        (store_second_value),
     .read_enable         (read_enable),
     .read_address        (read_address),
     .read_data           (read_data),
     .out_valid           (out_valid),
     .out_ready           (out_ready),
-    .out_byte            (out_byte),
+    .out_data            (out_data),
+    .out_two             (out_two),
     .out_first           (out_first),
     .out_last            (out_last),
     .out_line            (out_line),
@@ -367,8 +439,8 @@ module rs_lane
     if (!reset_n)
       idle <= 1'b1;
     else
-      idle <= input_count == 2'd0 && !receiving && !syndrome_full && solver_ready
-              && !result_valid && search_empty && outcome_valid == 2'b00 && output_empty;
+      idle <= input_count == 2'd0 && !receiving && !syndrome_full && set_count == 2'd0 && solver_ready
+              && !result_valid && search_empty && outcome_valid == '0 && output_empty;
   end
 
 endmodule

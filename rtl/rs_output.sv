@@ -5,131 +5,156 @@
 module rs_output
   import rs_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  reset_n,
+  input  logic                          clk,
+  input  logic                          reset_n,
 
-  // Outcome of each bank from the Chien stage
-  input  logic [1:0]            outcome_valid,
-  input  codeword_info_t [1:0]  outcome_info,
-  input  logic [1:0]            outcome_fail,
-  input  logic [1:0]            outcome_errors_only,
-  input  logic [1:0][4:0]       outcome_corrected,
-  input  logic [1:0][4:0]       outcome_count,
-  output logic [1:0]            outcome_release,
-  output logic                  slot_release,
+  // Outcome of each context from the Chien stage
+  input  logic [CONTEXTS-1:0]           outcome_valid,
+  input  codeword_info_t [CONTEXTS-1:0] outcome_info,
+  input  logic [CONTEXTS-1:0]           outcome_fail,
+  input  logic [CONTEXTS-1:0]           outcome_errors_only,
+  input  logic [CONTEXTS-1:0][4:0]      outcome_corrected,
+  input  logic [CONTEXTS-1:0][4:0]      outcome_count,
+  output logic [CONTEXTS-1:0]           outcome_release,
+  output logic                          word_release,
 
   // Error store reads
-  output logic                  store_bank,
-  output logic [15:0]           store_select,
-  input  logic [7:0]            store_position,
-  input  logic [7:0]            store_value,
+  output logic [CONTEXT_BITS-1:0]       store_bank,
+  output logic [STORE_ENTRIES-1:0]      store_select,
+  input  logic [7:0]                    next_position,
+  input  logic [7:0]                    next_value,
+  input  logic [7:0]                    second_position,
+  input  logic [7:0]                    second_value,
 
   // Lane buffer read port
-  output logic                  read_enable,
-  output logic [7:0]            read_address,
-  input  logic [31:0]           read_data,
+  output logic                          read_enable,
+  output logic [7:0]                    read_address,
+  input  logic [31:0]                   read_data,
 
-  // Lane output
-  output logic                  out_valid,
-  input  logic                  out_ready,
-  output logic [7:0]            out_byte,
-  output logic                  out_first,
-  output logic                  out_last,
-  output logic [2:0]            out_line,
-  output logic [2:0]            out_sequence,
-  output logic                  out_fail,
-  output logic                  out_errors_only,
-  output logic [4:0]            out_corrected,
-  output logic [5:0]            out_erasures,
+  // Lane output, two bytes a cycle
+  output logic                          out_valid,
+  input  logic                          out_ready,
+  output logic [15:0]                   out_data,
+  output logic                          out_two,
+  output logic                          out_first,
+  output logic                          out_last,
+  output logic [2:0]                    out_line,
+  output logic [2:0]                    out_sequence,
+  output logic                          out_fail,
+  output logic                          out_errors_only,
+  output logic [4:0]                    out_corrected,
+  output logic [5:0]                    out_erasures,
 
-  output logic                  empty
+  output logic                          empty
 );
 
-  // Reads go out three cycles ahead of use: address register, macro access,
-  // read register. The queue holds four bytes, which covers those three and
-  // the byte on the output, so the lane keeps one byte a cycle.
+  // The data bytes leave in pairs, bytes 2q and 2q + 1 of the codeword,
+  // and only the last pair of an odd K holds one byte. Codewords start on
+  // a buffer word, so a pair never spans two words, and the words of the
+  // ring are read in order, one for every two pairs. Reads go out three
+  // cycles ahead of use: address register, macro access, read register.
+  // The queue holds four pairs, which covers those three and the pair on
+  // the output, so the lane keeps two bytes a cycle.
 
   // ==========================================================================
   // Issue
   // ==========================================================================
 
-  logic       issue_bank;
-  logic [1:0] issued;
-  logic [7:0] issue_position;
-  logic [7:0] data_length;
-  logic       start_ready;
-  logic       credit;
-  logic       issue;
-  logic       issue_last;
-  logic [2:0] in_flight;
-  logic [2:0] queue_count;
-  logic       pop;
+  logic [CONTEXT_BITS-1:0] issue_bank;
+  logic [CONTEXTS-1:0]     issued;
+  logic [6:0]              issue_pair;
+  logic [7:0]              issue_position;
+  logic [7:0]              data_length;
+  logic [7:0]              ring_word;
+  logic                    start_ready;
+  logic                    credit;
+  logic                    issue;
+  logic                    issue_two;
+  logic                    issue_last;
+  logic [2:0]              in_flight;
+  logic [2:0]              queue_count;
+  logic                    pop;
 
   codeword_info_t issue_info;
 
-  assign issue_info  = outcome_info[issue_bank];
-  assign data_length = issue_info.length - 8'(issue_info.check_bytes);
-  assign start_ready = outcome_valid[issue_bank] && !issued[issue_bank];
-  assign pop         = out_valid && out_ready;
-  assign credit      = (queue_count + in_flight - 3'(pop)) < 3'd4;
-  assign issue       = start_ready && credit;
-  assign issue_last  = issue_position == data_length - 8'd1;
+  assign issue_info     = outcome_info[issue_bank];
+  assign data_length    = issue_info.length - 8'(issue_info.check_bytes);
+  assign issue_position = {issue_pair, 1'b0};
+  assign start_ready    = outcome_valid[issue_bank] && !issued[issue_bank];
+  assign pop            = out_valid && out_ready;
+  assign credit         = (queue_count + in_flight - 3'(pop)) < 3'd4;
+  assign issue          = start_ready && credit;
+  assign issue_two      = 9'(issue_position) + 9'd1 < 9'(data_length);
+  assign issue_last     = 9'(issue_position) + 9'd2 >= 9'(data_length);
 
-  logic       t1_valid;
-  logic       t1_first;
-  logic       t1_last;
-  logic       t1_bank;
-  logic [7:0] t1_position;
-  logic       t2_valid;
-  logic       t2_first;
-  logic       t2_last;
-  logic       t2_bank;
-  logic       t2_read;
-  logic [7:0] t2_position;
-  logic       t3_valid;
-  logic       t3_first;
-  logic       t3_last;
-  logic       t3_bank;
-  logic [7:0] t3_position;
-  logic [2:0] t3_line;
-  logic [2:0] t3_sequence;
-  logic       t3_fail;
-  logic       t3_errors_only;
-  logic [4:0] t3_corrected;
-  logic [5:0] t3_erasures;
+  logic                    t1_valid;
+  logic                    t1_first;
+  logic                    t1_last;
+  logic                    t1_two;
+  logic [CONTEXT_BITS-1:0] t1_bank;
+  logic [6:0]              t1_pair;
+  logic                    t2_valid;
+  logic                    t2_first;
+  logic                    t2_last;
+  logic                    t2_two;
+  logic [CONTEXT_BITS-1:0] t2_bank;
+  logic                    t2_read;
+  logic [6:0]              t2_pair;
+  logic                    t3_valid;
+  logic                    t3_first;
+  logic                    t3_last;
+  logic                    t3_two;
+  logic [CONTEXT_BITS-1:0] t3_bank;
+  logic [6:0]              t3_pair;
+  logic [2:0]              t3_line;
+  logic [2:0]              t3_sequence;
+  logic                    t3_fail;
+  logic                    t3_errors_only;
+  logic [4:0]              t3_corrected;
+  logic [5:0]              t3_erasures;
 
   assign in_flight = 3'(t1_valid) + 3'(t2_valid) + 3'(t3_valid);
 
+  // A word goes back to the intake as its read reaches the macro. The
+  // intake can write it no sooner than two cycles later.
+  assign word_release = read_enable;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      issue_bank     <= 1'b0;
-      issued         <= '0;
-      issue_position <= '0;
-      read_enable    <= 1'b0;
-      read_address   <= '0;
-      t1_valid       <= 1'b0;
-      t1_first       <= 1'b0;
-      t1_last        <= 1'b0;
-      t1_bank        <= 1'b0;
-      t1_position    <= '0;
+      issue_bank   <= '0;
+      issued       <= '0;
+      issue_pair   <= '0;
+      ring_word    <= '0;
+      read_enable  <= 1'b0;
+      read_address <= '0;
+      t1_valid     <= 1'b0;
+      t1_first     <= 1'b0;
+      t1_last      <= 1'b0;
+      t1_two       <= 1'b0;
+      t1_bank      <= '0;
+      t1_pair      <= '0;
     end else begin
-      read_enable <= issue && issue_position[1:0] == 2'd0;
+      read_enable <= issue && !issue_pair[0];
       t1_valid    <= issue;
       if (issue) begin
-        read_address <= {issue_info.slot, issue_position[7:2]};
-        t1_first     <= issue_position == 8'd0;
-        t1_last      <= issue_last;
-        t1_bank      <= issue_bank;
-        t1_position  <= issue_position;
+        t1_first <= issue_pair == 7'd0;
+        t1_last  <= issue_last;
+        t1_two   <= issue_two;
+        t1_bank  <= issue_bank;
+        t1_pair  <= issue_pair;
+        if (!issue_pair[0]) begin
+          read_address <= ring_word;
+          ring_word    <= ring_word + 8'd1;
+        end
         if (issue_last) begin
-          issue_position     <= '0;
+          issue_pair         <= '0;
           issued[issue_bank] <= 1'b1;
-          issue_bank         <= !issue_bank;
+          issue_bank         <= (issue_bank == CONTEXT_BITS'(CONTEXTS - 1)) ? '0 : issue_bank + 1'b1;
         end else begin
-          issue_position <= issue_position + 8'd1;
+          issue_pair <= issue_pair + 7'd1;
         end
       end
-      for (int b = 0; b < 2; b++)
+      for (int b = 0; b < CONTEXTS; b++)
         if (outcome_release[b])
           issued[b] <= 1'b0;
     end
@@ -149,14 +174,16 @@ module rs_output
       t2_valid       <= 1'b0;
       t2_first       <= 1'b0;
       t2_last        <= 1'b0;
-      t2_bank        <= 1'b0;
+      t2_two         <= 1'b0;
+      t2_bank        <= '0;
       t2_read        <= 1'b0;
-      t2_position    <= '0;
+      t2_pair        <= '0;
       t3_valid       <= 1'b0;
       t3_first       <= 1'b0;
       t3_last        <= 1'b0;
-      t3_bank        <= 1'b0;
-      t3_position    <= '0;
+      t3_two         <= 1'b0;
+      t3_bank        <= '0;
+      t3_pair        <= '0;
       t3_line        <= '0;
       t3_sequence    <= '0;
       t3_fail        <= 1'b0;
@@ -167,14 +194,16 @@ module rs_output
       t2_valid       <= t1_valid;
       t2_first       <= t1_first;
       t2_last        <= t1_last;
+      t2_two         <= t1_two;
       t2_bank        <= t1_bank;
       t2_read        <= read_enable;
-      t2_position    <= t1_position;
+      t2_pair        <= t1_pair;
       t3_valid       <= t2_valid;
       t3_first       <= t2_first;
       t3_last        <= t2_last;
+      t3_two         <= t2_two;
       t3_bank        <= t2_bank;
-      t3_position    <= t2_position;
+      t3_pair        <= t2_pair;
       t3_line        <= t2_info.line;
       t3_sequence    <= t2_info.sequence_number;
       t3_fail        <= t2_last && outcome_fail[t2_bank];
@@ -193,53 +222,74 @@ module rs_output
   // Correction
   // ==========================================================================
 
-  // The store is read through a one-hot select that shifts down on each
-  // match. It is loaded while the first byte of a codeword is in t2, which
-  // keeps the bank select and the count decrement out of the compare loop.
-  logic [15:0] pop_select;
-  logic        pending;
-  logic [4:0]  start_count;
-  logic        match;
-  logic [7:0]  received;
-  logic [7:0]  corrected;
+  // The store is read through a one-hot select that shifts down by one for
+  // each match. It is loaded while the first pair of a codeword is in t2,
+  // which keeps the bank select and the count decrement out of the compare
+  // loop. The entry it selects is the next correction in byte order and
+  // the entry below it the one after, so both bytes of a pair can match.
+  logic [STORE_ENTRIES-1:0] pop_select;
+  logic                     pending;
+  logic [4:0]               start_count;
+  logic [7:0]               position_low;
+  logic [7:0]               position_high;
+  logic                     second_pending;
+  logic                     match_low;
+  logic                     match_high;
+  logic [7:0]               value_high;
+  logic [1:0][7:0]          received;
+  logic [1:0][7:0]          corrected;
 
-  assign start_count  = outcome_count[t2_bank];
-  assign store_bank   = t3_bank;
-  assign store_select = pop_select;
-  assign match        = pending && store_position == t3_position;
-  assign received     = read_word[8*t3_position[1:0] +: 8];
-  assign corrected    = received ^ (match ? store_value : 8'h00);
+  assign start_count    = outcome_count[t2_bank];
+  assign store_bank     = t3_bank;
+  assign store_select   = pop_select;
+  assign position_low   = {t3_pair, 1'b0};
+  assign position_high  = {t3_pair, 1'b1};
+  assign second_pending = pending && !pop_select[0];
+  assign received       = read_word[16*t3_pair[0] +: 16];
+
+  always_comb begin
+    match_low  = pending && next_position == position_low;
+    match_high = t3_two && (match_low ? second_pending && second_position == position_high
+                                      : pending && next_position == position_high);
+    value_high = match_low ? second_value : next_value;
+  end
+
+  assign corrected[0] = received[0] ^ (match_low ? next_value : 8'h00);
+  assign corrected[1] = t3_two ? received[1] ^ (match_high ? value_high : 8'h00) : 8'h00;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       pop_select <= '0;
       pending    <= 1'b0;
     end else if (t2_valid && t2_first) begin
-      pop_select <= 16'((32'd1 << start_count) >> 1);
+      pop_select <= STORE_ENTRIES'((32'd1 << start_count) >> 1);
       pending    <= start_count != 5'd0 && !outcome_fail[t2_bank];
-    end else if (t3_valid && match) begin
+    end else if (t3_valid && match_low && match_high) begin
+      pop_select <= pop_select >> 2;
+      pending    <= !pop_select[1];
+    end else if (t3_valid && (match_low || match_high)) begin
       pop_select <= pop_select >> 1;
       pending    <= !pop_select[0];
     end
   end
 
-  assign outcome_release = {2{t3_valid && t3_last}} & {t3_bank, !t3_bank};
-  assign slot_release    = t3_valid && t3_last;
+  assign outcome_release = {CONTEXTS{t3_valid && t3_last}} & CONTEXTS'(1 << t3_bank);
 
   // ==========================================================================
   // Output queue
   // ==========================================================================
 
   typedef struct packed {
-    logic [7:0] data;
-    logic       first;
-    logic       last;
-    logic [2:0] line;
-    logic [2:0] sequence_number;
-    logic       fail;
-    logic       errors_only;
-    logic [4:0] corrected;
-    logic [5:0] erasures;
+    logic [15:0] data;
+    logic        two;
+    logic        first;
+    logic        last;
+    logic [2:0]  line;
+    logic [2:0]  sequence_number;
+    logic        fail;
+    logic        errors_only;
+    logic [4:0]  corrected;
+    logic [5:0]  erasures;
   } output_entry_t;
 
   output_entry_t queue [4];
@@ -252,6 +302,7 @@ module rs_output
 
   always_comb begin
     entry.data            = corrected;
+    entry.two             = t3_two;
     entry.first           = t3_first;
     entry.last            = t3_last;
     entry.line            = t3_line;
@@ -291,7 +342,8 @@ module rs_output
   output_entry_t head;
 
   assign head            = queue[read_pointer];
-  assign out_byte        = head.data;
+  assign out_data        = head.data;
+  assign out_two         = head.two;
   assign out_first       = head.first;
   assign out_last        = head.last;
   assign out_line        = head.line;

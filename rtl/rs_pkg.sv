@@ -10,8 +10,11 @@ package rs_pkg;
 
   localparam int         SYNDROMES      = 16;
   localparam int         LOCATOR_TERMS  = 17;
-  localparam int         SLOTS          = 4;
+  localparam int         SET_QUEUE      = 2;       // finished syndrome sets
+  localparam int         CONTEXTS       = 3;       // outcome and error store banks
+  localparam int         CONTEXT_BITS   = 2;
   localparam int         STORE_ENTRIES  = 16;
+  localparam int         RING_WORDS     = 256;
   localparam logic [7:0] FIELD_FEEDBACK = 8'h1D;    // x^8 = x^4 + x^3 + x^2 + 1
 
   // ==========================================================================
@@ -23,9 +26,16 @@ package rs_pkg;
     logic [2:0] sequence_number;
     logic [7:0] length;               // N
     logic [4:0] check_bytes;          // R
-    logic [1:0] slot;
     logic [5:0] erasures;             // saturating at 63
   } codeword_info_t;
+
+  // A finished codeword waiting for the key-equation solver
+  typedef struct packed {
+    logic [SYNDROMES-1:0][7:0] syndrome;
+    logic [SYNDROMES-1:0][7:0] erasure_list;
+    logic [7:0]                locator_scale;
+    codeword_info_t            info;
+  } syndrome_set_t;
 
   // ==========================================================================
   // Multiplier pieces
