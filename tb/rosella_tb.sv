@@ -10,7 +10,7 @@ module rosella_tb;
   // Case file layout
   // ==========================================================================
 
-  localparam int CASE_DEPTH   = 1 << 19;
+  localparam int CASE_DEPTH   = 1 << 20;
   localparam int HEADER_WORDS = 16;
 
   localparam int DEP_NONE      = 0;
@@ -432,6 +432,9 @@ module rosella_tb;
   longint measure_start_waiting;
   bit     decode_measured;
   real    decode_lowest;
+  int     decode_short_windows;
+  string  decode_short_first;
+  string  window_label;
 
   function automatic bit entry_optional(input int line, input int index);
     return case_memory[expect_base + expect_start[line] + index][51];
@@ -686,7 +689,8 @@ module rosella_tb;
     measure_start_waiting = dout_waiting_cycles;
   endtask
 
-  task automatic measure_stop();
+  // A floor in hundredths of MB/s comes with the stop of a decode window
+  task automatic measure_stop(input int floor_centi);
     real window_ns;
     real accepted_mbps;
     real delivered_mbps;
@@ -714,6 +718,12 @@ module rosella_tb;
       1: begin
         if (!decode_measured || decode_mbps < decode_lowest) decode_lowest = decode_mbps;
         decode_measured = 1;
+        if (floor_centi > 0 && 100.0 * decode_mbps < floor_centi) begin
+          if (decode_short_windows == 0)
+            decode_short_first = $sformatf("decoded %0.2f MB/s in window %s, under the floor of %0.2f MB/s",
+                                           decode_mbps, window_label, floor_centi / 100.0);
+          decode_short_windows++;
+        end
       end
       2: $display("FIGURE line_mbps %0.2f", accepted_mbps < delivered_mbps ? accepted_mbps : delivered_mbps);
       3: $display("FIGURE bank_accesses_per_cycle %0.3f", accesses);
@@ -1141,7 +1151,7 @@ module rosella_tb;
       end
       OP_MEASURE: begin
         if (entry[83:80] == 1) measure_start(data);
-        else measure_stop();
+        else measure_stop(data);
       end
       OP_GAPS: begin
         tone_valid_percent = data[7:0];
@@ -1151,6 +1161,7 @@ module rosella_tb;
       end
       OP_CHECK: begin
         $display("check %s", entry[63:0]);
+        window_label = $sformatf("%s", entry[63:0]);
       end
       OP_HOLD: begin
         hold_expected = data[0];
@@ -1251,6 +1262,8 @@ module rosella_tb;
     $display("%0d codewords, %0d words checked, %0d bytes accepted in %0d cycles",
              codewords_delivered, mandatory_received, din_bytes_accepted, cycle);
     if (decode_measured) $display("FIGURE decode_mbps %0.2f", decode_lowest);
+    if (decode_short_windows > 0)
+      fail($sformatf("%0d decode windows under their floor, first %s", decode_short_windows, decode_short_first));
     if (flag_probe_bound)
       $display("%0d flag writes, at most %0d cycles after the last tone (limit %0d)",
                flag_writes, flag_latency_worst, FLAG_LATENCY_LIMIT);
@@ -1318,6 +1331,8 @@ module rosella_tb;
     measure_end_seen   = 0;
     decode_measured    = 0;
     decode_lowest      = 0;
+    decode_short_windows = 0;
+    decode_short_first   = "";
     din_held_cycles    = 0;
     din_idle_cycles    = 0;
     dout_waiting_cycles = 0;

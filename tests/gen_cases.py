@@ -741,11 +741,11 @@ def capacity_settings(rng, n, block_lengths=None, depths=range(1, 17)):
             return n, 16, i, d, bits
 
 
-def capacity_phase(case, label, plans, window_bytes):
+def capacity_phase(case, label, plans, window_bytes, start=0):
     if case.transmitters:
         case.core_reset(16)
     flag_floor(case)
-    configs = pack_regions(plans)
+    configs = pack_regions(plans, start)
     for line, line_settings in enumerate(configs):
         case.configure_line(line, line_settings)
         if line in case.transmitters:
@@ -768,16 +768,43 @@ def capacity_phase(case, label, plans, window_bytes):
     for line in range(8):
         case.step(OP_WAIT, wait=dependency(DEP_EXPECT, case.line_words(line, before[line] + 4)(), line))
     case.step(OP_MEASURE, data=FIGURE_DECODE, argument=1)
-    case.step(OP_MEASURE, argument=2, wait=dependency(DEP_DIN, first_done - 400))
+    case.step(OP_MEASURE, data=DECODE_FLOOR_CENTI, argument=2, wait=dependency(DEP_DIN, first_done - 400))
     case.sync()
     case.drain()
     for line in range(8):
         case.read(model.ADDRESS_LINE_FIRST + model.LINE_STRIDE * line + model.OFFSET_CODEWORD_COUNT)
 
 
+# Lowest decode rate of a capacity window, in hundredths of MB/s (specification,
+# Section 4.8)
+DECODE_FLOOR_CENTI = 20_500
+
+
+def column_plans(rng, pairs):
+    """Lines of N = 255 with the given I and D and L just over two codewords."""
+    return [(255, 16, i, d, 8 * 2 * 255 + rng.randrange(64)) for i, d in pairs]
+
+
+def length_plans(rng, lengths, any_interleaver=False):
+    """Lines of the given N, two codewords a symbol, with I = D = 1 or any
+    legal I and D."""
+    plans = []
+    for n in lengths:
+        if any_interleaver:
+            plans.append(capacity_settings(rng, n))
+        else:
+            plans.append((n, 16, 1, 1, 16 * n))
+    return plans
+
+
+def random_base(rng, plans):
+    words = sum(line_settings_of(*plan, 0).region_size for plan in plans)
+    return rng.randrange(model.STORAGE_WORDS - words + 1)
+
+
 def run_capacity():
     case = Case("capacity", 12)
-    case.watchdog = 500_000
+    case.watchdog = 2_000_000
     rng = case.rng
     window_bytes = 22_000
 
@@ -793,6 +820,19 @@ def run_capacity():
     capacity_phase(case, "direct", plans, window_bytes)
     plans = [capacity_settings(rng, 52, [13], [3]) for _ in range(8)]
     capacity_phase(case, "block13", plans, window_bytes)
+
+    # Neighbouring columns of a line start in one bank (C = 80 and 40)
+    window_bytes = 12_000
+    capacity_phase(case, "column15", column_plans(rng, [(15, 11)] * 8), window_bytes)
+    capacity_phase(case, "column51", column_plans(rng, [(51, 19)] * 8), window_bytes)
+    plans = column_plans(rng, [(51, 2), (51, 5), (15, 16), (15, 1), (15, 11), (15, 13), (85, 7), (15, 16)])
+    capacity_phase(case, "columnmx", plans, window_bytes)
+
+    # Lines of different N, regions packed from a random base
+    plans = length_plans(rng, [235, 247, 106, 73, 130, 69, 65, 254])
+    capacity_phase(case, "lengths", plans, window_bytes, start=random_base(rng, plans))
+    plans = length_plans(rng, [rng.randint(52, 255) for _ in range(8)], any_interleaver=True)
+    capacity_phase(case, "lengthmx", plans, window_bytes, start=random_base(rng, plans))
     case.end()
     return case
 
