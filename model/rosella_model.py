@@ -415,10 +415,23 @@ def storage_address(n, codeword_length, block_length, depth):
     return column * depth_bytes + position
 
 
+# Bank skew of a row, indexed by its low and high five bits
+ROW_SKEW_LOW = [4, 2, 1, 5, 1, 7, 4, 0, 2, 9, 6, 0, 3, 9, 3, 8,
+                2, 9, 5, 4, 0, 8, 0, 3, 8, 9, 3, 6, 1, 4, 3, 4]
+ROW_SKEW_HIGH = [9, 5, 6, 1, 3, 2, 1, 2, 9, 7, 4, 9, 1, 6, 8, 6,
+                 9, 2, 7, 3, 6, 2, 3, 5, 7, 3, 6, 5, 1, 2, 3, 2]
+
+
 def bank_location(region_base, address):
-    """(bank, row, byte lane) of a region byte address."""
+    """(bank, row, byte lane) of a region byte address.
+
+    The row is the word's low ten bits. The bank is the word's block of
+    1024 plus the row's skew, modulo 10.
+    """
     word = region_base + (address >> 2)
-    return word % BANKS, word // BANKS, address & 3
+    row = word % BANK_WORDS
+    skew = ROW_SKEW_LOW[row % 32] + ROW_SKEW_HIGH[row // 32]
+    return (word // BANK_WORDS + skew) % BANKS, row, address & 3
 
 
 # ============================================================================

@@ -65,13 +65,27 @@ package ag_pkg;
   // Bank of a storage word
   // ==========================================================================
 
-  // Word div 10 as a multiply by 3277 / 2^15, exact for every 14-bit word.
+  // A word's row is its low ten bits, and its bank is its block of 1024
+  // words plus a skew of the row, modulo 10. The ten words of a row thus
+  // fall in ten different banks. The skew is the sum of two 32-entry tables
+  // of the row's low and high five bits. The tables give neighbouring words
+  // different banks, and words at any distance up to 2600 meet in one bank
+  // for at most 16% of the pairs, so that neither the bytes of a write chunk
+  // nor consecutive bytes of a codeword keep falling in one bank.
+  localparam logic [31:0][3:0] ROW_SKEW_LOW  = 128'h43416398_30804592_83930692_04715124;
+  localparam logic [31:0][3:0] ROW_SKEW_HIGH = 128'h23215637_53263729_68619479_21231659;
+
   function automatic logic [13:0] bank_location(input logic [13:0] word);
-    logic [9:0]  row;
-    logic [13:0] tens;
-    row  = 10'((28'(word) * 28'd3277) >> 15);
-    tens = 14'(row) * 14'd10;
-    return {row, 4'(word - tens)};
+    logic [4:0] sum;
+    logic [3:0] bank;
+    sum = 5'(word[13:10]) + 5'(ROW_SKEW_LOW[word[4:0]]) + 5'(ROW_SKEW_HIGH[word[9:5]]);
+    if (sum >= 5'd20)
+      bank = 4'(sum - 5'd20);
+    else if (sum >= 5'd10)
+      bank = 4'(sum - 5'd10);
+    else
+      bank = 4'(sum);
+    return {word[9:0], bank};
   endfunction
 
 endpackage

@@ -2,6 +2,7 @@
 # test_storage.py    Deinterleaver storage layout at the minimum region
 # ----------------------------------------------------------------------------
 
+import operator
 import os
 import random
 import sys
@@ -127,8 +128,43 @@ class StorageTest(unittest.TestCase):
         words = rm.minimum_region_words(255, 255, 32)
         self.assertEqual(words, 1184)
         self.assertEqual(8 * words, 9472)
-        row_banks = {rm.bank_location(0, address)[0] for address in range(0, 40, 4)}
-        self.assertEqual(row_banks, set(range(10)))
+
+
+class BankTest(unittest.TestCase):
+
+    def setUp(self):
+        self.banks = [rm.bank_location(0, 4 * word)[0] for word in range(rm.STORAGE_WORDS)]
+
+    def test_every_word_has_its_own_place(self):
+        places = {rm.bank_location(0, 4 * word)[:2] for word in range(rm.STORAGE_WORDS)}
+        self.assertEqual(len(places), rm.STORAGE_WORDS)
+        for bank, row in places:
+            self.assertIn(bank, range(rm.BANKS))
+            self.assertIn(row, range(rm.BANK_WORDS))
+
+    def test_ten_words_of_a_row_in_ten_banks(self):
+        for row in range(rm.BANK_WORDS):
+            banks = {self.banks[block * rm.BANK_WORDS + row] for block in range(rm.BANKS)}
+            self.assertEqual(banks, set(range(rm.BANKS)), "row %d" % row)
+
+    def test_neighbouring_words_in_different_banks(self):
+        for word in range(rm.STORAGE_WORDS - 1):
+            self.assertNotEqual(self.banks[word], self.banks[word + 1], "word %d" % word)
+
+    def test_words_at_any_distance_rarely_share_a_bank(self):
+        # Specification, Section 4.4: at most 16% of the word pairs at any
+        # distance up to 2600 words lie in one bank
+        for distance in range(1, 2601):
+            pairs = rm.STORAGE_WORDS - distance
+            same = sum(map(operator.eq, self.banks, self.banks[distance:]))
+            self.assertLessEqual(same, 0.16 * pairs, "distance %d" % distance)
+
+    def test_byte_lane_and_region_base(self):
+        for base in (0, 1000, 9000):
+            for address in range(0, 4000, 7):
+                word = base + address // 4
+                self.assertEqual(rm.bank_location(base, address),
+                                 rm.bank_location(0, 4 * word)[:2] + (address % 4,))
 
 
 if __name__ == "__main__":
