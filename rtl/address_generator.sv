@@ -941,6 +941,7 @@ module address_generator
   logic [1:0]       feed_read_lane   [LANES][2];
   logic [BANKS-1:0] feed_read_target [LANES][2];
   logic             feed_read_share  [LANES];
+  logic [4:0]       feed_read_waiting [LANES];
   logic             feed_read_grant  [LANES][2];
   logic [7:0]       feed_return_byte [LANES][2];
 
@@ -954,6 +955,7 @@ module address_generator
     .read_lane    (feed_read_lane),
     .read_target  (feed_read_target),
     .read_share   (feed_read_share),
+    .read_waiting (feed_read_waiting),
     .read_grant   (feed_read_grant),
     .return_byte  (feed_return_byte),
     .write_push   (stage3_valid),
@@ -1420,6 +1422,7 @@ module address_generator
       .read_lane          (feed_read_lane[k]),
       .read_target        (feed_read_target[k]),
       .read_share         (feed_read_share[k]),
+      .read_waiting       (feed_read_waiting[k]),
       .read_grant         (feed_read_grant[k]),
       .return_byte        (feed_return_byte[k]),
       .read_done_valid    (done_valid[k]),

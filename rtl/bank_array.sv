@@ -18,6 +18,7 @@ module bank_array
   input  logic [1:0]            read_lane   [LANES][2],
   input  logic [BANKS-1:0]      read_target [LANES][2],
   input  logic                  read_share  [LANES],
+  input  logic [4:0]            read_waiting [LANES],
   output logic                  read_grant  [LANES][2],
   output logic [7:0]            return_byte  [LANES][2],
 
@@ -121,11 +122,25 @@ module bank_array
     read_select = read_taken;
   end
 
+  // The feed with more bytes waiting for a read goes first in the next
+  // cycle, so that a feed that lost a bank meeting catches up before its
+  // buffer runs dry. On a tie the first lane alternates.
+  logic waiting_tie;
+  logic waiting_second;
+
+  if (LANES == 2) begin : g_waiting
+    assign waiting_tie    = read_waiting[0] == read_waiting[1];
+    assign waiting_second = read_waiting[1] > read_waiting[0];
+  end else begin : g_alternate
+    assign waiting_tie    = 1'b1;
+    assign waiting_second = 1'b0;
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
       first_lane <= 1'b0;
     else if (LANES > 1)
-      first_lane <= !first_lane;
+      first_lane <= waiting_tie ? !first_lane : waiting_second;
   end
 
   // ==========================================================================

@@ -24,6 +24,7 @@ module lane_feed
   output logic [1:0]            read_lane    [2],
   output logic [BANKS-1:0]      read_target  [2],
   output logic                  read_share,
+  output logic [4:0]            read_waiting,
   input  logic                  read_grant   [2],
   input  logic [7:0]            return_byte  [2],
   output logic                  read_done_valid,
@@ -57,7 +58,16 @@ module lane_feed
   output logic                  idle
 );
 
-  localparam int DEPTH = 8;
+  // A byte holds its bank address and flag fields only until it has been
+  // granted and flagged, so those sit in a front ring of FRONT entries
+  // beside the full ring of DEPTH entries.
+  localparam int DEPTH       = 16;
+  localparam int INDEX       = $clog2(DEPTH);
+  localparam int FRONT       = 8;
+  localparam int FRONT_INDEX = $clog2(FRONT);
+
+  typedef logic [INDEX-1:0]       index_t;
+  typedef logic [FRONT_INDEX-1:0] slot_t;
 
   // ==========================================================================
   // Descriptor slots
@@ -92,14 +102,15 @@ module lane_feed
   logic         cached_valid;
   logic [3:0]   part_count;
 
-  logic [2:0]   tail;
-  logic [3:0]   count;
+  index_t       tail;
+  logic [INDEX:0] count;
   logic [1:0]   info_count;
   logic         emit;
+  logic         front_free;
   logic         start_idle;
   logic         start_next;
 
-  assign emit       = walking && count < 4'(DEPTH);
+  assign emit       = walking && count < (INDEX+1)'(DEPTH) && front_free;
   assign start_next = emit && remaining == 8'd0 && slot_full[1] && info_count < 2'd2;
   assign start_idle = !walking && slot_full[0] && info_count < 2'd2;
 
@@ -314,7 +325,7 @@ module lane_feed
   // ==========================================================================
 
   logic         stage_valid;
-  logic [2:0]   stage_index;
+  index_t       stage_index;
   logic [15:0]  stage_address;
   logic [13:0]  stage_location;
 
@@ -341,29 +352,39 @@ module lane_feed
   logic [DEPTH-1:0] entry_data_valid;
   logic [DEPTH-1:0] entry_flag_issued;
   logic [DEPTH-1:0] entry_flag_valid;
-  logic [3:0]       entry_bank      [DEPTH];
-  logic [9:0]       entry_row       [DEPTH];
-  logic [1:0]       entry_lane      [DEPTH];
   logic [7:0]       entry_byte      [DEPTH];
   logic [DEPTH-1:0] entry_erasure;
   logic [DEPTH-1:0] entry_first;
   logic [DEPTH-1:0] entry_last;
-  logic [DEPTH-1:0] entry_part;
-  logic [DEPTH-1:0] entry_need;
-  logic [DEPTH-1:0] entry_cross;
-  logic [DEPTH-1:0] entry_straddle;
-  logic [DEPTH-1:0] entry_low_valid;
-  logic [9:0]       entry_word      [DEPTH];
-  logic [3:0]       entry_bit       [DEPTH];
 
-  logic [2:0]       issue;
-  logic [2:0]       flag_pointer;
+  // Front ring
+  logic [3:0]       entry_bank      [FRONT];
+  logic [9:0]       entry_row       [FRONT];
+  logic [1:0]       entry_lane      [FRONT];
+  logic [FRONT-1:0] entry_part;
+  logic [FRONT-1:0] entry_need;
+  logic [FRONT-1:0] entry_cross;
+  logic [FRONT-1:0] entry_straddle;
+  logic [FRONT-1:0] entry_low_valid;
+  logic [9:0]       entry_word      [FRONT];
+  logic [3:0]       entry_bit       [FRONT];
+
+  // The tail reuses the front entry of the byte FRONT places before it, which
+  // must have been granted and flagged.
+  index_t           front_previous;
+
+  assign front_previous = tail - index_t'(FRONT);
+  assign front_free     = count < (INDEX+1)'(FRONT) ||
+                          (entry_issued[front_previous] && entry_flag_valid[front_previous]);
+
+  index_t           issue;
+  index_t           flag_pointer;
   logic             flag_phase;
-  logic [2:0]       head;
+  index_t           head;
   logic             consume;
 
   // Fetch candidates
-  logic [2:0]       issue_next;
+  index_t           issue_next;
   logic             request_valid  [2];
   logic [3:0]       request_bank   [2];
   logic [9:0]       request_row    [2];
@@ -373,7 +394,7 @@ module lane_feed
   logic [BANKS-1:0] request_target [2];
   logic             request_share;
 
-  assign issue_next = issue + 3'd1;
+  assign issue_next = issue + index_t'(1);
 
   always_comb begin
     for (int port = 0; port < 2; port++) begin
@@ -390,11 +411,11 @@ module lane_feed
   logic [DEPTH-1:0] present_next;
   logic [DEPTH-1:0] issued_next;
   logic [DEPTH-1:0] last_next;
-  logic [DEPTH-1:0] part_next;
-  logic [3:0]       bank_next [DEPTH];
-  logic [9:0]       row_next  [DEPTH];
-  logic [1:0]       lane_next [DEPTH];
-  logic [2:0]       issue_after;
+  logic [FRONT-1:0] part_next;
+  logic [3:0]       bank_next [FRONT];
+  logic [9:0]       row_next  [FRONT];
+  logic [1:0]       lane_next [FRONT];
+  index_t           issue_after;
 
   always_comb begin
     present_next = entry_address_valid;
@@ -408,19 +429,19 @@ module lane_feed
     if (emit) begin
       issued_next[tail] = 1'b0;
       last_next[tail]   = remaining == 8'd0;
-      part_next[tail]   = part_count == 4'hF && remaining != 8'd0;
+      part_next[slot_t'(tail)] = part_count == 4'hF && remaining != 8'd0;
     end
     if (stage_valid) begin
       present_next[stage_index] = 1'b1;
-      bank_next[stage_index]    = stage_location[3:0];
-      row_next[stage_index]     = stage_location[13:4];
-      lane_next[stage_index]    = stage_address[1:0];
+      bank_next[slot_t'(stage_index)] = stage_location[3:0];
+      row_next[slot_t'(stage_index)]  = stage_location[13:4];
+      lane_next[slot_t'(stage_index)] = stage_address[1:0];
     end
     if (read_valid[0] && read_grant[0]) begin
       issued_next[issue] = 1'b1;
       if (read_valid[1] && read_grant[1]) begin
         issued_next[issue_next] = 1'b1;
-        issue_after             = issue + 3'd2;
+        issue_after             = issue + index_t'(2);
       end else begin
         issue_after = issue_next;
       end
@@ -443,16 +464,16 @@ module lane_feed
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      logic [2:0] e;
+      index_t     e;
       logic       issued;
-      e      = issue + 3'(a);
+      e      = issue + index_t'(a);
       issued = entry_issued[e] && !(emit && tail == e);
       ahead_ready[a] = present_next[e] && !issued;
       ahead_last[a]  = last_next[e];
-      ahead_part[a]  = part_next[e];
-      ahead_bank[a]  = bank_next[e];
-      ahead_row[a]   = row_next[e];
-      ahead_lane[a]  = lane_next[e];
+      ahead_part[a]  = part_next[slot_t'(e)];
+      ahead_bank[a]  = bank_next[slot_t'(e)];
+      ahead_row[a]   = row_next[slot_t'(e)];
+      ahead_lane[a]  = lane_next[slot_t'(e)];
     end
     for (int a = 0; a < 3; a++)
       ahead_pair[a] = ahead_bank[a] == ahead_bank[a + 1] && ahead_row[a] == ahead_row[a + 1];
@@ -460,6 +481,21 @@ module lane_feed
       advance = (read_valid[1] && read_grant[1]) ? 2'd2 : 2'd1;
     else
       advance = 2'd0;
+  end
+
+  // Bytes walked and not yet granted, after this cycle. The bank array lets
+  // the feed with more of them go first.
+  logic [INDEX:0] waiting;
+  logic [INDEX:0] waiting_next;
+
+  assign waiting_next = waiting + (INDEX+1)'(emit) - (INDEX+1)'(advance);
+  assign read_waiting = 5'(waiting_next);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      waiting <= '0;
+    else
+      waiting <= waiting_next;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -495,7 +531,7 @@ module lane_feed
 
   // Return tracking, three cycles from grant to byte
   logic       granted_valid [3][2];
-  logic [2:0] granted_index [3][2];
+  index_t     granted_index [3][2];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -526,34 +562,60 @@ module lane_feed
   // A byte that crosses into the next flag word looks up the word after its
   // own, within the line's 128 words.
   assign flag_ready        = entry_address_valid[flag_pointer] && !entry_flag_issued[flag_pointer];
-  assign flag_read         = flag_phase || entry_need[flag_pointer];
+  assign flag_read         = flag_phase || entry_need[slot_t'(flag_pointer)];
   assign lookup_valid      = flag_ready && flag_read;
-  assign lookup_word_index = entry_word[flag_pointer];
+  assign lookup_word_index = entry_word[slot_t'(flag_pointer)];
   assign lookup_address    = flag_phase ? {lookup_word_index[9:7], lookup_word_index[6:0] + 7'd1} :
                                           lookup_word_index;
   assign flag_step         = flag_ready && (!flag_read || lookup_grant);
-  assign flag_final        = flag_phase || !entry_cross[flag_pointer];
+  assign flag_final        = flag_phase || !entry_cross[slot_t'(flag_pointer)];
+
+  // The next entry steps beside a final step when it needs no look-up of
+  // its own and does not cross, and then takes the same flag word. A look-up
+  // that waits for a flag write, or the second look-up of a crossing byte,
+  // would otherwise leave the flags a byte further behind for good, since
+  // the bytes come one a cycle.
+  index_t pair_pointer;
+  logic   flag_pair;
+
+  assign pair_pointer = flag_pointer + index_t'(1);
+  assign flag_pair    = flag_step && flag_final && entry_address_valid[pair_pointer] &&
+                        !entry_flag_issued[pair_pointer] && !entry_need[slot_t'(pair_pointer)] &&
+                        !entry_cross[slot_t'(pair_pointer)];
 
   // Flag token pipeline
-  logic       token_valid [2];
-  logic [2:0] token_index [2];
-  logic       token_read  [2];
-  logic       token_high  [2];
-  logic       token_final [2];
+  logic        token_valid [2];
+  index_t      token_index [2];
+  logic        token_read  [2];
+  logic        token_high  [2];
+  logic        token_final [2];
   logic [15:0] flag_word;
   logic        flag_pending;
   logic [15:0] token_word;
   logic        low_flag;
   logic        token_flag;
-  logic [2:0]  done_index;
+  index_t      done_index;
+  slot_t       done_slot;
   logic [3:0]  next_bit;
+  logic        pair_valid [2];
+  index_t      pair_index;
+  slot_t       pair_slot;
+  logic [3:0]  pair_next_bit;
+  logic        pair_flag;
 
   assign done_index = token_index[1];
   assign token_word = token_read[1] ? lookup_word : flag_word;
-  assign next_bit   = entry_bit[done_index] + 4'd1;
-  assign low_flag   = (entry_low_valid[done_index] && token_word[entry_bit[done_index]]) ||
-                      (entry_straddle[done_index] && !entry_cross[done_index] && token_word[next_bit]);
+  assign done_slot  = slot_t'(done_index);
+  assign next_bit   = entry_bit[done_slot] + 4'd1;
+  assign low_flag   = (entry_low_valid[done_slot] && token_word[entry_bit[done_slot]]) ||
+                      (entry_straddle[done_slot] && !entry_cross[done_slot] && token_word[next_bit]);
   assign token_flag = token_high[1] ? (flag_pending || token_word[0]) : low_flag;
+
+  assign pair_index    = done_index + index_t'(1);
+  assign pair_slot     = slot_t'(pair_index);
+  assign pair_next_bit = entry_bit[pair_slot] + 4'd1;
+  assign pair_flag     = (entry_low_valid[pair_slot] && token_word[entry_bit[pair_slot]]) ||
+                         (entry_straddle[pair_slot] && token_word[pair_next_bit]);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -563,6 +625,7 @@ module lane_feed
         token_read[stage]  <= 1'b0;
         token_high[stage]  <= 1'b0;
         token_final[stage] <= 1'b0;
+        pair_valid[stage]  <= 1'b0;
       end
       flag_word    <= '0;
       flag_pending <= 1'b0;
@@ -577,6 +640,8 @@ module lane_feed
       token_read[1]  <= token_read[0];
       token_high[1]  <= token_high[0];
       token_final[1] <= token_final[0];
+      pair_valid[0]  <= flag_pair;
+      pair_valid[1]  <= pair_valid[0];
       if (token_valid[1] && token_read[1])
         flag_word <= lookup_word;
       if (token_valid[1] && !token_final[1])
@@ -620,13 +685,14 @@ module lane_feed
       entry_cross         <= '0;
       entry_straddle      <= '0;
       entry_low_valid     <= '0;
-      for (int e = 0; e < DEPTH; e++) begin
-        entry_bank[e]      <= '0;
-        entry_row[e]       <= '0;
-        entry_lane[e]      <= '0;
-        entry_byte[e]      <= '0;
-        entry_word[e]      <= '0;
-        entry_bit[e]       <= '0;
+      for (int e = 0; e < DEPTH; e++)
+        entry_byte[e] <= '0;
+      for (int e = 0; e < FRONT; e++) begin
+        entry_bank[e] <= '0;
+        entry_row[e]  <= '0;
+        entry_lane[e] <= '0;
+        entry_word[e] <= '0;
+        entry_bit[e]  <= '0;
       end
       tail         <= '0;
       count        <= '0;
@@ -640,7 +706,7 @@ module lane_feed
       entry_last   <= last_next;
       entry_part   <= part_next;
       issue        <= issue_after;
-      for (int e = 0; e < DEPTH; e++) begin
+      for (int e = 0; e < FRONT; e++) begin
         entry_bank[e] <= bank_next[e];
         entry_row[e]  <= row_next[e];
         entry_lane[e] <= lane_next[e];
@@ -648,17 +714,17 @@ module lane_feed
 
       // Allocation, with the flag fields known at once
       if (emit) begin
-        tail                     <= tail + 3'd1;
+        tail                     <= tail + index_t'(1);
         entry_data_valid[tail]   <= 1'b0;
         entry_flag_issued[tail]  <= 1'b0;
         entry_flag_valid[tail]   <= 1'b0;
         entry_first[tail]        <= first;
-        entry_need[tail]         <= need_read;
-        entry_cross[tail]        <= crosses;
-        entry_straddle[tail]     <= straddle;
-        entry_low_valid[tail]    <= !(first && before_origin);
-        entry_word[tail]         <= low_word;
-        entry_bit[tail]          <= symbol[3:0];
+        entry_need[slot_t'(tail)]      <= need_read;
+        entry_cross[slot_t'(tail)]     <= crosses;
+        entry_straddle[slot_t'(tail)]  <= straddle;
+        entry_low_valid[slot_t'(tail)] <= !(first && before_origin);
+        entry_word[slot_t'(tail)]      <= low_word;
+        entry_bit[slot_t'(tail)]       <= symbol[3:0];
       end
 
       // Bank location one cycle later
@@ -676,25 +742,32 @@ module lane_feed
       if (flag_step) begin
         if (flag_final) begin
           entry_flag_issued[flag_pointer] <= 1'b1;
-          flag_pointer                    <= flag_pointer + 3'd1;
+          flag_pointer                    <= flag_pointer + (flag_pair ? index_t'(2) : index_t'(1));
           flag_phase                      <= 1'b0;
         end else begin
           flag_phase <= 1'b1;
         end
       end
 
+      if (flag_pair)
+        entry_flag_issued[pair_pointer] <= 1'b1;
+
       if (token_valid[1] && token_final[1]) begin
         entry_flag_valid[done_index] <= 1'b1;
         entry_erasure[done_index]    <= token_flag;
+      end
+      if (pair_valid[1]) begin
+        entry_flag_valid[pair_index] <= 1'b1;
+        entry_erasure[pair_index]    <= pair_flag;
       end
 
       // Hand to the lane
       if (consume) begin
         entry_address_valid[head] <= 1'b0;
-        head                      <= head + 3'd1;
+        head                      <= head + index_t'(1);
       end
 
-      count <= count + 4'(emit) - 4'(consume);
+      count <= count + (INDEX+1)'(emit) - (INDEX+1)'(consume);
     end
   end
 
@@ -754,6 +827,6 @@ module lane_feed
     end
   end
 
-  assign idle = !walking && !slot_full[0] && !slot_full[1] && count == 4'd0;
+  assign idle = !walking && !slot_full[0] && !slot_full[1] && count == '0;
 
 endmodule
