@@ -422,8 +422,29 @@ Within a column, byte ``(k, j)`` with ``n = kI + j`` is placed as follows.
 * Lower branch: ``position = (floor((n + E) / I) + 1) mod C``.
 
 The byte address in the region is ``p C + position``. The word is ``base +
-(address >> 2)`` and the byte lane ``address & 3``. Bank and row are ``word
-mod 10`` and ``word div 10``.
+(address >> 2)`` and the byte lane ``address & 3``. The row of a word, which
+is its address in the bank, is ``word mod 1024``, and its bank is
+
+    ``bank = (word div 1024 + S_low(row mod 32) + S_high(row div 32)) mod 10``.
+
+The ten words of a row, one in each block of 1024 words, therefore lie in ten
+different banks, and every word has a place of its own. The skew tables are
+listed below, entry 0 first.
+
+==========  =================================================================
+Table       Entries 0 to 31
+==========  =================================================================
+``S_low``   4 2 1 5 1 7 4 0 2 9 6 0 3 9 3 8 2 9 5 4 0 8 0 3 8 9 3 6 1 4 3 4
+``S_high``  9 5 6 1 3 2 1 2 9 7 4 9 1 6 8 6 9 2 7 3 6 2 3 5 7 3 6 5 1 2 3 2
+==========  =================================================================
+
+The tables place neighbouring words in different banks, and at any distance
+from 1 to 2,600 words at most 16% of the word pairs share a bank, against 10%
+for a random placement. Columns start ``C / 4`` words apart, so a plain ``word
+mod 10`` would put the column starts in one bank whenever C is a multiple of
+40 (C = 80 at I = 15, D = 11). The bytes of a write chunk, which lie in
+different columns, and consecutive bytes of a codeword would then meet in one
+bank.
 
 The ``+ 3`` holds one position of margin. The reference model simulated the
 layout over a grid of N, I and D with random read delays and found that ``C -
@@ -544,15 +565,31 @@ Each bank takes one access a cycle. A byte is written once with a byte mask
 and read once, which makes two bank accesses per byte. Each read is registered
 at the macro before any bank select.
 
-Reads go first. Each lane feed issues up to two reads a cycle, in byte order,
-into a buffer of eight bytes. Two reads of one feed in the same bank word
-share one access, which returns both bytes. A line with I = 1 has four
-consecutive bytes of a codeword in each word, so its feed still reads two
-bytes a cycle from one bank. After the two lanes meet in one bank, the feed
-that waited catches up at two bytes a cycle, and the bytes already in its
-buffer keep the lane at one byte a cycle. Writes wait in a two-chunk queue
-and take any bank that no read uses in that cycle. A full queue holds the
-write pipeline and, behind it, ``din_ready``.
+Reads go first. Each lane feed walks its codeword at one byte a cycle into a
+buffer of 16 bytes and issues up to two reads a cycle, in byte order. The bank
+address and flag fields of a byte are held in a front buffer of eight entries
+until the byte has been read and its flags looked up, and the walk waits while
+the entry that it needs is still in use. Two reads of one feed in the same
+bank word share one access, which returns both bytes. A line with I = 1 has
+four consecutive bytes of a codeword in each word, and neighbouring words lie
+in different banks (Section 4.4), so its feed still reads two bytes a cycle.
+When the two feeds meet in one bank, the feed with more bytes walked and not
+yet read goes first, and on a tie the first feed alternates each cycle. The
+feed that waited catches up at two bytes a cycle, while its buffer holds about
+ten bytes read ahead of the lane and keeps the lane at one byte a cycle.
+
+Writes wait in a queue of three chunks, and the two oldest compete for the
+banks that no read asks for in that cycle. The oldest byte goes first, a byte
+waits for every older byte of its bank, and bytes of one chunk in one word go
+together as one masked write. A chunk leaves the queue in the cycle of its
+last write, the oldest first. A full queue holds the write pipeline and,
+behind it, ``din_ready``.
+
+A flag write goes to both copies with a one-bit mask and has priority over
+look-ups. A look-up that meets a flag write waits one cycle. The next byte
+takes its flags in the same cycle as the byte before it when it needs no
+look-up of its own, so the look-ups catch up with the reads. A byte goes to
+the lane only with both its data and its flags (design review finding R4).
 
 The capacity run offers a four-byte word on every cycle, in random line order
 under the sender rules, on eight lines with R = 16, one N from 2R + 20 to 255
@@ -562,15 +599,31 @@ filled. It must show at least 205 MB/s over two lanes, that is under 0.5% of
 the lanes' cycles lost. One N on every line is the condition of Section 5.4
 for back-to-back codewords without a bubble, and lines of different N decode
 slower under such a load because short codewords wait in a lane behind a
-long one. With minimum regions the lanes lose 0.1 to 0.3% of their cycles on
-the capacity run, mostly to bank meetings, flag writes and the credit limit
-of lines with I > 1. With regions that hold the extended reach of Section
-4.4 the loss is about 0.1%.
+long one.
 
-A flag write goes to both copies with a one-bit mask and has priority over
-look-ups. A look-up that meets a flag write waits one cycle, and the lane's
-byte read and flag read stall together as one beat (design review finding R4).
-The plan estimates that about 0.03% of the lanes' cycles are lost this way.
+The losses with one N on every line are given below. The bench phases of the
+capacity run read 205.51 to 206.02 MB/s. Because the figure counts whole
+codewords, a window of 12,000 bytes a line reads up to 0.5 MB/s either side of
+the lanes' rate. The layouts outside the bench have minimum regions, N from 52
+to 255, and I and D drawn from all legal values with D up to 64, or the
+extended regions of Section 4.4 with D up to 32.
+
+==================================  ===========  ================================
+Layouts                             Windows      Lanes' cycles lost
+==================================  ===========  ================================
+Bench phases, minimum regions       7            0.00 to 0.07%
+Random, minimum regions             47           0.06% on average, at most 0.54%
+Random, minimum regions             8 (longer)   0.03 to 0.14%
+Random, extended regions            8            0.00 to 0.21%
+==================================  ===========  ================================
+
+Most of the loss falls in spells in which a feed has run out of codewords and
+no line has a complete codeword waiting. Bank meetings cost under 0.07% of
+the cycles and flag writes under 0.01%. The windows of 6,000 to 7,000 cycles,
+in layouts with the longest interleavers, read the highest losses, because a
+spell of 35 cycles is 0.5% of such a window. In the extended layout at 0.21%
+every feed held bytes, and the cycles were lost while a lane held its input
+ready low.
 
 4.9 Disable and drain
 =====================
