@@ -573,8 +573,9 @@ the entry that it needs is still in use. Two reads of one feed in the same
 bank word share one access, which returns both bytes. A line with I = 1 has
 four consecutive bytes of a codeword in each word, and neighbouring words lie
 in different banks (Section 4.4), so its feed still reads two bytes a cycle.
-When the two feeds meet in one bank, the feed with more bytes walked and not
-yet read goes first, and on a tie the first feed alternates each cycle. The
+When the two feeds meet in one bank, the feed that had more bytes walked and
+not yet read at the start of the cycle goes first, and on a tie the first
+feed alternates each cycle. The
 feed that waited catches up at two bytes a cycle, while its buffer holds about
 ten bytes read ahead of the lane and keeps the lane at one byte a cycle.
 
@@ -611,19 +612,22 @@ extended regions of Section 4.4 with D up to 32.
 ==================================  ===========  ================================
 Layouts                             Windows      Lanes' cycles lost
 ==================================  ===========  ================================
-Bench phases, minimum regions       7            0.00 to 0.07%
-Random, minimum regions             47           0.06% on average, at most 0.54%
-Random, minimum regions             8 (longer)   0.03 to 0.14%
-Random, extended regions            8            0.00 to 0.21%
+Bench phases, minimum regions       7            0.00 to 0.06%
+Random, minimum regions             47           0.07% on average, at most 1.14%
+Random, minimum regions             8 (longer)   0.01 to 0.12%
+Random, extended regions            8            0.00 to 0.16%
 ==================================  ===========  ================================
 
 Most of the loss falls in spells in which a feed has run out of codewords and
-no line has a complete codeword waiting. Bank meetings cost under 0.07% of
-the cycles and flag writes under 0.01%. The windows of 6,000 to 7,000 cycles,
-in layouts with the longest interleavers, read the highest losses, because a
-spell of 35 cycles is 0.5% of such a window. In the extended layout at 0.21%
-every feed held bytes, and the cycles were lost while a lane held its input
-ready low.
+no line has a complete codeword waiting. Bank meetings cost at most 0.10% of
+the cycles and flag writes under 0.01%. The windows of 5,600 to 6,700 cycles,
+in layouts with the longest interleavers, read the highest losses. In the
+worst of them, at N = 240 with one line at I = 240, D = 41, one lane found no
+complete codeword in 2% of a window of 6,600 cycles just after the fill, and
+the window read 204.38 MB/s, under the figure that this section requires. The
+same layout reads 205.72 MB/s (0.12% lost) over 151,000 cycles. In the
+extended layout at 0.16% every feed held bytes, and the cycles were lost
+while a lane held its input ready low.
 
 4.9 Disable and drain
 =====================

@@ -122,9 +122,9 @@ module bank_array
     read_select = read_taken;
   end
 
-  // The feed with more bytes waiting for a read goes first in the next
-  // cycle, so that a feed that lost a bank meeting catches up before its
-  // buffer runs dry. On a tie the first lane alternates.
+  // The feed with more bytes waiting for a read goes first, so that a feed
+  // that lost a bank meeting catches up before its buffer runs dry. On a tie
+  // the first lane alternates.
   logic waiting_tie;
   logic waiting_second;
 

@@ -483,13 +483,14 @@ module lane_feed
       advance = 2'd0;
   end
 
-  // Bytes walked and not yet granted, after this cycle. The bank array lets
-  // the feed with more of them go first.
+  // Bytes walked and not yet granted. The bank array lets the feed with more
+  // of them go first in the next cycle. The registered count is used, which
+  // keeps the grants off the bank array's first-lane register.
   logic [INDEX:0] waiting;
   logic [INDEX:0] waiting_next;
 
   assign waiting_next = waiting + (INDEX+1)'(emit) - (INDEX+1)'(advance);
-  assign read_waiting = 5'(waiting_next);
+  assign read_waiting = 5'(waiting);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
