@@ -65,6 +65,7 @@ module lane_feed
   localparam int INDEX       = $clog2(DEPTH);
   localparam int FRONT       = 8;
   localparam int FRONT_INDEX = $clog2(FRONT);
+  localparam int OPEN        = 16;
 
   typedef logic [INDEX-1:0]       index_t;
   typedef logic [FRONT_INDEX-1:0] slot_t;
@@ -77,7 +78,6 @@ module lane_feed
   codeword_t  slot [2];
   logic       slot_full [2];
 
-  assign descriptor_ready = !(slot_full[0] && slot_full[1]);
   assign current_valid    = slot_full[0];
   assign current_line     = slot[0].line;
   assign queued_valid     = slot_full[1];
@@ -109,6 +109,12 @@ module lane_feed
   logic         front_free;
   logic         start_idle;
   logic         start_next;
+
+  // The second slot opens only for the last OPEN bytes of the walk. The
+  // codeword that follows is then chosen as late as the hand-out allows,
+  // so that a line near its credit limit does not wait behind a codeword
+  // taken earlier.
+  assign descriptor_ready = !slot_full[0] || (!slot_full[1] && walking && remaining < 8'(OPEN));
 
   assign emit       = walking && count < (INDEX+1)'(DEPTH) && front_free;
   assign start_next = emit && remaining == 8'd0 && slot_full[1] && info_count < 2'd2;
