@@ -1007,12 +1007,13 @@ module address_generator
   // Hand-out
   // ==========================================================================
 
-  // One line is examined a cycle and offered in the next. The line's state
-  // cannot change between its check and its hand-out, because only its own
-  // hand-out, a start or a disable changes it. A line in its start cycle is
-  // passed over, since the start clears its counts only at the end of that
-  // cycle. A line with eight codewords between hand-out and output waits, so
-  // that the 3-bit sequence numbers in flight differ at the output arbiter.
+  // One line is checked a cycle, and a line that passes stays ready until
+  // its hand-out. The line's state cannot change between its check and its
+  // hand-out, because only its own hand-out, a start or a disable changes
+  // it. A line in its start cycle is passed over, since the start clears its
+  // counts only at the end of that cycle. A line with eight codewords between
+  // hand-out and output waits, so that the 3-bit sequence numbers in flight
+  // differ at the output arbiter.
   logic [LINE_BITS-1:0] scan_line;
   logic                 offer_valid;
   codeword_t            offer;
@@ -1026,6 +1027,7 @@ module address_generator
   logic [11:0]          last_symbol;
   logic                 flag_missing;
   codeword_t            candidate;
+  logic [LINE_BITS-1:0] picked_line;
 
   // The last symbol of the line's next codeword is formed a cycle ahead of
   // the check. Its start can change only at the capture, which the probe's
@@ -1063,12 +1065,12 @@ module address_generator
   end
 
   always_comb begin
-    candidate.line                = scan_line;
-    candidate.sequence_number     = next_sequence[scan_line];
-    candidate.start_row           = start_row[scan_line];
-    candidate.start_symbol        = start_symbol[scan_line];
-    candidate.start_offset        = start_offset[scan_line];
-    candidate.start_before_origin = start_before_origin[scan_line];
+    candidate.line                = picked_line;
+    candidate.sequence_number     = next_sequence[picked_line];
+    candidate.start_row           = start_row[picked_line];
+    candidate.start_symbol        = start_symbol[picked_line];
+    candidate.start_offset        = start_offset[picked_line];
+    candidate.start_before_origin = start_before_origin[picked_line];
   end
 
   // A codeword goes to the ready feed with the fewest bytes left to walk,
@@ -1159,31 +1161,113 @@ module address_generator
     end
   end
 
-  // While every feed is full, an offer of a line with two codewords stored
-  // is kept in place of the next scanned one. Such a line is at or near its
-  // credit limit and may hold din_ready, so it gets the first free slot.
-  logic                 offer_urgent;
-  logic                 offer_keep;
+  // Ready lines
+  logic [LINES-1:0]     line_ready;
   logic                 handed_valid;
   logic [LINE_BITS-1:0] handed_line;
   logic                 scan_fresh;
 
-  assign offer_keep = offer_valid && offer_urgent && !handout && !hold &&
-                      enabled[offer.line] && !started[offer.line] &&
-                      !(feed_ready != '0 && feed_allowed == '0);
-
-  // A kept offer can be handed out in any cycle, also the one in which the
-  // probe forms the last symbol of its line for the next check. That check
-  // is dropped, because the probe read the start of the codeword that left.
+  // A line can be handed out in the cycle in which the probe forms the last
+  // symbol of its next codeword. That check is dropped, because the probe
+  // read the start of the codeword that left.
   assign scan_fresh = !(handed_valid && handed_line == scan_line);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       handed_valid <= 1'b0;
       handed_line  <= '0;
+      line_ready   <= '0;
     end else begin
       handed_valid <= handout;
       handed_line  <= offer.line;
+      for (int l = 0; l < LINES; l++)
+        if (scan_line == LINE_BITS'(l))
+          line_ready[l] <= scan_eligible && scan_fresh;
+        else if (started[l] || (handout && offer.line == LINE_BITS'(l)))
+          line_ready[l] <= 1'b0;
+    end
+  end
+
+  // Urgency of a line's next codeword. A line whose oldest unread codeword
+  // is still to be handed out gets credit back only from that codeword, so
+  // it is ranked by the credit it has left, saturated at 255. Any other
+  // line ranks after it.
+  logic [8:0] urgency [LINES];
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int l = 0; l < LINES; l++)
+        urgency[l] <= '1;
+    end else begin
+      for (int l = 0; l < LINES; l++) begin
+        logic [15:0] credit;
+        credit = (work_valid && work_line == LINE_BITS'(l)) ? work.credit : line_state[l].credit;
+        if (oldest_sequence[l] != next_sequence[l])
+          urgency[l] <= 9'h100;
+        else
+          urgency[l] <= (credit > 16'd255) ? 9'd255 : 9'(credit);
+      end
+    end
+  end
+
+  // The most urgent ready line is picked, and on a tie the first from the
+  // scan position on. A long codeword that no free feed may take, because
+  // one of its line waits in another feed's second slot, is passed over
+  // while a slot is free. The pick is registered, and the offer formed
+  // from it a cycle later checks the line's mark again, because the line
+  // may have been handed out or started in between.
+  logic                 pick_valid;
+  logic [LINE_BITS-1:0] pick_line;
+  logic                 picked_valid;
+
+  always_comb begin
+    logic                 slot_free;
+    logic [10:0]          key       [LINES];
+    logic [10:0]          pair_key  [LINES/2];
+    logic [LINE_BITS-1:0] pair_line [LINES/2];
+    logic [10:0]          quad_key  [LINES/4];
+    logic [LINE_BITS-1:0] quad_line [LINES/4];
+    slot_free = feed_ready != '0;
+    for (int l = 0; l < LINES; l++) begin
+      logic taken;
+      logic available;
+      taken = 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        logic barred;
+        barred = 1'b0;
+        for (int j = 0; j < LANES; j++)
+          if (j != k && feed_queued_valid[j] && feed_queued_line[j] == LINE_BITS'(l))
+            barred = 1'b1;
+        if (feed_ready[k] && !barred)
+          taken = 1'b1;
+      end
+      available = line_ready[l] && enabled[l] && !started[l] &&
+                  !(slot_free && line_config[l].codeword_length[7] && !taken);
+      key[l]    = {!available, urgency[l], LINE_BITS'(l) < scan_line};
+    end
+    for (int p = 0; p < LINES / 2; p++) begin
+      logic second;
+      second       = key[2 * p + 1] < key[2 * p];
+      pair_key[p]  = second ? key[2 * p + 1] : key[2 * p];
+      pair_line[p] = LINE_BITS'(2 * p + 32'(second));
+    end
+    for (int q = 0; q < LINES / 4; q++) begin
+      logic second;
+      second       = pair_key[2 * q + 1] < pair_key[2 * q];
+      quad_key[q]  = second ? pair_key[2 * q + 1] : pair_key[2 * q];
+      quad_line[q] = second ? pair_line[2 * q + 1] : pair_line[2 * q];
+    end
+    pick_line  = (quad_key[1] < quad_key[0]) ? quad_line[1] : quad_line[0];
+    pick_valid = !((quad_key[1] < quad_key[0]) ? quad_key[1][10] : quad_key[0][10]);
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      picked_valid <= 1'b0;
+      picked_line  <= '0;
+    end else begin
+      picked_valid <= pick_valid;
+      picked_line  <= pick_line;
     end
   end
 
@@ -1191,7 +1275,6 @@ module address_generator
     if (!reset_n) begin
       scan_line              <= '0;
       offer_valid            <= 1'b0;
-      offer_urgent           <= 1'b0;
       offer                  <= '0;
       offer_row_step         <= '0;
       offer_column_depth     <= '0;
@@ -1200,18 +1283,17 @@ module address_generator
       offer_codeword_symbols <= '0;
       offer_length           <= '0;
     end else begin
-      scan_line <= scan_line + LINE_BITS'(1);
-      if (!offer_keep) begin
-        offer_valid            <= scan_eligible && scan_fresh && !drained && !(hold && storage_idle);
-        offer_urgent           <= stored[scan_line] >= 4'd2;
-        offer                  <= candidate;
-        offer_row_step         <= constants[scan_line].row_step;
-        offer_column_depth     <= constants[scan_line].column_depth;
-        offer_symbol_bits      <= line_config[scan_line].symbol_bits;
-        offer_codeword_bits    <= constants[scan_line].codeword_bits;
-        offer_codeword_symbols <= constants[scan_line].codeword_symbols;
-        offer_length           <= line_config[scan_line].codeword_length;
-      end
+      scan_line              <= scan_line + LINE_BITS'(1);
+      offer_valid            <= picked_valid && line_ready[picked_line] && enabled[picked_line] &&
+                                !started[picked_line] && !(handout && offer.line == picked_line) &&
+                                !drained && !(hold && storage_idle);
+      offer                  <= candidate;
+      offer_row_step         <= constants[picked_line].row_step;
+      offer_column_depth     <= constants[picked_line].column_depth;
+      offer_symbol_bits      <= line_config[picked_line].symbol_bits;
+      offer_codeword_bits    <= constants[picked_line].codeword_bits;
+      offer_codeword_symbols <= constants[picked_line].codeword_symbols;
+      offer_length           <= line_config[picked_line].codeword_length;
     end
   end
 
