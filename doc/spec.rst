@@ -504,10 +504,11 @@ whole. A word that cannot be written holds ``din_ready`` low, and because the
 At the combined 60 MB/s of the lines the hold appears only in input bursts. A
 sender that offers a word on every cycle outruns the two lanes twice over, so
 every line soon sits at its credit limit and ``din_ready`` is low about half
-the time. The lanes lose a cycle whenever they run out of complete codewords
-while the held line waits for its oldest codeword to be read. The credit
-parts keep that to about 0.1% of the lanes' cycles with N = 52 in random
-line order, and with the extended reach the lanes do not run out of work.
+the time. A held line waits until its oldest codeword reaches a feed and is
+read, which the hand-out of Section 4.6 brings forward by giving the next
+feed slot to the line with the least credit left. A hold then lasts at most
+about the rest of one codeword in a feed, and the complete codewords of the
+other lines and those already in the feeds keep the lanes busy through it.
 
 4.6 Hand-out
 ============
@@ -531,20 +532,33 @@ third condition keeps the sequence numbers of a line's codewords in flight
 distinct for every N, because the feeds and buffers of two lanes can hold
 more than eight short codewords of one line.
 
-Each lane feed holds two codewords, the one being read and the next. A
-codeword goes to the feed with the fewest bytes left to read in both, which
-is the feed that starts it first, and to lane 0 on a tie. A codeword of 128
-bytes or more goes first to a feed that holds a codeword of its line, and no
-other feed takes it while that codeword waits in a second slot. Decoded
-alongside the earlier codeword, it would wait at the output arbiter until the
-earlier one had left (Section 6), and the lane's buffer would fill behind it.
+Each lane feed holds two codewords, the one being read and the next. The
+second slot opens only for the last 16 bytes of the walk of the first, so
+the next codeword is chosen as late as the hand-out allows. A codeword goes
+to the feed with the fewest bytes left to read in both, which is the feed
+that starts it first, and to lane 0 on a tie. A codeword of 128 bytes or
+more goes first to a feed that holds a codeword of its line, and no other
+feed takes it while that codeword waits in a second slot. Decoded alongside
+the earlier codeword, it would wait at the output arbiter until the earlier
+one had left (Section 6), and the lane's buffer would fill behind it.
 
-The lines are examined one a cycle in turn. While no feed has a free slot, an
-offer from a line with two complete codewords waiting is kept until a slot
-frees, in place of the lines examined after it, because that line is at or
-near its credit limit and may be holding ``din_ready``. The last symbol of a
-line's next codeword is formed a cycle ahead of its check, so a line is not
-offered from the check in the cycle after its own hand-out.
+The lines are checked one a cycle in turn, and a line whose next codeword
+passes the check stays ready until it is handed out or the line is started.
+Each cycle the most urgent ready line is picked, and its codeword is offered
+in the next cycle if the line is still ready. The lines rank as follows.
+
+* A line whose oldest codeword not yet read is still to be handed out ranks
+  first, by the credit of Section 4.5 that it has left, least first, with
+  credits of 255 bytes or more counted as 255. Its input resumes only when
+  that codeword is read.
+* Every other ready line ranks after these, because its next codeword
+  returns no credit when it is read.
+
+Lines of equal rank are taken in turn from the line that the scan checks in
+that cycle. A codeword of 128 bytes or more that no free feed may take is
+passed over while a feed has a free slot. The last symbol of a line's next
+codeword is formed a cycle ahead of its check, so a line is not checked in
+the cycle after its own hand-out.
 
 4.7 Flag history span
 =====================
@@ -592,35 +606,31 @@ look-up of its own, so the look-ups catch up with the reads. A byte goes to
 the lane only with both its data and its flags (design review finding R4).
 
 The capacity run offers a four-byte word on every cycle, in random line order
-under the sender rules, on eight lines with R = 16, one N from 2R + 20 to 255
-on every line and any legal I and D, with ``dout_ready`` held high, and counts
-the bytes of whole codewords through the lanes once the interleavers have
-filled. It must show at least 205 MB/s over two lanes, that is under 0.5% of
-the lanes' cycles lost.
+under the sender rules, on eight lines with R = 16, N from 2R + 20 to 255 and
+any legal I and D, with ``dout_ready`` held high, and counts the bytes of
+whole codewords through the lanes once the interleavers have filled. It must
+show at least 205 MB/s over two lanes, that is under 0.5% of the lanes'
+cycles lost.
 
-The losses with one N on every line are given below. The bench phases of the
-capacity run read 205.51 to 206.02 MB/s. Because the figure counts whole
-codewords, a window of 12,000 bytes a line reads up to 0.5 MB/s either side of
-the lanes' rate. The layouts outside the bench have minimum regions, N from 52
-to 255, and I and D drawn from all legal values with D up to 64, or the
-extended regions of Section 4.4 with D up to 32.
+The losses are given below. A window of 12,000 bytes a line counts whole
+codewords, so its figure can read about 1 MB/s either side of the lanes' rate
+of 206.02 MB/s. The layouts outside the bench have N from 52 to 255 on each
+line and I and D drawn from all legal values, in minimum regions from a
+random base or in the extended regions of Section 4.4.
 
-==================================  ===========  ================================
-Layouts                             Windows      Lanes' cycles lost
-==================================  ===========  ================================
-Bench phases, minimum regions       7            0.00 to 0.07%
-Random, minimum regions             47           0.06% on average, at most 0.54%
-Random, minimum regions             8 (longer)   0.03 to 0.14%
-Random, extended regions            8            0.00 to 0.21%
-==================================  ===========  ================================
+==================================  =======  ===================  ================
+Layouts                             Windows  Lanes' cycles lost   MB/s
+==================================  =======  ===================  ================
+Bench phases, minimum regions       9        0.000 to 0.001%      205.86 to 206.60
+Random, minimum regions, D <= 16    31       at most 0.009%       205.37 to 207.00
+Random, minimum regions, D <= 64    10       at most 0.005%       205.71 to 206.39
+Random, extended regions, D <= 32   8        at most 0.015%       205.54 to 206.55
+==================================  =======  ===================  ================
 
-Most of the loss falls in spells in which a feed has run out of codewords and
-no line has a complete codeword waiting. Bank meetings cost under 0.07% of
-the cycles and flag writes under 0.01%. The windows of 6,000 to 7,000 cycles,
-in layouts with the longest interleavers, read the highest losses, because a
-spell of 35 cycles is 0.5% of such a window. In the extended layout at 0.21%
-every feed held bytes, and the cycles were lost while a lane held its input
-ready low.
+The cycles that are lost are bank reads that wait at a bank meeting, and
+none is lost to a feed without a codeword or to a flag look-up. A line holds
+``din_ready`` for up to about 250 cycles while its oldest codeword waits for
+a feed that reads a long codeword, but the feeds do not run out of work.
 
 4.9 Disable and drain
 =====================
