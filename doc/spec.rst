@@ -611,7 +611,11 @@ under the sender rules, on eight lines with R = 16, N from 2R + 20 to 255 and
 any legal I and D, with ``dout_ready`` held high, and counts the bytes of
 whole codewords through the lanes once the interleavers have filled. It must
 show at least 205 MB/s over two lanes, that is under 0.5% of the lanes'
-cycles lost.
+cycles lost. The testbench runs it in nine phases: one N on every line over
+several interleavers, every line at I = 15, D = 11 and at I = 51, D = 19
+(column depths of 80 and 40 bytes, which start neighbouring columns a
+multiple of ten words apart), a mix of I and D, and lines of different N with
+I = D = 1 and with any legal I and D.
 
 The losses are given below. A window of 12,000 bytes a line counts whole
 codewords, so its figure can read about 1 MB/s either side of the lanes' rate
@@ -619,25 +623,6 @@ of 206.02 MB/s. The layouts outside the bench have N from 52 to 255 on each
 line and I and D drawn from all legal values, in minimum regions from a
 random base or in the extended regions of Section 4.4.
 
-Layouts                             Windows      Lanes' cycles lost
-==================================  ===========  ================================
-Bench phases, minimum regions       7            0.00 to 0.06%
-Random, minimum regions             47           0.07% on average, at most 1.14%
-Random, minimum regions             8 (longer)   0.01 to 0.12%
-Random, extended regions            8            0.00 to 0.16%
-==================================  ===========  ================================
-
-Most of the loss falls in spells in which a feed has run out of codewords and
-no line has a complete codeword waiting. Bank meetings cost at most 0.10% of
-the cycles and flag writes under 0.01%. The windows of 5,600 to 6,700 cycles,
-in layouts with the longest interleavers, read the highest losses. In the
-worst of them, at N = 240 with one line at I = 240, D = 41, one lane found no
-complete codeword in 2% of a window of 6,600 cycles just after the fill, and
-the window read 204.38 MB/s, under the figure that this section requires. The
-same layout reads 205.72 MB/s (0.12% lost) over 151,000 cycles. In the
-extended layout at 0.16% every feed held bytes, and the cycles were lost
-while a lane held its input ready low.
-=======
 ==================================  =======  ===================  ================
 Layouts                             Windows  Lanes' cycles lost   MB/s
 ==================================  =======  ===================  ================
@@ -1385,11 +1370,12 @@ The drop of the chip grid up to the block pins adds to this, and the 2% is the
 share of the chip budget that belongs to the block.
 
 The drop is judged at the activity of the virus run on the final netlist at
-the typical corner. The virus keeps only 3.82 of the ten banks busy a cycle
+the typical corner. The virus keeps only 4.00 of the ten banks busy a cycle
 (Section 11), so each bank's current is raised by the access power of the
-cycles it cannot fill, (10 - 3.819) / 10 x 6.37 mW = 3.94 mW a bank, so that
+cycles it cannot fill, (10 - 3.996) / 10 x 6.37 mW = 3.82 mW a bank, so that
 the drop is that of every bank busy. With this, the IR analysis draws about
-179 mW (run trial-26: 179.3 mW with 3.96 mW a bank).
+179 mW (run trial-26: 179.3 mW with 3.96 mW a bank, at 3.782 accesses a
+cycle).
 
 10.4 Hot spots
 ==============
