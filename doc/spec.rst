@@ -1659,9 +1659,9 @@ Figure                         Target                       Measured (run)
 =============================  ===========================  ===================================
 Die                            3,385.44 x 2,116.80 um       fixed, 52.57% at the floorplan (release 1.2)
 Scan chain length spread       under 5%                     2,080 to 2,081 (release 1.2)
-``decode_mbps``                at least 205                 205.34 (``+test=capacity``, minimum
-                                                            regions)
-``line_mbps``                  at least 60                  67.41 (``+test=workload``)
+``decode_mbps``                at least 205                 205.95 (``+test=capacity``, nine
+                                                            phases, minimum regions, mend-2)
+``line_mbps``                  at least 60                  68.21 (``+test=workload``, mend-2)
 Virus to workload power        at least 1.2                 1.550 (release 1.2)
 Worst static drop, each rail   under 19.2 mV                9.43 mV VDD, 9.25 mV VSS (release 1.2)
 Read register distance         under 150 um                 34.6 to 42.5 um, every macro

@@ -60,6 +60,8 @@ keep-out).
    mend-1    7ca215d  clock tree    +0.012    0            +0.080 n/r        n/r   1.81 mm2, 53% mend-1.rst
    trial-26  7830257  sign-off      +0.096    0            +0.047 0          0     1.81 mm2, 53% trial-26.rst
    rel-1.2   f3f5006  sign-off      +0.096    0            +0.047 0          0     1.81 mm2, 53% release-1.2.rst
+   mend-2    4d4536f  bench         n/r       n/r          n/r    n/r        n/r   n/r           mend-2.rst
+   trial-27  0f40442  route         +0.006    0            -0.012 0          0     1.97 mm2, 55% trial-27.rst
    ========= ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -192,6 +194,15 @@ run), so ``make signoff`` exited 1 and it is no release.
 rel-1.2 is release 1.2, the same command at commit f3f5006 (the added
 bank power set to 3.94 mW) with nothing beside it; every database from
 synthesis to the final one equals trial-26's byte for byte.
+mend-2 is the RTL change after freeze that the capacity run's five new
+phases called for (neighbouring columns a multiple of ten words apart, and
+lines of different N): on the RTL of release 1.2 they read 144.58 to
+204.13 MB/s, and on the merged RTL every window reads 205.95 MB/s or more.
+No layout run belongs to it.
+trial-27 is ``make route THREADS=8`` from an empty build folder at commit
+0f40442, the lane and bank mends without the hand-out mend, on release
+1.2's flow; it routes clean with setup +0.006 ns and hold -0.012 ns before
+the ECO rounds, which were not run.
 Runs trial-23 to trial-25 are the clock plan (``CLOCK_PLAN=1``), which
 their records call release 1.2 as it was then meant to be; it is deferred.
 mutants-1 is no flow run: sign-off's design, bench, coverage and mutant

@@ -18,6 +18,20 @@ the two lane buffers in the east, under the TopMetal1 and TopMetal2 grid.
 
 ## Status
 
+Main carries RTL changed after release 1.2 and not yet released (run
+mend-2, `runs/mend-2.rst`): the capacity run of the specification, section
+4.8, failed on lines whose neighbouring columns started a multiple of ten
+words apart (144.58 MB/s) and on lines of different N (156.46 MB/s), and on
+main every window of it reads 205.95 MB/s or more. A word's bank is now a
+tabled skew of its row, each lane buffer is a ring with two queued syndrome
+sets, a search at two positions a cycle and output at two bytes a cycle,
+and the hand-out serves the line nearest its credit limit first. The lane
+and bank mends went through route in run trial-27 (`runs/trial-27.rst`,
+commit 0f40442): 126,368 cells, 54.98% utilization at the floorplan, clean
+route with setup +0.006 ns and hold -0.012 ns before the ECO rounds. No
+`make signoff` has run on this RTL, so it is not signed off; release 1.3 is
+its release.
+
 Release 1.2 is the signed-off release: the RTL changed after freeze laid
 out with release 1.1's flow, in one `make signoff SIGNOFF_ARGS=--record
 THREADS=12` from an empty build folder at commit f3f5006
@@ -98,11 +112,11 @@ below both (`runs/release-1.2.rst`, section 4).
 | Routing, LVS | clean | clean, supply nets each in one piece | release 1.2 |
 | DRC | clean | clean in every deck (density not checked; the SRAMs are the kit's black boxes) | release 1.2 |
 | Equivalence to the RTL | proved | 53,583 of 53,611 compare points proved, 28 by random cycles | release 1.2 |
-| Cells | about 100,000, at most 200,000 | 115,618 synthesized; size check passes (frozen RTL: 112,902) | release 1.2 |
-| Decode rate, two lanes | at least 205 MB/s | 205.34 MB/s, lowest of four mixes in random line order (minimum regions); 200.58 MB/s on the frozen RTL | bench `capacity`, mend-1 |
-| Combined line rate | at least 60 MB/s | 67.41 MB/s | bench `workload` |
+| Cells | about 100,000, at most 200,000 | 115,618 synthesized; size check passes (frozen RTL: 112,902); main's lane and bank mends 126,368 | release 1.2; trial-27 |
+| Decode rate, two lanes | at least 205 MB/s | 205.95 MB/s on main, lowest of nine phases in random line order (minimum regions), among them neighbouring columns in one bank and lines of different N; release 1.2's RTL: 205.34 MB/s on the four phases it had, 144.58 MB/s on the new ones | bench `capacity`, mend-2 |
+| Combined line rate | at least 60 MB/s | 68.21 MB/s on main (release 1.2: 67.41) | bench `workload`, mend-2 |
 | Virus power, typical | at least 1.2 x workload | 139.72 mW against 90.14 mW, 1.550 | make power, release 1.2 |
-| Bank accesses in the virus run | 10 a cycle (planned shortfall) | 3.819 a cycle, the rest added as 3.94 mW a bank | make power, release 1.2 |
+| Bank accesses in the virus run | 10 a cycle (planned shortfall) | 3.819 a cycle, the rest added as 3.94 mW a bank; main's RTL 3.996 a cycle, set at 3.82 mW a bank | make power, release 1.2; bench `virus`, mend-2 |
 | Static IR drop at virus power | 1.6% each rail | sign-off 9.43 mV VDD, 9.25 mV VSS (0.79%, 0.77%); own taps-only run 8.88 mV VDD, 8.28 mV VSS (0.74%, 0.69%) | release 1.2 |
 | Clock pin slew, typical | at most 150 ps | met on every pin, worst clock slew 105.8 ps | release 1.2 |
 | Strong clock cells on a shared rail | apart by 51 um (sg13g2_buf_16), 21 um (sg13g2_buf_8); gates exempt | 0 close pairs of 3,934 cells (release 1.0: 1,963) | release 1.2 |
@@ -205,14 +219,22 @@ Open (`tb/pending` is empty):
 - The mended RTL fills the fixed die to 52.57% at the floorplan (frozen
   RTL: 52.01%); the layout check holds the die to 52% on the frozen
   netlist and the netlist at the floorplan under the placement density.
-- The capacity figure, 205.34 MB/s, is 0.17% over the goal, on minimum
-  regions; with regions that hold the extended reach the same traffic
-  read 205.68 MB/s at the lowest mix (run mend-1, a case outside the bench). Lines of
-  different N decode slower under the capacity run's load (129 to
-  158 MB/s with N = 255 beside N = 52 on the frozen RTL, 7 to 25% of the
-  lanes' cycles lost on the mended RTL, run mend-1, cases outside the bench),
-  because short codewords wait in a lane behind a long one; the
-  specification promises no bubble only for equal N (section 5.4).
+- Release 1.3 is not made: main's RTL (run mend-2) has been laid out only
+  through route, and without its hand-out mend (trial-27). Its tree stage
+  needed 3,393 hold cells (trial-26: 1,888) and its latest register is
+  4.273 ns (3.778 ns); the ECO rounds, sign-off, `make power` with the
+  added bank power of 3.82 mW and the gate-level runs were not run on it.
+  Sign-off's coverage and mutant checks ran on the lane mend alone.
+- The capacity run's figure, 205.95 MB/s, is a window of 12,000 bytes a
+  line that counts whole codewords, so it reads about 1 MB/s either side of
+  the lanes' rate; one random layout outside the bench read 205.37 MB/s
+  with 0.002% of the lanes' cycles lost (specification, section 4.8). The
+  bench runs two lanes only: the one-lane RTL passed the functional runs in
+  a copy of the bench outside the project.
+- A lane still stalls behind long codewords on codewords shorter than
+  52 bytes, which only lines with R under 16 can have: up to a quarter of
+  its cycles for N = 24 at R = 2 behind N = 255 (specification, section
+  5.4).
 - The mend that marks the head word of the input queue stale in its
   line's start cycle has no test: no run of the bench reaches that cycle
   (0 of 176 starts), and making one needs a credit hold that ends exactly
