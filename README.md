@@ -242,11 +242,14 @@ Open (`tb/pending` is empty):
   in which a start meets the hand-out scan and on the draw of the stalls;
   both fail on the frozen RTL with the committed seeds. Whether a line is
   given the extended reach shows at the ports only in the decode rate.
-- The bench takes 34.2 s as sign-off builds it, against sign-off's advice
-  of 40 s for all runs together. `.ci/run` with an empty HOME passed at
-  commit 185f212 in 38.5 minutes (mutants 504 s, global placement about
-  15 minutes at eight threads), against CI's aim of 20 minutes. Four mutants of the mended RTL's draw
-  survive, with the reasons in `runs/mend-1.rst`, section 4.
+- The bench's runs take 41 s as sign-off builds them, against sign-off's
+  advice of 40 s for all runs together; the capacity run's nine phases
+  take about half. `.ci/run` with an empty HOME passed at commit 32b997e
+  in 24 minutes (lock, design, bench, coverage 99.5% of lines and 98.0% of
+  branches, mutants 93.3% and 85.0% in control in 551 s, the flow through
+  global placement, early sign-off and the layout check, 66 of 66),
+  against CI's aim of 20 minutes. Four mutants of the draw survive, the
+  four of run mend-1, with the reasons in `runs/mend-1.rst`, section 4.
 - The clock plan (`CLOCK_PLAN=1`) is deferred. On the frozen RTL,
   trial-24 met its insertion and skew targets and every item of the clock
   check on its final database (insertion 2.398 ns, skew 0.400 ns), but its
