@@ -711,17 +711,25 @@ at 63, also when ``errors_only`` is set.
 ==========
 
 Syndromes and the erasure locator are formed at one byte a cycle as the
-codeword arrives, and its K data bytes are written into the lane buffer. The
-buffer is a ring of 256 words in which the codewords lie back to back, each
-in ``ceil(K / 4)`` words from the next free word on. A word is taken when its
-first byte arrives and given back when the output stage has read it. Each
-codeword starts on a word of its own, so that the output stage never reads a
-word in the cycle in which the intake writes it, because the macro does not
-handle a read and a write of one word in the same cycle.
+codeword arrives. The lane buffer is a ring of 256 words, in which each
+codeword takes ``ceil(K / 4) + 1 + R / 2`` words from the next free word on
+when its first byte arrives: its K data bytes, four to a word, and behind
+them its finished set. The words come back in ring order as the output stage
+reads the data and passes the set. Each codeword starts on a word of its own,
+so that the output stage never reads a word in the cycle in which the intake
+writes it, because the macro does not handle a read and a write of one word
+in the same cycle.
 
-The finished set of a codeword (its syndromes, erasure locators, locator
-scale, erasure count and line, sequence number, N and R) waits in a queue
-for the key-equation solver, so that the intake does not wait for the solver.
+The finished set of a codeword holds its R syndromes and first R erasure
+locators, the locator scale, the erasure count, its line, sequence number
+and N. It moves from the syndrome registers to a writer, which stores it in
+``1 + R / 2`` words in the write cycles that the data words leave free, and
+its place then joins a queue of 16 set pointers. A loader reads the oldest
+set back into the solver's input register in the read cycles that the output
+stage leaves free. The codewords behind a long one therefore wait as sets in
+the lane buffer, and the intake waits only for free ring words or a full
+pointer queue.
+
 The solver does one iteration a cycle, each a GF(256) multiply, add and
 select. It then rotates its evaluator array two places a cycle until it is
 aligned again, which takes it about 16 cycles a codeword at most. Its result
@@ -739,8 +747,9 @@ The stages of a lane have the following depths and rates.
 ===============================  ==========================================
 Stage                            Depth or rate
 ===============================  ==========================================
-Lane buffer                      256 words of 4 bytes
-Syndrome sets                    1 being formed and 2 queued
+Lane buffer                      256 words of 4 bytes, data and sets
+Syndrome sets                    1 being formed, 1 being written, up to 16
+                                 in the lane buffer, 1 loaded for the solver
 Key-equation solver              1 codeword
 Outcome contexts                 3, each with a 16-entry error store
 Chien search and Forney          2 byte positions a cycle
@@ -748,17 +757,12 @@ Output                           2 data bytes a cycle
 ===============================  ==========================================
 
 A lane takes one byte a cycle, without a bubble between codewords, for every
-order and mix of codewords of 52 bytes or more (``2R + 20`` at R = 16),
-whatever their R, while the output arbiter takes its bytes. A long codeword
-keeps its search busy for about N/2 cycles and its output for about K/2
-cycles. The queued syndrome sets and the other two contexts hold the shorter
-codewords that arrive behind it in that time, and the search and output at two
-bytes a cycle clear them before the next long codeword. Codewords of
-``2R + 20`` bytes or more also pass without a bubble when they all have one
-length. Codewords shorter than 52 bytes, which only lines with R below 16 can
-have, may stall the input when they follow long codewords, by up to a quarter
-of the lane's cycles for N = 24 at R = 2 behind N = 255. Below ``2R + 20``
-bytes the solver can stall the input in any mix.
+order and mix of codewords of ``2R + 20`` bytes or more, whatever their R,
+while the output arbiter takes its bytes. A long codeword keeps its search
+busy for about N/2 cycles and its output for about K/2 cycles, and the
+codewords that arrive behind it in that time wait as sets in the lane buffer.
+The search and output at two bytes a cycle clear them before the next long
+codeword. Below ``2R + 20`` bytes the solver can stall the input in any mix.
 
 The latency from the last byte of a codeword in to its first byte out is not
 an interface property and is not specified.
@@ -844,6 +848,7 @@ Read bus                    First register                             Enable
 Bank ``A_DOUT``             ``bank_array``, ``bank_data[b]``           ``issued_valid[b]``
 Flag copy ``A_DOUT``        ``flag_history``, ``held``                 ``issued``
 Lane buffer ``B_DOUT``      ``rs_output``, ``read_word``               ``t2_read``
+Lane buffer ``B_DOUT``      ``rs_lane``, ``loader_word``               ``capture``
 Every ``DOUT``, in BIST     ``mbist_collar``, ``mismatch``, one bit a  ``compare`` after a read
                             byte group of the AND and NOR of its bits
 ==========================  =========================================  ===============================

@@ -17,6 +17,7 @@ module rs_output
   input  logic [CONTEXTS-1:0][4:0]      outcome_count,
   output logic [CONTEXTS-1:0]           outcome_release,
   output logic                          word_release,
+  output logic [3:0]                    set_release,
 
   // Error store reads
   output logic [CONTEXT_BITS-1:0]       store_bank,
@@ -27,6 +28,7 @@ module rs_output
   input  logic [7:0]                    second_value,
 
   // Lane buffer read port
+  output logic                          read_request,
   output logic                          read_enable,
   output logic [7:0]                    read_address,
   input  logic [31:0]                   read_data,
@@ -50,8 +52,8 @@ module rs_output
 
   // The data bytes leave in pairs, bytes 2q and 2q + 1 of the codeword,
   // and only the last pair of an odd K holds one byte. Codewords start on
-  // a buffer word, so a pair never spans two words, and the words of the
-  // ring are read in order, one for every two pairs. Reads go out three
+  // a buffer word, so a pair never spans two words, and the data words of
+  // the ring are read in order, one for every two pairs. Reads go out three
   // cycles ahead of use: address register, macro access, read register.
   // The queue holds four pairs, which covers those three and the pair on
   // the output, so the lane keeps two bytes a cycle.
@@ -71,6 +73,7 @@ module rs_output
   logic                    issue;
   logic                    issue_two;
   logic                    issue_last;
+  logic [3:0]              set_words;
   logic [2:0]              in_flight;
   logic [2:0]              queue_count;
   logic                    pop;
@@ -86,6 +89,8 @@ module rs_output
   assign issue          = start_ready && credit;
   assign issue_two      = 9'(issue_position) + 9'd1 < 9'(data_length);
   assign issue_last     = 9'(issue_position) + 9'd2 >= 9'(data_length);
+  assign set_words      = 4'd1 + 4'(issue_info.check_bytes[4:1]);
+  assign read_request   = issue && !issue_pair[0];
 
   logic                    t1_valid;
   logic                    t1_first;
@@ -115,8 +120,10 @@ module rs_output
 
   assign in_flight = 3'(t1_valid) + 3'(t2_valid) + 3'(t3_valid);
 
-  // A word goes back to the intake as its read reaches the macro. The
-  // intake can write it no sooner than two cycles later.
+  // A word goes back to the intake as its read reaches the macro, and the
+  // set words behind the data as the last pair issues, long after the
+  // loader read them. The intake can write them no sooner than two cycles
+  // later.
   assign word_release = read_enable;
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -126,6 +133,7 @@ module rs_output
       issue_pair   <= '0;
       ring_word    <= '0;
       read_enable  <= 1'b0;
+      set_release  <= '0;
       read_address <= '0;
       t1_valid     <= 1'b0;
       t1_first     <= 1'b0;
@@ -134,7 +142,8 @@ module rs_output
       t1_bank      <= '0;
       t1_pair      <= '0;
     end else begin
-      read_enable <= issue && !issue_pair[0];
+      read_enable <= read_request;
+      set_release <= (issue && issue_last) ? set_words : 4'd0;
       t1_valid    <= issue;
       if (issue) begin
         t1_first <= issue_pair == 7'd0;
@@ -142,10 +151,9 @@ module rs_output
         t1_two   <= issue_two;
         t1_bank  <= issue_bank;
         t1_pair  <= issue_pair;
-        if (!issue_pair[0]) begin
+        if (!issue_pair[0])
           read_address <= ring_word;
-          ring_word    <= ring_word + 8'd1;
-        end
+        ring_word <= ring_word + 8'(!issue_pair[0]) + (issue_last ? 8'(set_words) : 8'd0);
         if (issue_last) begin
           issue_pair         <= '0;
           issued[issue_bank] <= 1'b1;

@@ -10,7 +10,8 @@ package rs_pkg;
 
   localparam int         SYNDROMES      = 16;
   localparam int         LOCATOR_TERMS  = 17;
-  localparam int         SET_QUEUE      = 2;       // finished syndrome sets
+  localparam int         SET_POINTERS   = 16;      // sets written to the lane buffer
+  localparam int         POINTER_BITS   = 4;
   localparam int         CONTEXTS       = 3;       // outcome and error store banks
   localparam int         CONTEXT_BITS   = 2;
   localparam int         STORE_ENTRIES  = 16;
