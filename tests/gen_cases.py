@@ -728,7 +728,7 @@ def run_workload():
     return case
 
 
-def capacity_settings(rng, n, block_lengths=None, depths=range(1, 17)):
+def capacity_settings(rng, n, block_lengths=None, depths=range(1, 17), check_bytes=16):
     while True:
         if block_lengths is None:
             i = rng.choice([x for x in range(1, n + 1) if n % x == 0])
@@ -736,12 +736,12 @@ def capacity_settings(rng, n, block_lengths=None, depths=range(1, 17)):
             i = rng.choice(block_lengths)
         d = rng.choice([x for x in depths if gcd(x, i) == 1])
         bits = 8 * n * rng.choice((1, 2)) + rng.randrange(-12, 13)
-        line_settings = line_settings_of(n, 16, i, d, bits, 0)
+        line_settings = line_settings_of(n, check_bytes, i, d, bits, 0)
         if model.enable_check(line_settings, []) == 0:
-            return n, 16, i, d, bits
+            return n, check_bytes, i, d, bits
 
 
-def capacity_phase(case, label, plans, window_bytes, start=0):
+def capacity_phase(case, label, plans, window_bytes, start=0, tones_per_symbol=None):
     if case.transmitters:
         case.core_reset(16)
     flag_floor(case)
@@ -753,6 +753,8 @@ def capacity_phase(case, label, plans, window_bytes, start=0):
         else:
             case.transmitter(line, line_settings, flagged=lambda k: k % 17 == 5, impulse_rate=0.05,
                              error_rate=0.01, tones_per_symbol=case.rng.choice((1, 2)))
+        if tones_per_symbol is not None:
+            case.transmitters[line].tones_per_symbol = tones_per_symbol
     senders = [case.transmitters[line] for line in range(8)]
     before = case.history_counts()
     case.barrier_din_any = case.set_enables(0xFF)
@@ -785,15 +787,16 @@ def column_plans(rng, pairs):
     return [(255, 16, i, d, 8 * 2 * 255 + rng.randrange(64)) for i, d in pairs]
 
 
-def length_plans(rng, lengths, any_interleaver=False):
-    """Lines of the given N, two codewords a symbol, with I = D = 1 or any
-    legal I and D."""
+def length_plans(rng, lengths, any_interleaver=False, check_bytes=None):
+    """Lines of the given N and R (16 unless given), two codewords a symbol
+    with I = D = 1, or any legal I, D and L."""
     plans = []
-    for n in lengths:
+    for n, r in zip(lengths, check_bytes or [16] * len(lengths)):
         if any_interleaver:
-            plans.append(capacity_settings(rng, n))
+            plans.append(capacity_settings(rng, n, check_bytes=r))
         else:
-            plans.append((n, 16, 1, 1, 16 * n))
+            assert model.enable_check(line_settings_of(n, r, 1, 1, 16 * n, 0), []) == 0, (n, r)
+            plans.append((n, r, 1, 1, 16 * n))
     return plans
 
 
@@ -833,6 +836,28 @@ def run_capacity():
     capacity_phase(case, "lengths", plans, window_bytes, start=random_base(rng, plans))
     plans = length_plans(rng, [rng.randint(52, 255) for _ in range(8)], any_interleaver=True)
     capacity_phase(case, "lengthmx", plans, window_bytes, start=random_base(rng, plans))
+
+    # Codewords of 2R + 20 to 51 bytes behind long ones
+    pairs = [(45, 12), (228, 16), (50, 2), (229, 14), (33, 6), (246, 10), (29, 0), (255, 8)]
+    plans = length_plans(rng, [n for n, _ in pairs], check_bytes=[r for _, r in pairs])
+    capacity_phase(case, "checkmix", plans, window_bytes, start=random_base(rng, plans), tones_per_symbol=1)
+    plans = length_plans(rng, [24, 255] * 4, check_bytes=[2, 16] * 4)
+    capacity_phase(case, "shortalt", plans, window_bytes, start=random_base(rng, plans), tones_per_symbol=1)
+
+    # Random R, half the lines short
+    lengths = []
+    check_bytes = []
+    short_lines = set(rng.sample(range(8), 4))
+    for line in range(8):
+        if line in short_lines:
+            r = rng.randrange(0, 15, 2)
+            lengths.append(rng.randint(2 * r + 20, 51))
+        else:
+            r = rng.randrange(0, 17, 2)
+            lengths.append(rng.randint(192, 255))
+        check_bytes.append(r)
+    plans = length_plans(rng, lengths, any_interleaver=True, check_bytes=check_bytes)
+    capacity_phase(case, "checkrnd", plans, window_bytes, start=random_base(rng, plans), tones_per_symbol=1)
     case.end()
     return case
 
