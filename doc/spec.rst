@@ -607,35 +607,36 @@ look-up of its own, so the look-ups catch up with the reads. A byte goes to
 the lane only with both its data and its flags (design review finding R4).
 
 The capacity run offers a four-byte word on every cycle, in random line order
-under the sender rules, on eight lines with R = 16, N from 2R + 20 to 255 and
-any legal I and D, with ``dout_ready`` held high, and counts the bytes of
-whole codewords through the lanes once the interleavers have filled. It must
-show at least 205 MB/s over two lanes, that is under 0.5% of the lanes'
-cycles lost. The testbench runs it in nine phases: one N on every line over
-several interleavers, every line at I = 15, D = 11 and at I = 51, D = 19
-(column depths of 80 and 40 bytes, which start neighbouring columns a
-multiple of ten words apart), a mix of I and D, and lines of different N with
-I = D = 1 and with any legal I and D.
+under the sender rules, on eight lines with R even from 0 to 16, N from
+2R + 20 to 255 and any legal I and D, with ``dout_ready`` held high, and
+counts the bytes of whole codewords through the lanes once the interleavers
+have filled. It must show at least 205 MB/s over two lanes, that is under
+0.5% of the lanes' cycles lost. The testbench runs it in twelve phases: one
+N on every line over several interleavers, every line at I = 15, D = 11 and
+at I = 51, D = 19 (column depths of 80 and 40 bytes, which start neighbouring
+columns a multiple of ten words apart), a mix of I and D, lines of different
+N with I = D = 1 and with any legal I and D, and lines with R below 16 whose
+codewords of 2R + 20 to 51 bytes follow long ones (a fixed mix, N = 24 at
+R = 2 beside N = 255 at R = 16, and R and N drawn for each line).
 
-The losses are given below. A window of 12,000 bytes a line counts whole
+The rates are given below. A window of 12,000 bytes a line counts whole
 codewords, so its figure can read about 1 MB/s either side of the lanes' rate
-of 206.02 MB/s. The layouts outside the bench have N from 52 to 255 on each
-line and I and D drawn from all legal values, in minimum regions from a
-random base or in the extended regions of Section 4.4.
+of 206.02 MB/s. The random layouts outside the bench draw R for each line,
+with N from 2R + 20 to 51 on half the lines in every other phase, I = D = 1 or
+any legal I and D, in minimum regions from a random base.
 
-==================================  =======  ===================  ================
-Layouts                             Windows  Lanes' cycles lost   MB/s
-==================================  =======  ===================  ================
-Bench phases, minimum regions       9        0.000 to 0.001%      205.86 to 206.60
-Random, minimum regions, D <= 16    31       at most 0.009%       205.37 to 207.00
-Random, minimum regions, D <= 64    10       at most 0.005%       205.71 to 206.39
-Random, extended regions, D <= 32   8        at most 0.015%       205.54 to 206.55
-==================================  =======  ===================  ================
+==================================  =======  ================
+Layouts                             Windows  MB/s
+==================================  =======  ================
+Bench phases, minimum regions       12       205.77 to 206.80
+Random, R drawn, minimum regions    32       205.40 to 206.75
+==================================  =======  ================
 
-The cycles that are lost are bank reads that wait at a bank meeting, and
-none is lost to a feed without a codeword or to a flag look-up. A line holds
-``din_ready`` for up to about 250 cycles while its oldest codeword waits for
-a feed that reads a long codeword, but the feeds do not run out of work.
+The design misses this rate on one known layout: four lines at N = 20 and
+R = 0 beside four at N = 255 and R = 16, with I = D = 1, read 204.26 MB/s.
+The lanes never hold their input there, but each feed has no byte for its
+lane in 0.74% of the cycles, two fifths of them for want of a handed-out
+codeword and two fifths waiting for bank reads (run mend-3).
 
 4.9 Disable and drain
 =====================
@@ -1664,9 +1665,9 @@ Figure                         Target                       Measured (run)
 =============================  ===========================  ===================================
 Die                            3,385.44 x 2,116.80 um       fixed, 52.57% at the floorplan (release 1.2)
 Scan chain length spread       under 5%                     2,080 to 2,081 (release 1.2)
-``decode_mbps``                at least 205                 205.95 (``+test=capacity``, nine
-                                                            phases, minimum regions, mend-2)
-``line_mbps``                  at least 60                  68.21 (``+test=workload``, mend-2)
+``decode_mbps``                at least 205                 205.77 (``+test=capacity``, twelve
+                                                            phases, minimum regions, mend-3)
+``line_mbps``                  at least 60                  68.21 (``+test=workload``, mend-3)
 Virus to workload power        at least 1.2                 1.550 (release 1.2)
 Worst static drop, each rail   under 19.2 mV                9.43 mV VDD, 9.25 mV VSS (release 1.2)
 Read register distance         under 150 um                 34.6 to 42.5 um, every macro

@@ -62,6 +62,7 @@ keep-out).
    rel-1.2   f3f5006  sign-off      +0.096    0            +0.047 0          0     1.81 mm2, 53% release-1.2.rst
    mend-2    4d4536f  bench         n/r       n/r          n/r    n/r        n/r   n/r           mend-2.rst
    trial-27  0f40442  route         +0.006    0            -0.012 0          0     1.97 mm2, 55% trial-27.rst
+   mend-3    eb38549  bench         n/r       n/r          n/r    n/r        n/r   n/r           mend-3.rst
    ========= ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -203,6 +204,10 @@ trial-27 is ``make route THREADS=8`` from an empty build folder at commit
 0f40442, the lane and bank mends without the hand-out mend, on release
 1.2's flow; it routes clean with setup +0.006 ns and hold -0.012 ns before
 the ECO rounds, which were not run.
+mend-3 is the RTL change that the capacity run's three phases of short
+codewords behind long ones called for (R under 16): on commit 4503746 they
+read 177.69 to 202.10 MB/s, and with the finished sets kept in the lane
+buffer every window reads 205.77 MB/s or more. No layout run belongs to it.
 Runs trial-23 to trial-25 are the clock plan (``CLOCK_PLAN=1``), which
 their records call release 1.2 as it was then meant to be; it is deferred.
 mutants-1 is no flow run: sign-off's design, bench, coverage and mutant
