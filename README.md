@@ -18,19 +18,21 @@ the two lane buffers in the east, under the TopMetal1 and TopMetal2 grid.
 
 ## Status
 
-Main carries RTL changed after release 1.2 and not yet released (run
-mend-2, `runs/mend-2.rst`): the capacity run of the specification, section
-4.8, failed on lines whose neighbouring columns started a multiple of ten
-words apart (144.58 MB/s) and on lines of different N (156.46 MB/s), and on
-main every window of it reads 205.95 MB/s or more. A word's bank is now a
-tabled skew of its row, each lane buffer is a ring with two queued syndrome
-sets, a search at two positions a cycle and output at two bytes a cycle,
-and the hand-out serves the line nearest its credit limit first. The lane
-and bank mends went through route in run trial-27 (`runs/trial-27.rst`,
-commit 0f40442): 126,368 cells, 54.98% utilization at the floorplan, clean
-route with setup +0.006 ns and hold -0.012 ns before the ECO rounds. No
-`make signoff` has run on this RTL, so it is not signed off; release 1.3 is
-its release.
+Main carries RTL changed after release 1.2 and not yet released (runs
+mend-2 and mend-3, `runs/mend-2.rst`, `runs/mend-3.rst`): the capacity run
+of the specification, section 4.8, failed on lines whose neighbouring
+columns started a multiple of ten words apart (144.58 MB/s), on lines of
+different N (156.46 MB/s) and on lines with R under 16 whose short
+codewords follow long ones (177.69 MB/s), and on main every window of it
+reads 205.77 MB/s or more. A word's bank is now a tabled skew of its row,
+each lane buffer is a ring that holds the data and the finished syndrome
+sets of its codewords, the search runs at two positions a cycle and the
+output at two bytes a cycle, and the hand-out serves the line nearest its
+credit limit first. Run trial-28 (`make route THREADS=6` at commit 46d7335)
+lays the whole RTL out: 56.11% utilization at the floorplan, and at global
+placement early sign-off and the layout check (66 of 66) pass; its route is
+recorded in `runs/runs.rst`. No `make signoff` has run on this RTL,
+so it is not signed off; release 1.3 is its release.
 
 Release 1.2 is the signed-off release: the RTL changed after freeze laid
 out with release 1.1's flow, in one `make signoff SIGNOFF_ARGS=--record
@@ -112,9 +114,9 @@ below both (`runs/release-1.2.rst`, section 4).
 | Routing, LVS | clean | clean, supply nets each in one piece | release 1.2 |
 | DRC | clean | clean in every deck (density not checked; the SRAMs are the kit's black boxes) | release 1.2 |
 | Equivalence to the RTL | proved | 53,583 of 53,611 compare points proved, 28 by random cycles | release 1.2 |
-| Cells | about 100,000, at most 200,000 | 115,618 synthesized; size check passes (frozen RTL: 112,902); main's lane and bank mends 126,368 | release 1.2; trial-27 |
-| Decode rate, two lanes | at least 205 MB/s | 205.95 MB/s on main, lowest of nine phases in random line order (minimum regions), among them neighbouring columns in one bank and lines of different N; release 1.2's RTL: 205.34 MB/s on the four phases it had, 144.58 MB/s on the new ones | bench `capacity`, mend-2 |
-| Combined line rate | at least 60 MB/s | 68.21 MB/s on main (release 1.2: 67.41) | bench `workload`, mend-2 |
+| Cells | about 100,000, at most 200,000 | 115,618 synthesized; size check passes (frozen RTL: 112,902); main's RTL 129,749 | release 1.2; mend-3 |
+| Decode rate, two lanes | at least 205 MB/s | 205.77 MB/s on main, lowest of twelve phases in random line order (minimum regions), among them neighbouring columns in one bank, lines of different N and short codewords at R under 16 behind long ones; release 1.2's RTL: 205.34 MB/s on the four phases it had, 144.58 MB/s on the next five; commit 4503746: 177.69 MB/s on the last three | bench `capacity`, mend-3 |
+| Combined line rate | at least 60 MB/s | 68.21 MB/s on main (release 1.2: 67.41) | bench `workload`, mend-3 |
 | Virus power, typical | at least 1.2 x workload | 139.72 mW against 90.14 mW, 1.550 | make power, release 1.2 |
 | Bank accesses in the virus run | 10 a cycle (planned shortfall) | 3.819 a cycle, the rest added as 3.94 mW a bank; main's RTL 3.996 a cycle, set at 3.82 mW a bank | make power, release 1.2; bench `virus`, mend-2 |
 | Static IR drop at virus power | 1.6% each rail | sign-off 9.43 mV VDD, 9.25 mV VSS (0.79%, 0.77%); own taps-only run 8.88 mV VDD, 8.28 mV VSS (0.74%, 0.69%) | release 1.2 |
@@ -219,22 +221,21 @@ Open (`tb/pending` is empty):
 - The mended RTL fills the fixed die to 52.57% at the floorplan (frozen
   RTL: 52.01%); the layout check holds the die to 52% on the frozen
   netlist and the netlist at the floorplan under the placement density.
-- Release 1.3 is not made: main's RTL (run mend-2) has been laid out only
-  through route, and without its hand-out mend (trial-27). Its tree stage
-  needed 3,393 hold cells (trial-26: 1,888) and its latest register is
-  4.273 ns (3.778 ns); the ECO rounds, sign-off, `make power` with the
-  added bank power of 3.82 mW and the gate-level runs were not run on it.
-  Sign-off's coverage and mutant checks ran on the lane mend alone.
-- The capacity run's figure, 205.95 MB/s, is a window of 12,000 bytes a
+- Release 1.3 is not made: main's RTL (runs mend-2 and mend-3) has been
+  laid out only through route (run trial-28). The ECO rounds, sign-off,
+  `make power` with the added bank power of 3.82 mW and the gate-level
+  runs were not run on it.
+- The capacity run's figure, 205.77 MB/s, is a window of 12,000 bytes a
   line that counts whole codewords, so it reads about 1 MB/s either side of
-  the lanes' rate; one random layout outside the bench read 205.37 MB/s
-  with 0.002% of the lanes' cycles lost (specification, section 4.8). The
-  bench runs two lanes only: the one-lane RTL passed the functional runs in
-  a copy of the bench outside the project.
-- A lane still stalls behind long codewords on codewords shorter than
-  52 bytes, which only lines with R under 16 can have: up to a quarter of
-  its cycles for N = 24 at R = 2 behind N = 255 (specification, section
-  5.4).
+  the lanes' rate; 32 random layouts outside the bench with R drawn for
+  each line read 205.40 to 206.75 MB/s (specification, section 4.8). The
+  bench runs two lanes only: the one-lane build is not in it.
+- Four lines at N = 20, R = 0 beside four at N = 255, R = 16 (I = D = 1)
+  read 204.26 MB/s in a copy of the capacity run outside the project,
+  under the specification's 205 MB/s (section 4.8). The lanes never hold
+  their input there; their feeds have no byte in 0.74% of the cycles, for
+  want of a handed-out codeword or waiting for bank reads (run mend-3,
+  section 4). It is not mended and not in the bench.
 - The mend that marks the head word of the input queue stale in its
   line's start cycle has no test: no run of the bench reaches that cycle
   (0 of 176 starts), and making one needs a credit hold that ends exactly
@@ -242,14 +243,14 @@ Open (`tb/pending` is empty):
   in which a start meets the hand-out scan and on the draw of the stalls;
   both fail on the frozen RTL with the committed seeds. Whether a line is
   given the extended reach shows at the ports only in the decode rate.
-- The bench's runs take 41 s as sign-off builds them, against sign-off's
-  advice of 40 s for all runs together; the capacity run's nine phases
-  take about half. `.ci/run` with an empty HOME passed at commit 32b997e
-  in 24 minutes (lock, design, bench, coverage 99.5% of lines and 98.0% of
-  branches, mutants 93.3% and 85.0% in control in 551 s, the flow through
-  global placement, early sign-off and the layout check, 66 of 66),
-  against CI's aim of 20 minutes. Four mutants of the draw survive, the
-  four of run mend-1, with the reasons in `runs/mend-1.rst`, section 4.
+- The bench's runs take 62 s as sign-off builds them (mend-3), against
+  sign-off's advice of 40 s for all runs together; the capacity run's
+  twelve phases take about half. Sign-off's lock, design, bench, coverage
+  (99.5% of lines, 98.0% of branches) and mutant checks (93.3%, 90.0% in
+  control, 685 s) pass at commit eb38549. `.ci/run` with an empty HOME
+  last passed at commit 32b997e in 24 minutes, against CI's aim of 20
+  minutes. Four mutants of the draw survive, the four of run mend-1, with
+  the reasons in `runs/mend-1.rst`, section 4.
 - The clock plan (`CLOCK_PLAN=1`) is deferred. On the frozen RTL,
   trial-24 met its insertion and skew targets and every item of the clock
   check on its final database (insertion 2.398 ns, skew 0.400 ns), but its
