@@ -234,11 +234,14 @@ set spread(candidates) 40
 # Trial route
 # ============================================================================
 
+# Metal4 and Metal5 keep 10% back: the lane logic on both sides of a lane
+# buffer crosses around and over the macro there, and with 15% two tiles
+# beside lane 0's buffer overflowed by one track each (run trial-28).
 set route(adjustment) {
   Metal2  0.65
   Metal3  0.50
-  Metal4  0.15
-  Metal5  0.15
+  Metal4  0.10
+  Metal5  0.10
 }
 
 # Transition to which the route and ECO stages repair data nets at the slow

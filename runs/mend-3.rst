@@ -76,11 +76,9 @@ phases of random layouts (R drawn for each line, N from 2R + 20 to 51 on
 half the lines in every other phase, I = D = 1 or random legal I and D),
 read 205.40 to 206.75 MB/s in all 32 windows.
 
-Synthesis maps the lane to 32,925 and 32,877 cells against 31,519 and
-31,545, and the block to 144,162 cells and 3.859 mm2 against 141,458 and
-3.794 mm2 (both with the ABC buffers that the flow removes). The set
-pointer queues, the gathering register and the loader's read registers add
-724 flip-flops.
+Synthesis maps the block to 129,749 cells (3.859 mm2) against 126,652
+(3.794 mm2) at commit 4503746, 2.4% more. The set pointer queues, the
+gathering registers and the loader's read registers add 724 flip-flops.
 
 4. Open
 =======

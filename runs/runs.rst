@@ -63,6 +63,8 @@ keep-out).
    mend-2    4d4536f  bench         n/r       n/r          n/r    n/r        n/r   n/r           mend-2.rst
    trial-27  0f40442  route         +0.006    0            -0.012 0          0     1.97 mm2, 55% trial-27.rst
    mend-3    eb38549  bench         n/r       n/r          n/r    n/r        n/r   n/r           mend-3.rst
+   trial-28  46d7335  route         0.000     0            +0.050 0          0     2.05 mm2, 56% trial-28.rst
+   trial-29  4503746  ECO round 2   -0.330    n/r          +0.050 0          0     1.98 mm2, 55% trial-29.rst
    ========= ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -208,6 +210,13 @@ mend-3 is the RTL change that the capacity run's three phases of short
 codewords behind long ones called for (R under 16): on commit 4503746 they
 read 177.69 to 202.10 MB/s, and with the finished sets kept in the lane
 buffer every window reads 205.77 MB/s or more. No layout run belongs to it.
+trial-28 is ``make route THREADS=6`` at commit 46d7335, main's whole RTL;
+its first global route overflowed by one track in two tiles beside lane
+0's buffer, and with the Metal4 and Metal5 adjustments at 0.10 it routes
+clean with setup met and hold +0.050 ns before the ECO rounds.
+trial-29 is ``make signoff THREADS=8`` at commit 4503746, stopped in the
+ECO rounds: their early-leaf step added over 12,000 delay cells, the
+latest register reached 6.58 ns and every macro left its clock window.
 Runs trial-23 to trial-25 are the clock plan (``CLOCK_PLAN=1``), which
 their records call release 1.2 as it was then meant to be; it is deferred.
 mutants-1 is no flow run: sign-off's design, bench, coverage and mutant

@@ -28,10 +28,11 @@ reads 205.77 MB/s or more. A word's bank is now a tabled skew of its row,
 each lane buffer is a ring that holds the data and the finished syndrome
 sets of its codewords, the search runs at two positions a cycle and the
 output at two bytes a cycle, and the hand-out serves the line nearest its
-credit limit first. Run trial-28 (`make route THREADS=6` at commit 46d7335)
-lays the whole RTL out: 56.11% utilization at the floorplan, and at global
-placement early sign-off and the layout check (66 of 66) pass; its route is
-recorded in `runs/runs.rst`. No `make signoff` has run on this RTL,
+credit limit first. Run trial-28 (`make route THREADS=6` at commit 46d7335,
+`runs/trial-28.rst`) lays the whole RTL out: 129,749 cells, 56.11%
+utilization at the floorplan, and a clean route with setup met (0.000 ns)
+and hold +0.050 ns before the ECO rounds, once the Metal4 and Metal5
+global-route adjustments went from 0.15 to 0.10. No `make signoff` has run on this RTL,
 so it is not signed off; release 1.3 is its release.
 
 Release 1.2 is the signed-off release: the RTL changed after freeze laid
@@ -222,9 +223,17 @@ Open (`tb/pending` is empty):
   RTL: 52.01%); the layout check holds the die to 52% on the frozen
   netlist and the netlist at the floorplan under the placement density.
 - Release 1.3 is not made: main's RTL (runs mend-2 and mend-3) has been
-  laid out only through route (run trial-28). The ECO rounds, sign-off,
-  `make power` with the added bank power of 3.82 mW and the gate-level
-  runs were not run on it.
+  laid out only through route (run trial-28). Run trial-29, the whole flow
+  on the mend-2 RTL (commit 4503746), was stopped in its ECO rounds, which
+  do not converge on it: their early-leaf step added over 12,000 delay
+  cells (release 1.2: about 1,000), the latest register reached 6.58 ns
+  and all 14 macros left the clock advance window, and round 2's repaired
+  slack was -0.330 ns (`runs/trial-29.rst`). The lanes' logic lies on both
+  sides of their buffer macros, and the tree stage needs 2,741 to 3,713
+  hold cells (release 1.2: 1,888). The ECO rounds, sign-off, `make power`
+  with the added bank power of 3.82 mW and the gate-level runs have not
+  run on main's RTL, and a release run is not expected to pass until the
+  lanes' placement and the ECO's clock repair are mended.
 - The capacity run's figure, 205.77 MB/s, is a window of 12,000 bytes a
   line that counts whole codewords, so it reads about 1 MB/s either side of
   the lanes' rate; 32 random layouts outside the bench with R drawn for
