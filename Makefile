@@ -405,7 +405,11 @@ own_checks:
 	$(MAKE) clock_check || status=1
 	$(MAKE) hold_report || status=1
 	$(MAKE) probe_check || status=1
-	$(MAKE) power || status=1
+	if [ -s $(DESIGN_DIR)/final.odb ] && [ -s $(DESIGN_DIR)/final.v ] && [ -s $(DESIGN_DIR)/views/rosella_typ.spef ]; then
+	    $(MAKE) power || status=1
+	else
+	    echo "POWER FAIL  no final database, netlist or typical SPEF in $(DESIGN_DIR)"; status=1
+	fi
 	exit $$status
 
 include flow/checks.mk

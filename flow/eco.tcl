@@ -251,6 +251,10 @@ lassign [balance_aclk] aclk_gap aclk_change aclk_expected
 set_dont_use sg13g2_buf_1
 set_max_transition $route(data_slew) [current_design]
 repair_design -slew_margin 5 -cap_margin 5
+# The scan_en tree is held to the Liberty limits, as in capture
+set_max_transition 1000 [current_design]
+repair_scan_enable_nets -slew_margin 5 -cap_margin 5
+set_max_transition $route(data_slew) [current_design]
 # Each round reads its changes on estimates, and once rerouted and
 # extracted they moved setup by -0.12 to +0.03 ns and hold by -0.09 to
 # 0 ns against the repaired figures (trial-21's rounds and run setup-1).

@@ -91,6 +91,7 @@ set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10
+repair_scan_enable_nets -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
 set cells_design [llength [$block getInsts]]

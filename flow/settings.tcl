@@ -383,6 +383,20 @@ proc size_scan_enable_tree {buffers} {
   }
 }
 
+# scan_en is a constant in the functional mode, which the repairs after
+# placement read, and repair_design leaves a constant net as it is. In
+# capture it is timed, and the eco check and sign-off hold its tree to the
+# Liberty limits there. The repair after global route and each ECO round
+# run repair_design once more with it freed; the nets that were already
+# repaired meet their limits, so only the scan_en tree can change.
+proc repair_scan_enable_nets {args} {
+  global scan
+  set port [get_ports $scan(enable_port)]
+  unset_case_analysis $port
+  repair_design {*}$args
+  set_case_analysis 0 $port
+}
+
 proc stage_reports {stage} {
   global report_root
   set dir $report_root/$stage

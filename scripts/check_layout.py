@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 import fnmatch
+import os
 import re
 import sys
 
@@ -36,6 +37,8 @@ LOCKUP = "sg13g2_dllrq_1"
 
 tech = Tech()
 design = Design(tech)
+if not os.path.isfile(database):
+    sys.exit(f"LAYOUT CHECK FAIL  {database}  no database")
 design.readDb(database)
 design.evalTclString("source flow/settings.tcl")
 block = design.getBlock()

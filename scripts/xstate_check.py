@@ -64,6 +64,10 @@ models += [os.path.join(sram_dir, "verilog", m + ".v") for m in macros]
 # Icarus cannot read every construct of the RTL, so Yosys elaborates it and
 # writes processes and memories back as plain Verilog. No optimization runs,
 # and registers keep no initial value, so every one of them starts at X.
+for given in (arguments.netlist, arguments.sdf, arguments.def_file):
+    if given and not os.path.isfile(given):
+        verdict(False, f"no file {given}")
+
 if arguments.netlist and not arguments.sdf:
     design_files = [os.path.abspath(arguments.netlist)]
 elif arguments.sdf:

@@ -24,6 +24,8 @@ arguments = parser.parse_args()
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+\\?\S+\s*\(", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
 
+if not os.path.isfile(arguments.netlist):
+    sys.exit(f"POWER FAIL no netlist {arguments.netlist}")
 with open(arguments.netlist) as handle:
     used = {name for name in INSTANCE.findall(handle.read()) if name not in KEYWORDS}
 used -= {"rosella"}
