@@ -519,12 +519,9 @@ other lines and those already in the feeds keep the lanes busy through it.
 That needs a stock of complete codewords on every line, which the floor of
 128 bytes on G gives. A line may store G bytes beyond its oldest unread
 codeword, six more complete codewords at N = 20, so a line of short
-codewords seldom reaches its limit while they wait for the lanes. With G = N
-a line of 20-byte codewords held only the codeword being read and one more.
-Four such lines beside four at N = 255 then held the shared input in about
-a quarter of the cycles, the long lines stayed short of complete codewords,
-and the lanes ran dry for a few cycles at a time (run mend-4: 197.02 MB/s
-on the capacity run's phase ``shortmin`` of Section 4.8). A line of
+codewords seldom reaches its limit while they wait for the lanes, and the
+lanes keep at least 205 MB/s with four such lines beside four at N = 255
+(the capacity run's phase ``shortmin`` of Section 4.8). A line of
 one-byte codewords can hold G + 2 complete codewords that are not yet
 handed out, and the address generator counts them to 255.
 
