@@ -41,8 +41,20 @@ before the last setup-path change) lays that floorplan out through route
 with every lane cell on the pin side of its buffer, a global route without
 overflow, setup met (0.000 ns) and hold +0.050 ns, and 0 router markers;
 its first ECO round repaired to +0.121 ns with 285 early leaves delayed
-(trial-29: 3,120), and the build stopped at the ECO check on one
-capture-mode capacitance miss (0.3072 against 0.3000 pF).
+(trial-29: 3,120).
+
+Run trial-33 (`runs/trial-33.rst`) is `make signoff
+SIGNOFF_ARGS=--record THREADS=14` from an empty build folder at commit
+c41f3a8, main's RTL and flow: the three ECO rounds converge (the last
+repairs to +0.215 ns with 7 changed cells), the ECO check passes in every
+mode at both corners, and every own check passes but the clock check,
+whose `clk` register insertion has a mean of 4.186 ns against at most
+4.0 ns (skew 0.897 ns, within 0.97). Sign-off fails on `slack` alone among
+the checks that had ended when this was written: one endpoint,
+`u_storage.probe_last_symbol[9]`, misses setup in func at the slow corner
+by 0.0067 ns, on a path with seven `sg13g2_buf_1` rebuffer cells in
+series from the route stage. DRC had not ended. So main's `make signoff`
+does not pass, and release 1.3 is not made.
 
 Release 1.2 is the signed-off release: the RTL changed after freeze laid
 out with release 1.1's flow, in one `make signoff SIGNOFF_ARGS=--record
@@ -236,25 +248,24 @@ Open (`tb/pending` is empty):
   and mend-4 mended (specification, section 4.8: 144.58 MB/s with
   neighbouring columns in one bank, 156.46 MB/s with lines of different N,
   and on later commits 177.69 and 197.02 MB/s with short codewords behind
-  or beside long ones). Main's RTL has been laid out only in trials (runs
-  trial-28 to trial-32, `runs/trial-28.rst`, `runs/trial-29.rst`,
-  `runs/trial-31.rst`). Trial-29, the whole flow on commit 4503746 with
-  release 1.2's floorplan, was stopped after three ECO rounds that did not
-  converge: their early-leaf step added over 10,000 delay cells a round,
-  the latest register reached 6.58 ns, all 14 macros left the clock
-  advance window, and round 3 ended its repair at -0.684 ns. Main now puts
-  the lane buffers in the east corners with the lanes' logic on their pin
-  side, which routes without overflow (trial-31 and trial-32); trial-31's
-  first ECO round converged, and its ECO check stopped the build on one
-  capture-mode capacitance miss.
-  At the tree stage the register latency reads 4.19 to 4.42 ns over these
-  runs, above the clock check's mean of 4.0 ns, and the spread 1.2 to 1.44
-  ns, above 0.97 ns (release 1.2: 3.778 and 1.176 ns at that stage); the
-  tree builder's latency balance puts up to 1.5 ns of delay cells on the
-  register tree's trunk. The ECO rounds, sign-off, `make power` with the
-  added bank power of 3.80 mW and the gate-level runs have not run on
-  main's RTL, and a release run is not expected to pass until the tree
-  stage's latency and spread are brought near release 1.2's.
+  or beside long ones). Main's `make signoff` from an empty build folder
+  (run trial-33, commit c41f3a8) ends with two misses:
+  - Setup, sign-off: -0.0067 ns on one endpoint
+    (`u_storage.probe_line[1]` to `u_storage.probe_last_symbol[9]`, func,
+    slow corner). The project's own extraction of the last ECO round reads
+    the same slack, but no step judges setup there; the last round had
+    repaired the endpoint to +0.215 ns on its estimates. The path carries
+    seven `sg13g2_buf_1` rebuffer cells in series (0.71 ns) that the route
+    stage's first repair after global route made; its chain removal runs
+    only before global route, and the ECO rounds, which repair without
+    buffering, keep them.
+  - Clock check: `clk` register insertion mean 4.186 ns against at most
+    4.0 ns (specification, section 12.1); 4.280 ns at the tree stage,
+    where the register tree's trunk passes seven delay buffers (1.02 ns)
+    that the tree builder adds to hold it to the tree of the clock-gate
+    pins. Skew 0.897 ns passes (at most 0.97 ns).
+  `runs/signoff.csv` holds release 1.2's figures unless trial-33's
+  `--record` wrote them (section 3 of its record says which).
 - The capacity run's figure, 205.89 MB/s, is a window of 12,000 bytes a
   line that counts whole codewords, so it reads about 1 MB/s either side of
   the lanes' rate; outside the bench, 32 random layouts with R drawn for
