@@ -303,7 +303,10 @@ Open (`tb/pending` is empty):
   up to 1.5 ns of transition) sets the worst capture path; release 1.1's
   capture setup fell below release 1.0's on it (`runs/release-1.1.rst`,
   section 5), release 1.2's is above both. No stage times capture, since
-  the ECO times func, where `scan_en` is held. The placement stage of the
+  the ECO times func, where `scan_en` is held; the repair after global
+  route and each ECO round free it for one `repair_design`, so that its
+  tree meets the Liberty limits that capture judges (run trial-33: 18
+  buffers at the route stage, no miss at the ECO check). The placement stage of the
   clock plan builds a `scan_en` tree with every pin within 0.5 ns (run
   scan-en-1); it comes with the clock plan.
 - The `clk` register skew is 0.773 ns (release 1.1: 0.854, release 1.0:
