@@ -78,11 +78,11 @@ once more with ``scan_en`` freed from its functional-mode case analysis
 3. Sign-off
 ===========
 
-Every check that had ended by 08:54 passed but ``slack``: lock, design,
+Every check passed but ``slack``: lock, design,
 size, bench, placement, structure, antenna, coverage, crossings, equiv,
 parasitics, electrical (28 of 28), grid, corners, power, exceptions,
 constrained, clocks (33 of 33), sdc, lvs, ir, macros, gatesim (24 of 24),
-routing, mutants and rtl. ``slack`` passed 62 of 63 items:
+routing, mutants, rtl, drc and goals. ``slack`` passed 62 of 63 items:
 
 .. code-block:: text
 
@@ -92,8 +92,24 @@ routing, mutants and rtl. ``slack`` passed 62 of 63 items:
          u_storage.probe_last_symbol[9]$_DFF_PN0_/D; 1 of 41842 endpoints
          miss, by 0.006672 ns in all
 
-The DRC decks were still running at 08:54; their verdict and the run's
-last line are not part of this record.
+DRC passed (3 of 3 items, 5,998 s). The run's last lines:
+
+.. code-block:: text
+
+   figures: bench_line_mbps=68.21 bench_decode_mbps=205.89
+     bench_bank_accesses_per_cycle=4.038 synth_cells=1.3039e+05
+     die_area_um2=7.1663e+06 core_area_um2=7.0473e+06
+     cell_area_um2=2.7534e+06 wire_length_um=9.6691e+06 power_mw=171.86
+     period_ns=9.708 setup_slack_ns=-0.006672 hold_slack_ns=0.031656
+     timed_endpoints=1.8605e+05 exceptions=21 excepted_endpoints=294
+     max_delays_ns=74.708
+   SIGNOFF FAIL rosella (not signed off): 28 passed; failed: slack;
+     not applicable: frozen, rebuilt, levels, faults, record
+
+``make signoff`` exited 2. The least available memory during sign-off was
+11.6 GB (36.8 GB used, at 08:00). ``--record`` wrote these figures to
+``runs/signoff.csv``, which is committed with them, so a later run of
+main is compared with main's design rather than with release 1.2's.
 
 4. The setup miss
 =================

@@ -49,12 +49,13 @@ c41f3a8, main's RTL and flow: the three ECO rounds converge (the last
 repairs to +0.215 ns with 7 changed cells), the ECO check passes in every
 mode at both corners, and every own check passes but the clock check,
 whose `clk` register insertion has a mean of 4.186 ns against at most
-4.0 ns (skew 0.897 ns, within 0.97). Sign-off fails on `slack` alone among
-the checks that had ended when this was written: one endpoint,
+4.0 ns (skew 0.897 ns, within 0.97). Sign-off gives **SIGNOFF FAIL** on
+`slack` alone (28 checks pass, DRC and LVS among them): one endpoint,
 `u_storage.probe_last_symbol[9]`, misses setup in func at the slow corner
 by 0.0067 ns, on a path with seven `sg13g2_buf_1` rebuffer cells in
-series from the route stage. DRC had not ended. So main's `make signoff`
-does not pass, and release 1.3 is not made.
+series from the route stage; hold is met (+0.032 ns). So main's `make
+signoff` does not pass, and release 1.3 is not made. `runs/signoff.csv`
+holds trial-33's figures, written by its `--record`.
 
 Release 1.2 is the signed-off release: the RTL changed after freeze laid
 out with release 1.1's flow, in one `make signoff SIGNOFF_ARGS=--record
@@ -264,8 +265,8 @@ Open (`tb/pending` is empty):
     where the register tree's trunk passes seven delay buffers (1.02 ns)
     that the tree builder adds to hold it to the tree of the clock-gate
     pins. Skew 0.897 ns passes (at most 0.97 ns).
-  `runs/signoff.csv` holds release 1.2's figures unless trial-33's
-  `--record` wrote them (section 3 of its record says which).
+  `runs/signoff.csv` holds trial-33's figures (not a signed-off
+  layout), so that the record check compares main with main's design.
 - The capacity run's figure, 205.89 MB/s, is a window of 12,000 bytes a
   line that counts whole codewords, so it reads about 1 MB/s either side of
   the lanes' rate; outside the bench, 32 random layouts with R drawn for
