@@ -32,8 +32,8 @@ positions a cycle and the output at two bytes a cycle, the hand-out serves
 the line nearest its credit limit first, and a line may write G = max(N,
 128) bytes beyond its oldest unread codeword, so that lines of short
 codewords keep a stock of complete ones (the minimum region of short lines
-grows with it). No `make signoff` has run on this RTL, so it is not
-signed off; release 1.3 is its release. Main also puts the two lane
+grows with it). This RTL is not signed off (run trial-33, below);
+release 1.3 is its release. Main also puts the two lane
 buffers in the east corners beyond the bank strips, with their pins facing
 the lanes' logic, and builds the tree of the clock gates with clusters of
 at most 300 um. Run trial-31 (`runs/trial-31.rst`, commit 5dd1832, the RTL
