@@ -42,8 +42,11 @@ foreach inst [$block getInsts] {
 # ============================================================================
 
 # Liberty's fanout limit of 8 binds the tree too, so leaves take at most
-# eight sinks. Long root wires are buffered every 200 um: at 100 um the
-# trunk across the 3.4 mm die took 28 levels and 4.3 ns (run trial-6).
+# eight sinks. Long tree wires are buffered every 300 um: at 100 um the
+# trunk across the 3.4 mm die took 28 levels and 4.3 ns (run trial-6), and
+# on trial-33's placement the register latency at the tree stage was
+# 4.280 ns at 200 um and 3.822 ns at 300 um, against at most 4.0 ns after
+# routing (run clock-2).
 # Leaves of sg13g2_buf_2 gave 158.75 ps at a clock pin at the typical
 # corner against the specification's 150 ps (run signoff-1), so the tree is
 # built of the two stronger buffers and its nets repaired to 150 ps at the
@@ -63,7 +66,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 \
+  -distance_between_buffers 300 \
   -balance_levels \
   -apply_ndr none \
   -macro_clustering_max_diameter 300 \
