@@ -69,6 +69,8 @@ keep-out).
    trial-31  5dd1832  ECO round 1   +0.121    0            +0.050 0          0     2.05 mm2, 56% trial-31.rst
    trial-32  5261d53  route         +0.005    0            +0.050 0          0     2.06 mm2, 56% trial-31.rst
    trial-33  c41f3a8  sign-off      -0.007    -0.007       +0.032 0          0     2.06 mm2, 56% trial-33.rst
+   setup-2   7f2946c  ECO round 3   +0.103    0            n/r    n/r        0     2.06 mm2, 56% setup-2.rst
+   clock-2   7f2946c  route         +0.003    0            +0.050 0          n/r   2.06 mm2, 56% clock-2.rst
    ========= ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -231,6 +233,11 @@ empty build folder at commit c41f3a8, main's RTL and flow: sign-off
 fails on one setup endpoint at -0.0067 ns, and the own clock check on the mean register insertion,
 4.186 ns against 4.0 ns; every other own check and every other sign-off
 check, DRC and LVS among them, passes.
+setup-2 is trial-33's last ECO round run again on its round-2 database
+with setup repaired by sizing alone; its row gives the round's own
+extraction. clock-2 is the tree builder's options on trial-33's placement;
+its row gives the tree buffered every 300 um through the route stage's
+repair after global route.
 Runs trial-23 to trial-25 are the clock plan (``CLOCK_PLAN=1``), which
 their records call release 1.2 as it was then meant to be; it is deferred.
 mutants-1 is no flow run: sign-off's design, bench, coverage and mutant

@@ -35,8 +35,9 @@ codewords keep a stock of complete ones (the minimum region of short lines
 grows with it). This RTL is not signed off (run trial-33, below);
 release 1.3 is its release. Main also puts the two lane
 buffers in the east corners beyond the bank strips, with their pins facing
-the lanes' logic, and builds the tree of the clock gates with clusters of
-at most 300 um. Run trial-31 (`runs/trial-31.rst`, commit 5dd1832, the RTL
+the lanes' logic, builds the tree of the clock gates with clusters of
+at most 300 um, buffers the tree's wires every 300 um (run clock-2), and
+repairs setup in the ECO rounds by sizing alone (run setup-2). Run trial-31 (`runs/trial-31.rst`, commit 5dd1832, the RTL
 before the last setup-path change) lays that floorplan out through route
 with every lane cell on the pin side of its buffer, a global route without
 overflow, setup met (0.000 ns) and hold +0.050 ns, and 0 router markers;
@@ -255,16 +256,19 @@ Open (`tb/pending` is empty):
     (`u_storage.probe_line[1]` to `u_storage.probe_last_symbol[9]`, func,
     slow corner). The project's own extraction of the last ECO round reads
     the same slack, but no step judges setup there; the last round had
-    repaired the endpoint to +0.215 ns on its estimates. The path carries
-    seven `sg13g2_buf_1` rebuffer cells in series (0.71 ns) that the route
-    stage's first repair after global route made; its chain removal runs
-    only before global route, and the ECO rounds, which repair without
-    buffering, keep them.
+    repaired the endpoint to +0.215 ns with six pin swaps, which it read on
+    wire-load models. Main's ECO rounds repair setup by sizing alone: that
+    round, run again so on trial-33's databases, read +0.108 ns and its
+    extraction +0.103 ns (run setup-2). The path still carries seven
+    `sg13g2_buf_1` rebuffer cells in series (0.71 ns) from the route
+    stage's first repair after global route.
   - Clock check: `clk` register insertion mean 4.186 ns against at most
-    4.0 ns (specification, section 12.1); 4.280 ns at the tree stage,
-    where the register tree's trunk passes seven delay buffers (1.02 ns)
-    that the tree builder adds to hold it to the tree of the clock-gate
-    pins. Skew 0.897 ns passes (at most 0.97 ns).
+    4.0 ns (specification, section 12.1); skew 0.897 ns passes (at most
+    0.97 ns). Main's tree builder buffers its wires every 300 um rather
+    than 200 um: on trial-33's placement the register latency at the tree
+    stage fell from 4.280 to 3.822 ns, and global route and its repair
+    gave +0.003 ns of setup and +0.050 ns of hold without overflow (run
+    clock-2). No routed clock check has run on it yet.
   `runs/signoff.csv` holds trial-33's figures (not a signed-off
   layout), so that the record check compares main with main's design.
 - The capacity run's figure, 205.89 MB/s, is a window of 12,000 bytes a
