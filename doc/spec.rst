@@ -1553,16 +1553,16 @@ delay, mean                                     the tree that launch and capture
                                                 a path can lose a tenth of the latency, in setup
                                                 and in hold. 2.6 ns keeps that loss within
                                                 0.26 ns, and the clock plan (Section 9.5) expects
-                                                2.4 to 2.6 ns. Release 1.1's tree (releases 1.1 and
-                                                1.2) is held to 4.0 ns.
+                                                2.4 to 2.6 ns. The tree builder's tree (releases
+                                                1.1 and 1.2, and main) is held to 4.0 ns.
 Register skew, each clock      at most 0.45 ns  A path from the latest to the earliest register
 (latest less earliest pin)                      loses the skew from its setup, and a path the
                                                 other way needs it as hold. At the fast corner
                                                 0.45 ns becomes about 0.25 ns, which a scan hop
                                                 (0.15 ns clock to Q, -0.06 ns hold at SCD) covers
                                                 with the hold uncertainty, so most hops need no
-                                                delay cell. Release 1.1's tree (releases 1.1 and
-                                                1.2) is held to 0.97 ns.
+                                                delay cell. The tree builder's tree (releases 1.1
+                                                and 1.2, and main) is held to 0.97 ns.
 ``aclk`` less ``clk``          within 0.1 ns    The two are timed as synchronous clocks. The
 register means                                  ``aclk`` root delay comes in steps of about
                                                 0.08 ns.
