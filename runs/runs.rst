@@ -71,6 +71,7 @@ keep-out).
    trial-33  c41f3a8  sign-off      -0.007    -0.007       +0.032 0          0     2.06 mm2, 56% trial-33.rst
    setup-2   7f2946c  ECO round 3   +0.103    0            n/r    n/r        0     2.06 mm2, 56% setup-2.rst
    clock-2   7f2946c  route         +0.003    0            +0.050 0          n/r   2.06 mm2, 56% clock-2.rst
+   trial-34  0963165  own checks    -0.009    -0.009       n/r    0          0     2.06 mm2, 56% trial-34.rst
    ========= ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -238,6 +239,10 @@ with setup repaired by sizing alone; its row gives the round's own
 extraction. clock-2 is the tree builder's options on trial-33's placement;
 its row gives the tree buffered every 300 um through the route stage's
 repair after global route.
+trial-34 is ``make signoff SIGNOFF_ARGS=--record THREADS=14`` from an
+empty build folder at commit 0963165, stopped before sign-off; its row
+gives the last ECO round's own extraction and the router's markers. Every
+own check passed, the clock check among them (insertion mean 3.630 ns).
 Runs trial-23 to trial-25 are the clock plan (``CLOCK_PLAN=1``), which
 their records call release 1.2 as it was then meant to be; it is deferred.
 mutants-1 is no flow run: sign-off's design, bench, coverage and mutant
