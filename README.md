@@ -32,8 +32,8 @@ positions a cycle and the output at two bytes a cycle, the hand-out serves
 the line nearest its credit limit first, and a line may write G = max(N,
 128) bytes beyond its oldest unread codeword, so that lines of short
 codewords keep a stock of complete ones (the minimum region of short lines
-grows with it). This RTL is not signed off (run trial-33, below);
-release 1.3 is its release. Main also puts the two lane
+grows with it). This RTL is not signed off (runs trial-33 and
+trial-34, below); release 1.3 is its release. Main also puts the two lane
 buffers in the east corners beyond the bank strips, with their pins facing
 the lanes' logic, builds the tree of the clock gates with clusters of
 at most 300 um, buffers the tree's wires every 300 um (run clock-2), and
@@ -57,6 +57,15 @@ by 0.0067 ns, on a path with seven `sg13g2_buf_1` rebuffer cells in
 series from the route stage; hold is met (+0.032 ns). So main's `make
 signoff` does not pass, and release 1.3 is not made. `runs/signoff.csv`
 holds trial-33's figures, written by its `--record`.
+
+Run trial-34 (`runs/trial-34.rst`) is the same `make signoff` at commit
+0963165, whose flow buffers the tree's wires every 300 um and repairs
+setup in every ECO round by sizing alone. Every own check passes, the
+clock check among them (`clk` insertion mean 3.630 ns, skew 0.870 ns),
+and the ECO check passes; the own extraction of the last ECO round reads
+-0.0088 ns of setup on the same endpoint, whose path is mostly of cells
+that the library has in one size only. The run was stopped before
+sign-off, so it has no sign-off verdict.
 
 Release 1.2 is the signed-off release: the RTL changed after freeze laid
 out with release 1.1's flow, in one `make signoff SIGNOFF_ARGS=--record
@@ -250,25 +259,17 @@ Open (`tb/pending` is empty):
   and mend-4 mended (specification, section 4.8: 144.58 MB/s with
   neighbouring columns in one bank, 156.46 MB/s with lines of different N,
   and on later commits 177.69 and 197.02 MB/s with short codewords behind
-  or beside long ones). Main's `make signoff` from an empty build folder
-  (run trial-33, commit c41f3a8) ends with two misses:
-  - Setup, sign-off: -0.0067 ns on one endpoint
-    (`u_storage.probe_line[1]` to `u_storage.probe_last_symbol[9]`, func,
-    slow corner). The project's own extraction of the last ECO round reads
-    the same slack, but no step judges setup there; the last round had
-    repaired the endpoint to +0.215 ns with six pin swaps, which it read on
-    wire-load models. Main's ECO rounds repair setup by sizing alone: that
-    round, run again so on trial-33's databases, read +0.108 ns and its
-    extraction +0.103 ns (run setup-2). The path still carries seven
-    `sg13g2_buf_1` rebuffer cells in series (0.71 ns) from the route
-    stage's first repair after global route.
-  - Clock check: `clk` register insertion mean 4.186 ns against at most
-    4.0 ns (specification, section 12.1); skew 0.897 ns passes (at most
-    0.97 ns). Main's tree builder buffers its wires every 300 um rather
-    than 200 um: on trial-33's placement the register latency at the tree
-    stage fell from 4.280 to 3.822 ns, and global route and its repair
-    gave +0.003 ns of setup and +0.050 ns of hold without overflow (run
-    clock-2). No routed clock check has run on it yet.
+  or beside long ones). Main's `make signoff` does not pass:
+  - Setup: one endpoint, `u_storage.probe_line[1]` to
+    `u_storage.probe_last_symbol[9]` (func, slow corner), misses. Trial-33
+    (commit c41f3a8) missed it at sign-off by 0.0067 ns, after its last
+    ECO round had repaired it to +0.215 ns with six pin swaps that it read
+    on wire-load models (run setup-2). Main's flow (trial-34, commit
+    0963165) repairs setup by sizing alone in every ECO round; its own
+    extraction of the last round reads -0.0088 ns there, sign-off not run.
+    Sizing alone in the last round only, after trial-33's rounds 1 and 2,
+    read +0.103 ns (run setup-2). No step of the flow judges setup on the
+    last round's extraction; sign-off does.
   `runs/signoff.csv` holds trial-33's figures (not a signed-off
   layout), so that the record check compares main with main's design.
 - The capacity run's figure, 205.89 MB/s, is a window of 12,000 bytes a
