@@ -64,8 +64,8 @@ foreach net [$block getNets] {
 # ============================================================================
 
 # New nets have no extracted parasitics, so setup is repaired with a
-# margin and by sizing only (below); buffers come from the design repair,
-# which works to the tighter data transition. Each later round reads the
+# margin and without buffering (below); buffers come from the design
+# repair, which works to the tighter data transition. Each later round reads the
 # extraction of the one before. Removing rebuffer chains here joined their pieces into long
 # nets judged on one piece's parasitics, and missed sign-off by 3 ns (run
 # signoff-3), so chains are removed only ahead of global route.
@@ -262,13 +262,24 @@ set_max_transition $route(data_slew) [current_design]
 # +0.031 ns; with 0.2 and 0.05 ns the same routed database ended at +0.236
 # and +0.050 ns for 159 more changed cells over three rounds (run setup-1,
 # attempt 2).
-# Setup is repaired by sizing alone. A pin swap, a clone or a removed
-# buffer changes a net's pins, and the timer then reads that net on
+# The last round repairs setup by sizing alone. A pin swap, a clone or a
+# removed buffer changes a net's pins, and the timer then reads that net on
 # wire-load models: six pin swaps read as +0.26 ns on one path, which the
-# extraction after rerouting gave back (run trial-33, last round). A sized
-# cell keeps its nets and their extracted parasitics.
+# extraction after rerouting gave back (run trial-33, last round), while a
+# sized cell keeps its nets and their extracted parasitics (run setup-2).
+# The rounds before it keep every move but buffering, since the next
+# extraction reads what they did: on trial-34's routed database, round 1
+# with sizing alone left -0.075 ns for round 2 to read, and with every move
+# -0.00 ns (run setup-3); with sizing alone in every round the last
+# extraction read -0.0088 ns on the endpoint that trial-33 missed, whose
+# path is mostly of cells that come in one size (run trial-34).
+if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST)} {
+  set setup_moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+} else {
+  set setup_moves {}
+}
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 50 -skip_last_gasp \
-  -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  -skip_buffering {*}$setup_moves
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 set wns_repaired [worst_slack -max]
 set hold_repaired [worst_slack -min]

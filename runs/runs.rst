@@ -72,6 +72,7 @@ keep-out).
    setup-2   7f2946c  ECO round 3   +0.103    0            n/r    n/r        0     2.06 mm2, 56% setup-2.rst
    clock-2   7f2946c  route         +0.003    0            +0.050 0          n/r   2.06 mm2, 56% clock-2.rst
    trial-34  0963165  own checks    -0.009    -0.009       n/r    0          0     2.06 mm2, 56% trial-34.rst
+   setup-3   8089f24  ECO round 1   -0.00     n/r          n/r    n/r        0     2.06 mm2, 56% setup-3.rst
    ========= ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
@@ -243,6 +244,9 @@ trial-34 is ``make signoff SIGNOFF_ARGS=--record THREADS=14`` from an
 empty build folder at commit 0963165, stopped before sign-off; its row
 gives the last ECO round's own extraction and the router's markers. Every
 own check passed, the clock check among them (insertion mean 3.630 ns).
+setup-3 is the ECO rounds of main's flow on trial-34's routed database;
+its row gives the worst func endpoint on round 1's extraction, and rounds
+2 and 3 did not finish.
 Runs trial-23 to trial-25 are the clock plan (``CLOCK_PLAN=1``), which
 their records call release 1.2 as it was then meant to be; it is deferred.
 mutants-1 is no flow run: sign-off's design, bench, coverage and mutant

@@ -37,7 +37,8 @@ trial-34, below); release 1.3 is its release. Main also puts the two lane
 buffers in the east corners beyond the bank strips, with their pins facing
 the lanes' logic, builds the tree of the clock gates with clusters of
 at most 300 um, buffers the tree's wires every 300 um (run clock-2), and
-repairs setup in the ECO rounds by sizing alone (run setup-2). Run trial-31 (`runs/trial-31.rst`, commit 5dd1832, the RTL
+repairs setup in the last ECO round by sizing alone (runs setup-2 and
+setup-3). Run trial-31 (`runs/trial-31.rst`, commit 5dd1832, the RTL
 before the last setup-path change) lays that floorplan out through route
 with every lane cell on the pin side of its buffer, a global route without
 overflow, setup met (0.000 ns) and hold +0.050 ns, and 0 router markers;
@@ -264,12 +265,15 @@ Open (`tb/pending` is empty):
     `u_storage.probe_last_symbol[9]` (func, slow corner), misses. Trial-33
     (commit c41f3a8) missed it at sign-off by 0.0067 ns, after its last
     ECO round had repaired it to +0.215 ns with six pin swaps that it read
-    on wire-load models (run setup-2). Main's flow (trial-34, commit
-    0963165) repairs setup by sizing alone in every ECO round; its own
-    extraction of the last round reads -0.0088 ns there, sign-off not run.
-    Sizing alone in the last round only, after trial-33's rounds 1 and 2,
-    read +0.103 ns (run setup-2). No step of the flow judges setup on the
-    last round's extraction; sign-off does.
+    on wire-load models (run setup-2). Trial-34 (commit 0963165), which
+    repaired setup by sizing alone in every ECO round, reads -0.0088 ns
+    there on its own last extraction, sign-off not run. Main's flow now
+    keeps every move but buffering in rounds 1 and 2 and sizes alone in
+    the last: the last round so, after trial-33's rounds, read +0.103 ns
+    (run setup-2), and round 1 so, on trial-34's route, left -0.00 ns for
+    round 2 against -0.075 ns (run setup-3, rounds 2 and 3 not finished).
+    No full run has judged main's flow. No step of the flow judges setup
+    on the last round's extraction; sign-off does.
   `runs/signoff.csv` holds trial-33's figures (not a signed-off
   layout), so that the record check compares main with main's design.
 - The capacity run's figure, 205.89 MB/s, is a window of 12,000 bytes a
