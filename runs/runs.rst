@@ -72,7 +72,7 @@ keep-out).
    setup-2   7f2946c  ECO round 3   +0.103    0            n/r    n/r        0     2.06 mm2, 56% setup-2.rst
    clock-2   7f2946c  route         +0.003    0            +0.050 0          n/r   2.06 mm2, 56% clock-2.rst
    trial-34  0963165  own checks    -0.009    -0.009       n/r    0          0     2.06 mm2, 56% trial-34.rst
-   setup-3   8089f24  ECO round 1   -0.00     n/r          n/r    n/r        0     2.06 mm2, 56% setup-3.rst
+   setup-3   dd0c078  ECO round 1   -0.00     n/r          n/r    n/r        0     2.06 mm2, 56% setup-3.rst
    ========= ======== ============= ========= ============ ====== ========== ===== ============= ==============
 
 "n/r" marks a figure that the stage does not report yet (hold is judged
